@@ -134,7 +134,11 @@ has room. ``pg_ready`` is low:
 - while no page is open and a commit is pending, so that the commit sees a
   page boundary,
 - while no page is open and no ingest slot is free,
-- for single cycles while the ingest buffer resolves a bank conflict.
+- while no page is open and the queue of closed pages waiting for a lane
+  (eight entries) could overflow, which needs many framing-error pages in a
+  row,
+- for one cycle when the open page holds 127 words, no other slot is free
+  and the source paused just before word 127.
 
 The result port offers records in the order the merge took them. Records of
 one page come in line-pointer order and end with the page-end record. Records
@@ -169,7 +173,8 @@ answer ``SLVERR`` with no effect while the core is in reset.
      - RO
      - AXI
      - [0] core reset active. [1] configured. [2] commit busy. [3] engine
-       empty. Bits 1 to 3 read 0 while the core is in reset.
+       empty (ingest, lanes, merge, result buffer and ``res_`` register).
+       Bits 1 to 3 read 0 while the core is in reset.
    * - 0x010
      - ``PREFIX``
      - RW
@@ -340,7 +345,8 @@ commit copies them into the active configuration. A write of 1 to
 ``COMMIT``:
 
 1. answers ``SLVERR`` with no effect if the core is in reset or a commit is
-   already busy, else ``OKAY``,
+   already busy, else ``OKAY``. A write with ``wstrb[0]`` low writes 0 to
+   bit 0 and has no effect,
 2. sets commit busy. From this write until the copy, every write to a
    programmed register and every further commit answers ``SLVERR`` with no
    effect,
@@ -351,7 +357,9 @@ commit copies them into the active configuration. A write of 1 to
    the result buffer),
 5. copies the programmed registers into the active set in one ``clk`` cycle,
    sends the active set to the lanes, sets configured, clears commit busy,
-   and admits pages again.
+   and admits pages again. Commit busy covers the whole of this step, so a
+   write during the broadcast also answers ``SLVERR``, and busy and
+   configured are never both low after a commit was taken.
 
 An AXI reset during steps 2 to 4 cancels the commit. The active
 configuration and the configured bit stay as they were, and pages are
@@ -391,7 +399,8 @@ Requests that meet
      - Round-robin grant among lanes, one record per cycle. Within a lane,
        order is kept.
    * - Ingest write and distributor read on one ingest bank
-     - The write wins. The read is held one cycle.
+     - The write wins. The read waits one cycle, and the page bus has a
+       gap of one cycle.
    * - Several lanes with a free slot
      - The distributor picks the next lane in rotation after the last one
        it served.
@@ -419,7 +428,8 @@ before any logic, except ``rst_n``, ``scan_en`` and ``test_mode``.
      - in
      - 1
      - Synchronous reset, active low, from the top's core reset
-       synchronizer.
+       synchronizer through one register of the lane's station, so the lane
+       enters and leaves reset one cycle after the top.
    * - ``fill_valid``
      - in
      - 1
@@ -439,12 +449,12 @@ before any logic, except ``rst_n``, ``scan_en`` and ``test_mode``.
    * - ``fill_seq``
      - in
      - 32
-     - Page sequence number, valid with word 127.
+     - Page sequence number, sent with every word and read with word 127.
    * - ``fill_bad``
      - in
      - 1
      - Framing error, valid with word 127. A bad page is sent as word 127
-       alone.
+       alone, whose ``fill_data`` has no meaning.
    * - ``rec_valid``
      - out
      - 1

@@ -46,10 +46,14 @@ Top (``pse_top``):
      - Page framing, sequence numbers, four ingest slots, ``pg_ready``.
    * - ``pse_ingest_buffer``
      - 4 x 256x128 SRAMs as two 256-bit banks by word parity, one write and
-       one read a cycle, write first, a skid register on each side.
+       one read a cycle. The write always wins a bank conflict and the read
+       waits a cycle.
    * - ``pse_distributor``
      - Two credits per lane, rotating lane choice, page read and page bus
        drive.
+   * - ``pse_lane_station``
+     - One per lane. Registers the lane's page bus, ``cfg_`` bus and reset
+       on the way from the strip to the lane.
    * - ``pse_merge``
      - Four-entry record FIFO per lane, fed by credit, and a round-robin
        arbiter whose grant and 128-bit select complete in one cycle.
