@@ -226,8 +226,8 @@ During the copy ``pse_config`` computes ``h[0..7]``, saturating at 4,096, and
    * - ``cfg_addr``
      - ``cfg_data``
    * - 0
-     - [7:0] ``prefix_len``, [8] ``combine``, [12:9] ``K + 1`` (0 when no
-       variable field is read).
+     - [7:0] ``prefix_len`` (the lane uses ``h[0]``, which equals it), [8]
+       ``combine``, [12:9] ``K + 1`` (0 when no variable field is read).
    * - 1
      - Field A descriptor, as ``FIELD_A``.
    * - 2, 3
@@ -268,7 +268,8 @@ Match record:
    * - [49:40]
      - Line pointer number n
    * - [61:50]
-     - ``lp_off`` (the tuple's byte offset in the page)
+     - ``lp_off`` bits 11:0, the tuple's byte offset in the page (an empty
+       tuple at 4,096 shows 0)
    * - [63:62]
      - 0
    * - [127:64]
@@ -356,9 +357,19 @@ bytes from ``W``'s 8-byte word onwards, so one read covers a 2-byte header
 and an 8-byte field that start in the same 8-byte word.
 
 The bank arbiter grants one window a cycle to one reader, by rotating
-priority. The fill port has priority over every reader, so the page bus never
-stalls. Read data reaches the reader a fixed number of cycles after the
-grant.
+priority that moves to the reader after the one granted and stays put in a
+fill cycle. The fill port has priority over every reader, so the page bus
+never stalls. Read data reaches the reader four cycles after the grant, and
+is routed by reader index.
+
+The words of a good page arrive in order, word 127 last, and the walker
+starts on a slot when its word 127 has been written. Filled slots are walked
+in the order their word 127 arrived. The result packer allocates a reorder
+entry to each tuple when the walker hands it out, and the page end takes an
+entry of its own, so the walker stalls while all ``2 * CURSORS`` entries are
+taken. A cursor takes a new tuple only when none of its reads is in flight.
+``slot_release`` is raised in the cycle the page-end record leaves on
+``rec_valid``.
 
 Cursor service time
 ~~~~~~~~~~~~~~~~~~~
