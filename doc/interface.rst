@@ -141,8 +141,10 @@ has room. ``pg_ready`` is low:
   and the source paused just before word 127.
 
 The result port offers records in the order the merge took them. Records of
-one page come in line-pointer order and end with the page-end record. Records
-of different pages interleave freely, and pages complete in any order. With
+one page come in line-pointer order and end with the page-end record. The
+pages of one lane (``res_data[5:4]``) end in the order they were sent to it.
+Records of different lanes interleave freely, so pages complete in any
+order. With
 ``res_ready`` held high, ``res_valid`` may stay high in every cycle.
 
 Register map
@@ -173,7 +175,8 @@ answer ``SLVERR`` with no effect while the core is in reset.
      - RO
      - AXI
      - [0] core reset active. [1] configured. [2] commit busy. [3] engine
-       empty (ingest, lanes, merge, result buffer and ``res_`` register).
+       empty (ingest, lanes, the lane-to-merge paths, merge, result buffer
+       and ``res_`` register).
        Bits 1 to 3 read 0 while the core is in reset.
    * - 0x010
      - ``PREFIX``
@@ -352,12 +355,13 @@ commit copies them into the active configuration. A write of 1 to
    effect,
 3. stops new pages at the next page boundary (``pg_ready`` stays low while
    no page is open),
-4. waits until the ingest buffer, the distributor, every lane and the merge
-   are empty (every page opened before the commit has its page-end record in
-   the result buffer),
+4. waits until the ingest buffer, the distributor, every lane, every
+   lane-to-merge path and the merge are empty (every page opened before the
+   commit has its page-end record in the result buffer),
 5. copies the programmed registers into the active set in one ``clk`` cycle,
    sends the active set to the lanes, sets configured, clears commit busy,
-   and admits pages again. Commit busy covers the whole of this step, so a
+   and admits pages again. No page word can reach a lane before the last
+   configuration word, whose path is shorter. Commit busy covers the whole of this step, so a
    write during the broadcast also answers ``SLVERR``, and busy and
    configured are never both low after a commit was taken.
 
