@@ -1,0 +1,380 @@
+Timing constraints
+==================
+
+The engine is timed at two levels, the top ``pse_top`` and the lane partition
+``pse_lane``, each in two modes. Every level has one SDC file for each mode
+under ``constraints/``, and sign-off reads them as its modes ``func`` and
+``shift``. The flow reads only ``func.sdc``, with the test controls left free
+(see `Flow and sign-off`_). Times in the SDC are in ps and loads in fF, the
+units of the kit's libraries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Use
+   * - ``constraints/pse_top/func.sdc``
+     - Top, functional mode, and the top's flow
+   * - ``constraints/pse_top/shift.sdc``
+     - Top, scan shift
+   * - ``constraints/pse_lane/func.sdc``
+     - Lane, functional mode, the lane's flow and its timing views
+   * - ``constraints/pse_lane/shift.sdc``
+     - Lane, scan shift
+
+Clocks
+------
+
+``clk`` is defined on its port with a period of 1000 ps. ``axi_clk`` is a
+generated clock on the output of the AXI clock gate
+(``u_clock_divider.u_gate.u_icg/GCLK``), with edges 1, 2 and 5 of ``clk``.
+It therefore rises with every second ``clk`` edge, falls half a ``clk``
+cycle later, and has a period of 2000 ps. Paths between ``clk`` and
+``axi_clk`` are timed as synchronous, one ``clk`` cycle in either direction.
+
+We declared the clock on the gate itself, not on a divider register, so that
+the tree is built through the gate. The gate's only arc to ``GCLK`` is from
+``CLK``. On a synthesized netlist the timer traced the latency of ``axi_clk``
+from the ``clk`` port through that arc alone, never through the enable
+register, so no combinational clock is needed in front of it.
+
+In shift mode ``clk`` has a period of 10 ns. ``test_mode`` holds the AXI gate
+open, so the AXI registers run on ``clk`` itself and no generated clock is
+defined.
+
+Uncertainty and derates
+-----------------------
+
+- Uncertainty is 30 ps for setup and 8 ps for hold on every clock, in both
+  modes.
+- Cells and nets are derated by 5% early and late, on data and clock paths.
+- The SRAMs (``fakeram_256x128`` at the top, ``fakeram_256x64`` in the lane)
+  have a typical view only. Their cell delays are derated by 10% early and
+  late, on their library cells, so that the derate holds at every corner.
+
+Top port budgets
+----------------
+
+The top's budgets come from the neighbours named in the specification. Every
+budget counts from the mean clock arrival at the registers, through
+``at_mean_arrival`` from sign-off's SDC procedures, so that the tree's insertion
+delay is not charged to the port. Minimum delays are 0, and every input is
+driven by ``BUFx4_ASAP7_75t_L``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 12 34
+
+   * - Ports
+     - Clock
+     - Outside
+     - Load
+     - Neighbour
+   * - ``pg_valid``, ``pg_first``, ``pg_last``, ``pg_data``, ``pg_ready``
+     - ``clk``
+     - 400 ps
+     - 5 fF
+     - Buffer manager, abutted
+   * - ``res_valid``, ``res_data``, ``res_ready``
+     - ``clk``
+     - 500 ps
+     - 20 fF
+     - Host DMA, one block away
+   * - ``s_axi_*`` but the reset
+     - ``axi_clk``
+     - 900 ps
+     - 10 fF
+     - AXI4-Lite interconnect at 500 MHz
+   * - ``axi_clken``
+     - ``clk``
+     - 500 ps
+     - 
+     - SoC clock controller
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - ``clk``
+     - 100 ps
+     - 10 fF
+     - Tester, static in functional operation
+   * - ``rst_n``, ``s_axi_aresetn``
+     - none
+     - bound
+     - 
+     - Asynchronous, see `Exceptions`_
+
+The page port leaves 570 ps inside the top (1000 less 400 outside and 30 of
+uncertainty) from the pin to the ingest's input register, and 570 ps from
+the ``pg_ready`` register to the pin. The result port leaves 470 ps and the
+AXI port 1070 ps of its 2000 ps.
+
+The specification gives the test ports no budget in functional mode. They
+are static there, and sign-off holds ``scan_en`` and ``test_mode`` low. We
+give them 100 ps only so that the flow, which leaves them free, builds and
+repairs their nets.
+
+In shift mode every port has 3.0 ns outside in and out against ``clk``, and
+every output a load of 10 fF (20 fF on the result port).
+
+Lane port budgets
+-----------------
+
+One lane SDC serves all four placed copies. Every lane input goes into a
+register right after its pin and every output comes from a register, so the
+lane needs little of the cycle at its pins. The budgets are therefore set by
+the top's side, the distance from each pin to the top's register at the
+other end, in the worst of the four contexts.
+
+Floorplan
+~~~~~~~~~
+
+The current outline is a die of 423 x 282 um with the lanes
+(95.9 x 133.4 um) in a row along its north edge, 8 um apart. Lane ``i``
+starts at x = 7.8 + 103.9 i and its south edge lies at y = 146.3 um. The
+lane's 487 signal pins are spread evenly over its south edge, 0.19 um
+apart, in the order of the interface note.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Pin group
+     - Place along the lane's south edge (from its west corner)
+   * - ``fill_``
+     - 2 to 58 um
+   * - ``clk``, ``rst_n``, ``scan_``, ``test_mode``
+     - 58 to 60 um
+   * - ``cfg_``
+     - 60 to 68 um
+   * - ``slot_``, ``evt_``
+     - 68 to 69 um
+   * - ``rec_``
+     - 69 to 94 um
+
+The top places one station (``u_station0`` to ``u_station3``) in the strip
+right under each lane, which registers the page bus, the configuration bus
+and the lane's reset. The merge stands under lanes 1 and 2 (x = 112 to
+311 um), the distributor along the strip's north side, and the counters
+anywhere in the strip. The test pins enter at the middle of the south edge.
+
+Wire delay
+~~~~~~~~~~
+
+A chain of ``BUFx4_ASAP7_75t_L`` repeaters on M5, timed with the slow
+library and the platform's M5 resistance and capacitance (19.3 ohm and
+0.172 fF per um), gave 76 ps per 100 um with a repeater every 100 um and
+74 ps with one every 150 um. We use 75 ps per 100 um, and 79 ps with the
+late derate. A flip-flop adds about 50 ps from clock to output and needs
+about 25 ps of setup at the slow corner.
+
+We allow the registers of the two levels up to 100 ps of clock skew across
+the hierarchy, and charge that full skew to the top's side of every lane
+port.
+
+Contexts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 24 16 10 26
+
+   * - Pins
+     - Other end
+     - Worst copy
+     - Distance
+     - Top's side
+   * - ``fill_``, ``cfg_``, ``rst_n``
+     - Station under the same lane
+     - all alike
+     - 115 um
+     - 100 skew + 50 + 91 = 241 ps
+   * - ``rec_credit``
+     - Merge credit register
+     - ``u_lane3``
+     - 180 um
+     - 100 + 50 + 142 = 292 ps
+   * - ``scan_en``, ``test_mode``, ``scan_in``
+     - Top's pins, 100 ps outside
+     - ``u_lane0``, ``u_lane3``
+     - 310 um
+     - 100 + 100 + 244 + 50 of fanout = 494 ps
+   * - ``rec_valid``, ``rec_data``
+     - Merge FIFO
+     - ``u_lane3``
+     - 180 um
+     - 142 + 25 setup + 100 = 267 ps
+   * - ``slot_``
+     - Distributor credits
+     - ``u_lane0``, ``u_lane3``
+     - 200 um
+     - 158 + 25 + 100 = 283 ps
+   * - ``evt_``, ``scan_out``
+     - Counters, next top flop of the chain
+     - any
+     - 350 um
+     - 276 + 25 + 100 = 401 ps
+
+The station distance allows a full lane width along the strip and 20 um
+across it. For the merge we take the FIFO of lane 3 at the merge's east end,
+120 um from the lane's ``rec_`` pins, and add half again for detours. Lanes 1
+and 2 stand right above the merge and lane 0 is 60 um from its west end.
+
+Budgets
+~~~~~~~
+
+Each budget lies above the top's side, and the lane must fit its own part
+into what is left of the period after the budget and 30 ps of uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 12 12 36
+
+   * - Pins
+     - Budget
+     - Top's side
+     - Lane's room
+     - Lane's side
+   * - ``fill_``, ``cfg_``, ``rec_credit``
+     - 600 ps in
+     - 292 ps
+     - 370 ps
+     - Port buffer to input register, about 70 ps
+   * - ``rst_n``
+     - 300 ps in
+     - 241 ps
+     - 670 ps
+     - Reset tree to every register, about 450 ps
+   * - ``scan_en``, ``test_mode``, ``scan_in``
+     - 550 ps in
+     - 494 ps
+     - 420 ps
+     - Tree to about 7,200 scan enables, about 350 ps
+   * - ``rec_valid``, ``rec_data``, ``slot_``, ``evt_``, ``scan_out``
+     - 600 ps out
+     - 401 ps
+     - 370 ps
+     - Output register to pin, about 100 ps
+
+Every lane port then closes in one period with at least 55 ps to spare on
+each side. The reset is the one input that fans out before a register, so it
+gets the short budget and the lane keeps two thirds of the cycle for its
+tree. The test inputs are the tightest pair, but they are static in every
+mode that sign-off times at 1 GHz. Minimum delays are 0, inputs are driven
+by ``BUFx4_ASAP7_75t_L`` and outputs carry 10 fF, a short wire to the top's
+first repeater. ``signoff/pse_lane.toml`` holds the lane's SDC to these
+budgets.
+
+In shift mode every lane port has 4.0 ns in and out against ``clk``. That
+is the top's 3.0 ns outside and 1.0 ns for the top's wire, and it leaves the
+lane 6 ns.
+
+Exceptions
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 38 44
+
+   * - Where
+     - Constraint
+     - Reason
+   * - top, both modes of sign-off
+     - ``set_case_analysis`` on ``scan_en`` and ``test_mode``
+     - Low in ``func`` and high in ``shift``, as the specification's modes
+       state. The flow leaves both free.
+   * - lane, both modes of sign-off
+     - ``set_case_analysis`` on ``scan_en`` and ``test_mode``
+     - As at the top.
+   * - top ``func``
+     - ``create_generated_clock axi_clk`` on the gate's ``GCLK`` pin
+     - The AXI clock exists only behind the gate.
+   * - top ``func``
+     - ``set_max_delay -ignore_clock_latency 1000 -from`` both resets, and
+       ``set_false_path -hold`` from them
+     - The resets are asynchronous and enter two-stage synchronizers. The
+       bound brings each pin to its first stage within one ``clk`` cycle.
+       Hold is left to the synchronizer.
+   * - top ``shift``
+     - ``set_max_delay -ignore_clock_latency 7000 -from`` both resets, and
+       ``set_false_path -hold`` from them
+     - ``test_mode`` bypasses the synchronizers, so each reset reaches
+       every register of its domain. The tester holds the resets steady in
+       shift. The bound is the period less the 3.0 ns outside, as for any
+       port.
+   * - top, flow only
+     - ``set_false_path -from {rst_n s_axi_aresetn test_mode} -to
+       [all_outputs]``
+     - With ``test_mode`` free the flow sees the bypass, through which a
+       reset pin reaches the ready and valid ports in two gates and against
+       the AXI clock's 900 ps. The path exists only in test mode, where
+       ``shift`` bounds it at 7.0 ns.
+
+In ``func`` the timer removes the bypass itself. With ``test_mode`` held
+low the bypass gate blocks the reset, and the only register that either
+reset pin reaches is the first stage of its synchronizer. The ``reset``
+crossings in ``signoff/pse_top.toml`` rest on that, and hold in ``func``
+alone. Sign-off searches no crossings in a mode that only shifts scan
+chains, so the bypass in ``shift`` needs no entry of its own. The lane has
+no exception besides its case analysis, since its ``rst_n`` is a timed
+output of the station register.
+
+Flow and sign-off
+-----------------
+
+Sign-off sets ``SIGNOFF_MODE``, and only then do the SDC files hold
+``scan_en`` and ``test_mode`` by case analysis. The flow reads ``func.sdc``
+without it, so that scan paths and clock gates with a test enable are
+timed and repaired at 1 GHz, which also closes shift.
+
+Two more cases are handled in the SDC files:
+
+- With ``TIMING_VIEW`` set, the lane's SDC leaves out its driving cells. The
+  lane's timing views for the top must be written that way, each corner in
+  a timer run of its own, because a driving cell would be counted into
+  every arc of the view.
+- Synthesis may read no file outside the project, so sign-off's SDC procedures
+  cannot be sourced there. The SDC then defines ``at_mean_arrival`` as the
+  plain clock, which is what they give before the tree anyway. Other
+  tools that can read it must, or the ports would keep counting from the
+  clock port after the tree.
+
+The names that the SDC files use are ports, the gate's ``GCLK`` pin and the
+SRAMs' library cells. A synthesis that flattens with a separator other than
+``.`` renames the gate, and the generated clock must follow.
+
+Power feed
+----------
+
+The top is fed from micro-bumps over the whole die, which land on the M9
+mesh. Sign-off takes one source a bump, at its centre.
+
+- Bumps stand in columns 20 um apart, from x = 12.5 um. The columns
+  alternate between VDD (x = 12.5 + 40k um) and VSS (20 um east of each VDD
+  column).
+- Along a column the bumps are 30 um apart, centred on the die's height:
+  VDD bumps at y = 21 to 261 um and VSS bumps at y = 36 to 246 um.
+  Neighbouring columns are therefore offset by 15 um, and the nearest bumps
+  stand 25 um apart.
+- Pads are 12 um wide. On the 423 x 282 um die that gives 99 VDD and 80 VSS
+  bumps, which ``signoff/pse_top.toml`` lists.
+- Under each column the mesh has one M9 strap of the column's rail, centred
+  on it and as wide as the pad. Each source lies on that strap's centre
+  line, and sign-off takes it as a square of the strap's width.
+
+The numbers follow from the drop budget. The top may lose 1.5% of the supply
+from the bumps to the lanes' M6 pins and the SRAMs. On this kit a mesh fed
+by bumps 50 um apart on each rail, with the pad's full width on the straps,
+read 1.3% at 1.6 W/mm2 (sign-off tool notes, closing, asap7 at size), and
+the drop scales with the area that each bump feeds. Here a VDD bump feeds
+1,200 um2 and a VSS bump 1,490 um2, against 2,500 um2, which gives about
+0.8% on VSS at 1.6 W/mm2.
+
+We expect about 155 mW over the die's 0.119 mm2 (1.3 W/mm2). A synthesized
+lane draws 22 mW at the typical corner with a tenth of its nets switching,
+half of it in its SRAMs, and about 27 mW with its clock tree. The top should
+draw about 45 mW, 30 mW of it in its SRAMs. Over a lane the density reaches
+2.1 W/mm2, which puts the drop on VSS there at about 1.0%. Each bump carries
+under 5 mA.
+
+The lanes are fed at their own M6 pins, and their 1.0% share of the drop
+is judged at the lane's level. When the outline changes, the columns keep
+their x positions from the die's west edge and the rows are centred again.

@@ -1,0 +1,71 @@
+include = "signoff/pse_lane.limits.toml"
+design = "designs/pse_lane.json"
+
+# Every path the flow writes for this level
+[vars]
+out = "build/pse_lane"
+
+[files]
+synth = "$out/1_synth.v"
+def = "$out/final.def"
+gds = "$out/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/pse_lane/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pse_lane/shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and chained by location after placement, so only the layout has them"
+
+# PORT BUDGETS
+# Derived from the four placed contexts in doc/constraints.rst
+[[timing.port]]
+name = ["fill_*", "cfg_*", "rec_credit"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.3]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["scan_en", "test_mode", "scan_in"]
+modes = ["func"]
+input_ns = [0.0, 0.55]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["rec_valid", "rec_data", "slot_*", "evt_*", "scan_out"]
+modes = ["func"]
+output_ns = [0.0, 0.6]
+load_ff = 10
+
+[[timing.port]]
+name = ["clk"]
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
