@@ -1,0 +1,67 @@
+# TOOLS
+SYNTH_TOOL ?= gatesyn
+PNR_TOOL ?= laypnr
+SIM_TOOL ?= poppy
+EQ_TOOL ?= eqcheck
+
+TOOLS_DIR := tools
+BUILD ?= build
+FLOW_THREADS ?= 4
+export FLOW_THREADS
+export FLOW_HOOKS := $(CURDIR)/$(TOOLS_DIR)/hooks/pnr.tcl
+
+# LAYOUT STEPS
+# $(call pnr_step,LEVEL,SCRIPT,LOG)
+pnr_step = LEVEL=$(1) $(PNR_TOOL) -no_init -no_splash -exit $(2) > $(3) 2>&1
+
+# SYNTHESIS
+# $(call synthesize,LEVEL): the level's variables from flow/flow.mk
+# (LEVEL_TOP, _SDC, _SOURCES, _VT, _MACRO_LIBS, _MACRO_LEFS, _BLACKBOXES)
+synthesize = (rm -rf $(BUILD)/$(1)/synth && mkdir -p $(BUILD)/$(1)/synth && \
+  SYNTH_VT="$($(1)_VT)" SYNTH_MACRO_LIBS="$($(1)_MACRO_LIBS)" SYNTH_MACRO_LEFS="$($(1)_MACRO_LEFS)" \
+  SYNTH_BLACKBOXES="$($(1)_BLACKBOXES)" SYNTH_THREADS=$(FLOW_THREADS) \
+  $(SYNTH_TOOL) $(TOOLS_DIR)/synth.tcl $($(1)_TOP) $(BUILD)/$(1)/synth $($(1)_SDC) $($(1)_SOURCES) \
+  > $(BUILD)/$(1)/synth/synth.log 2>&1)
+
+SYNTH_SCRIPTS := $(TOOLS_DIR)/synth.tcl
+PNR_HOOKS := $(TOOLS_DIR)/hooks/pnr.tcl
+
+# EQUIVALENCE
+# The netlist at the end of the placement flow against the RTL. Scan shift is
+# held off, and the scan outputs, which the RTL ties low, leave both sides.
+EQ_DIR = $(abspath $(BUILD))/$(1)/equivalence
+eq_libs = $(foreach lib,$(call level_libs,$(1),SS),--lib $(lib))
+
+$(BUILD)/%/equivalence/ref.v: $(BUILD)/%/1_synth.v
+	@mkdir -p $(dir $@)
+	$(SYNTH_TOOL) ref --top $($*_TOP) $(call eq_libs,$*) --remove-port scan_out \
+	  -o $@ $(foreach box,$($*_BLACKBOXES),--blackbox $(box)) $($*_SOURCES) -y rtl \
+	  > $(dir $@)ref.log 2>&1
+
+$(BUILD)/%/equivalence/pass: $(BUILD)/%/equivalence/ref.v $(BUILD)/%/5_stitch.odb
+	python3 $(TOOLS_DIR)/eqcheck/prepare.py --job $(call EQ_DIR,$*)/job --top $($*_TOP) \
+	  --ref $< --netlist $(BUILD)/$*/5_stitch.v --stages $(BUILD)/$*/synth/stages \
+	  $(call eq_libs,$*) --clock clk --const scan_en=0 --remove-port scan_out \
+	  --threads $(FLOW_THREADS) --wall 600
+	cd $(call EQ_DIR,$*)/job && $(EQ_TOOL) --config job.yaml > run.log 2>&1; \
+	  status=$$?; tail -3 run.log; test $$status -eq 0
+	touch $@
+
+.PRECIOUS: $(BUILD)/%/equivalence/ref.v
+
+FORCE:
+
+# VERSIONS
+# Every stage counts the versions among its inputs: the file changes only
+# when a tool does.
+TOOL_VERSIONS := $(BUILD)/tool_versions.txt
+
+$(TOOL_VERSIONS): FORCE
+	@mkdir -p $(dir $@)
+	@{ $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; $(SIM_TOOL) --version; $(EQ_TOOL) --version; } > $@.new 2>&1
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+tool-versions: $(TOOL_VERSIONS)
+	@cat $(TOOL_VERSIONS)
+
+.PHONY: tool-versions
