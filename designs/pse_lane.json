@@ -1,0 +1,92 @@
+{
+  "top": "pse_lane",
+  "files": [
+    "rtl/pse_sram_256x64.sv",
+    "rtl/pse_clock_gate.sv",
+    "rtl/pse_round_robin.sv",
+    "rtl/pse_page_bank.sv",
+    "rtl/pse_fill_port.sv",
+    "rtl/pse_bank_arbiter.sv",
+    "rtl/pse_read_crossbar.sv",
+    "rtl/pse_lp_walker.sv",
+    "rtl/pse_cursor.sv",
+    "rtl/pse_predicate.sv",
+    "rtl/pse_result_packer.sv",
+    "rtl/pse_lane_config.sv",
+    "rtl/pse_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "pse_tb",
+    "files": [
+      "rtl/pse_sram_256x128.sv",
+      "rtl/pse_clock_divider.sv",
+      "rtl/pse_reset_sync.sv",
+      "rtl/pse_ingest.sv",
+      "rtl/pse_ingest_buffer.sv",
+      "rtl/pse_distributor.sv",
+      "rtl/pse_lane_station.sv",
+      "rtl/pse_merge.sv",
+      "rtl/pse_result_buffer.sv",
+      "rtl/pse_regs.sv",
+      "rtl/pse_config.sv",
+      "rtl/pse_counters.sv",
+      "rtl/pse_top.sv",
+      "tb/models/ICGx1_ASAP7_75t_R.sv",
+      "tb/models/fakeram_256x64.sv",
+      "tb/models/fakeram_256x128.sv",
+      "model/pse_model.sv",
+      "tb/pse_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "instance": "dut.u_lane0",
+    "seconds": 15,
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure +seed=2",
+      "+test=boundary +seed=3",
+      "+test=replay +seed=4",
+      "+test=commit +seed=5",
+      "+test=reset +seed=6",
+      "+test=framing +seed=7",
+      "+test=random +seed=8 +verilator+rand+reset+2",
+      "+test=random +seed=9 +verilator+rand+reset+2",
+      "+test=protocol +seed=10"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/pse_model.sv",
+  "macros": [
+    {
+      "name": "fakeram_256x64",
+      "model": [
+        "tb/models/fakeram_256x64.sv"
+      ]
+    }
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/pse_lane/setup.tcl",
+    "sdc": [
+      "constraints/pse_lane/func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,179 @@
+BUILD ?= build
+FLOW_LIB := flow/lib
+KIT := $(FLOW_HOME)/platforms/asap7
+LEVEL ?= pse_lane
+FLOW_LEVELS := pse_lane pse_top
+
+# LEVELS
+pse_lane_TOP := pse_lane
+pse_lane_SDC := constraints/pse_lane/func.sdc
+pse_lane_SOURCES := rtl/pse_lane.sv
+pse_lane_VT := LVT RVT
+pse_lane_MACRO_LIBS := $(KIT)/lib/NLDM/fakeram_256x64.lib
+pse_lane_MACRO_LEFS := $(KIT)/lef/fakeram_256x64.lef
+pse_lane_BLACKBOXES :=
+
+LANE_VIEWS := $(BUILD)/pse_lane/views
+pse_top_TOP := pse_top
+pse_top_SDC := constraints/pse_top/func.sdc
+pse_top_SOURCES := rtl/pse_top.sv
+pse_top_VT := LVT RVT
+pse_top_MACRO_LIBS := $(KIT)/lib/NLDM/fakeram_256x128.lib $(LANE_VIEWS)/pse_lane_SS.lib
+pse_top_MACRO_LEFS := $(KIT)/lef/fakeram_256x128.lef $(LANE_VIEWS)/pse_lane.lef
+pse_top_BLACKBOXES := pse_lane
+pse_top_FAST_LIBS := $(LANE_VIEWS)/pse_lane_FF.lib
+
+# Standard cells of a corner in the level's flavours, then its macros
+level_libs = $(foreach vt,$($(1)_VT),\
+  $(KIT)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(2)_nldm_220122.lib.gz \
+  $(KIT)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_$(2)_nldm_211120.lib.gz \
+  $(KIT)/lib/NLDM/asap7sc7p5t_AO_$(vt)_$(2)_nldm_211120.lib.gz \
+  $(KIT)/lib/NLDM/asap7sc7p5t_OA_$(vt)_$(2)_nldm_211120.lib.gz \
+  $(KIT)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(2)_nldm_220123.lib) \
+  $($(1)_MACRO_LIBS)
+
+# CONTENT HASHES
+# A stage runs again when the content of an input changes, not its date. Its
+# hash file holds the sums of its inputs and is replaced only when they differ.
+define content_hash
+	@mkdir -p $(dir $@)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# $(call run_stage,LEVEL,SCRIPT,STAGE)
+define run_stage
+	@mkdir -p $(BUILD)/$(1)/logs
+	@start=$$(date +%s); \
+	if ! $(call pnr_step,$(1),$(FLOW_LIB)/$(2).tcl,$(BUILD)/$(1)/logs/$(3).log); then \
+	  tail -25 $(BUILD)/$(1)/logs/$(3).log; exit 1; fi; \
+	echo "$(1) $(3) $$(($$(date +%s) - start)) s" | tee -a $(BUILD)/$(1)/logs/times.txt
+endef
+
+FORCE:
+
+COMMON_SCRIPTS := $(FLOW_LIB)/common.tcl $(PNR_HOOKS) $(TOOL_VERSIONS)
+RTL_SOURCES := $(wildcard rtl/*.sv)
+
+# STAGES OF ONE LEVEL
+define level_rules
+$(BUILD)/$(1)/1_synth.hash: $(RTL_SOURCES) $($(1)_SDC) $(SYNTH_SCRIPTS) $(TOOL_VERSIONS) $($(1)_MACRO_LIBS) $($(1)_MACRO_LEFS) FORCE
+	$$(call content_hash,$$(filter-out FORCE,$$^))
+
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.hash
+	@mkdir -p $(BUILD)/$(1)/logs; start=$$$$(date +%s); \
+	if ! $$(call synthesize,$(1)); then tail -25 $(BUILD)/$(1)/synth/synth.log; exit 1; fi; \
+	echo "$(1) 1_synth $$$$(($$$$(date +%s) - start)) s" | tee -a $(BUILD)/$(1)/logs/times.txt
+	cp $(BUILD)/$(1)/synth/netlist.v $$@
+
+$(BUILD)/$(1)/2_floorplan.hash: $(BUILD)/$(1)/1_synth.v $(COMMON_SCRIPTS) $(FLOW_LIB)/floorplan.tcl \
+    $(FLOW_LIB)/outline.tcl $(addprefix flow/$(1)/,setup.tcl floorplan.tcl pins.tcl pdn.tcl) \
+    $($(1)_SDC) $($(1)_MACRO_LEFS) FORCE
+	$$(call content_hash,$$(filter-out FORCE,$$^))
+
+$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/2_floorplan.hash
+	$$(call run_stage,$(1),floorplan,2_floorplan)
+
+$(BUILD)/$(1)/3_scan.hash: $(BUILD)/$(1)/2_floorplan.odb $(COMMON_SCRIPTS) $(FLOW_LIB)/scan_swap.tcl \
+    flow/$(1)/setup.tcl $($(1)_SDC) FORCE
+	$$(call content_hash,$$(filter-out FORCE,$$^))
+
+$(BUILD)/$(1)/3_scan.odb: $(BUILD)/$(1)/3_scan.hash
+	$$(call run_stage,$(1),scan_swap,3_scan)
+
+$(BUILD)/$(1)/4_place.hash: $(BUILD)/$(1)/3_scan.odb $(COMMON_SCRIPTS) $(FLOW_LIB)/place.tcl \
+    flow/$(1)/setup.tcl $($(1)_SDC) FORCE
+	$$(call content_hash,$$(filter-out FORCE,$$^))
+
+$(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/4_place.hash
+	$$(call run_stage,$(1),place,4_place)
+
+$(BUILD)/$(1)/5_stitch.hash: $(BUILD)/$(1)/4_place.odb $(COMMON_SCRIPTS) $(FLOW_LIB)/scan_stitch.tcl \
+    flow/$(1)/setup.tcl $($(1)_SDC) FORCE
+	$$(call content_hash,$$(filter-out FORCE,$$^))
+
+$(BUILD)/$(1)/5_stitch.odb: $(BUILD)/$(1)/5_stitch.hash
+	$$(call run_stage,$(1),scan_stitch,5_stitch)
+
+$(BUILD)/$(1)/6_repair.hash: $(BUILD)/$(1)/5_stitch.odb $(COMMON_SCRIPTS) $(FLOW_LIB)/repair.tcl \
+    flow/$(1)/setup.tcl flow/$(1)/eco.tcl $($(1)_SDC) FORCE
+	$$(call content_hash,$$(filter-out FORCE,$$^))
+
+$(BUILD)/$(1)/6_repair.odb: $(BUILD)/$(1)/6_repair.hash
+	$$(call run_stage,$(1),repair,6_repair)
+
+$(BUILD)/$(1)/7_clock.hash: $(BUILD)/$(1)/6_repair.odb $(COMMON_SCRIPTS) $(FLOW_LIB)/clock.tcl \
+    flow/$(1)/setup.tcl flow/$(1)/clock.tcl $($(1)_SDC) $($(1)_FAST_LIBS) FORCE
+	$$(call content_hash,$$(filter-out FORCE,$$^))
+
+$(BUILD)/$(1)/7_clock.odb: $(BUILD)/$(1)/7_clock.hash
+	$$(call run_stage,$(1),clock,7_clock)
+
+$(BUILD)/$(1)/checks.hash: $(BUILD)/$(1)/4_place.odb $(COMMON_SCRIPTS) $(FLOW_LIB)/checks.tcl $($(1)_SDC) FORCE
+	$$(call content_hash,$$(filter-out FORCE,$$^))
+
+$(BUILD)/$(1)/checks.pass: $(BUILD)/$(1)/checks.hash
+	$$(call run_stage,$(1),checks,checks)
+	touch $$@
+
+# Files that a stage writes beside its database
+$(BUILD)/$(1)/2_floorplan.def: $(BUILD)/$(1)/2_floorplan.odb ;
+$(BUILD)/$(1)/5_stitch.v: $(BUILD)/$(1)/5_stitch.odb ;
+$(BUILD)/$(1)/6_repair.def $(BUILD)/$(1)/6_repair.v: $(BUILD)/$(1)/6_repair.odb ;
+$(BUILD)/$(1)/7_clock.def: $(BUILD)/$(1)/7_clock.odb ;
+
+synth-$(1): $(BUILD)/$(1)/1_synth.v
+floorplan-$(1): $(BUILD)/$(1)/2_floorplan.odb
+place-$(1): $(BUILD)/$(1)/6_repair.odb
+clock-$(1): $(BUILD)/$(1)/7_clock.odb
+equivalence-$(1): $(BUILD)/$(1)/equivalence/pass
+
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) clock-$(1) equivalence-$(1)
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
+
+# LANE VIEWS FOR THE TOP
+# One run a corner, from the constraints without a driving cell, after
+# the lane's clock tree
+$(BUILD)/pse_lane/views.hash: $(BUILD)/pse_lane/7_clock.odb $(COMMON_SCRIPTS) $(FLOW_LIB)/views.tcl \
+    $(pse_lane_SDC) FORCE
+	$(call content_hash,$(filter-out FORCE,$^))
+
+define lane_view
+$(LANE_VIEWS)/pse_lane_$(1).lib: export VIEW_CORNER = $(1)
+$(LANE_VIEWS)/pse_lane_$(1).lib: export TIMING_VIEW = 1
+$(LANE_VIEWS)/pse_lane_$(1).lib: $(BUILD)/pse_lane/views.hash
+	$$(call run_stage,pse_lane,views,views_$(1))
+endef
+
+$(foreach corner,SS TT FF,$(eval $(call lane_view,$(corner))))
+
+$(LANE_VIEWS)/pse_lane.lef: $(LANE_VIEWS)/pse_lane_SS.lib
+
+lane-views: $(LANE_VIEWS)/pse_lane.lef $(LANE_VIEWS)/pse_lane_TT.lib $(LANE_VIEWS)/pse_lane_FF.lib
+
+# Sign-off times the placed top with the lane's views of every corner
+place-pse_top: lane-views
+
+# TARGETS
+ci-flow: $(BUILD)/pse_top/1_synth.v $(BUILD)/pse_lane/checks.pass $(BUILD)/pse_lane/equivalence/pass
+
+# FLOORPLAN AND SCAN CHECK
+# check-floorplan-bad swaps one pin with its neighbour in a copy of the placed
+# DEF and passes only if the check then fails.
+MOVED_PIN ?= clk
+CHECK_INPUTS = $(BUILD)/$(LEVEL)/6_repair.odb $(if $(filter pse_top,$(LEVEL)),$(LANE_VIEWS)/pse_lane.lef)
+
+check-floorplan: $(CHECK_INPUTS)
+	python3 flow/check_floorplan.py --level $(LEVEL) --build $(BUILD)
+
+check-floorplan-bad: $(CHECK_INPUTS)
+	python3 flow/check_floorplan.py --level $(LEVEL) --build $(BUILD) \
+	  --write-moved-pin $(MOVED_PIN) $(BUILD)/$(LEVEL)/reports/moved_pin.def
+	@if python3 flow/check_floorplan.py --level $(LEVEL) --build $(BUILD) \
+	    --def $(BUILD)/$(LEVEL)/reports/moved_pin.def > $(BUILD)/$(LEVEL)/reports/moved_pin.txt; then \
+	  echo "check-floorplan passed a DEF with $(MOVED_PIN) moved"; exit 1; \
+	else grep FAIL $(BUILD)/$(LEVEL)/reports/moved_pin.txt; echo "check-floorplan failed on the moved pin, as it must"; fi
+
+.PHONY: FORCE lane-views ci-flow check-floorplan check-floorplan-bad

@@ -1,0 +1,2 @@
+# SETUP REPAIR
+repair_timing -setup -setup_margin $flow(setup_margin)

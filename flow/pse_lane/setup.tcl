@@ -1,0 +1,38 @@
+# DESIGN
+set flow(top) pse_lane
+set flow(vt) {L R}
+set flow(corners) SS                   ;# placement times the slow corner alone
+
+set flow(macro_lefs) [list $platform/lef/fakeram_256x64.lef]
+set flow(macro_libs) [dict create \
+  SS [list $platform/lib/NLDM/fakeram_256x64.lib] \
+  TT [list $platform/lib/NLDM/fakeram_256x64.lib] \
+  FF [list $platform/lib/NLDM/fakeram_256x64.lib]]
+
+# CONSTRAINTS
+set flow(sdc) $flow_root/constraints/pse_lane/func.sdc
+set flow(dont_use) {DFFHQx4_* DFFLQ* *x1p*_ASAP7_* *xp*_ASAP7_*}
+
+# FLOORPLAN
+set flow(utilization) 0.54
+set flow(site) asap7sc7p5t
+set flow(core_margin) 1.08               ;# four rows between core and die
+set flow(macro_halo) 1.08
+set flow(tap_distance) 25
+set flow(tap_cell) TAPCELL_ASAP7_75t_R
+
+# ROUTING
+set flow(signal_layers) M2-M6
+set flow(clock_layers) M4-M6
+set flow(pin_layers) {M5 M3}
+
+# PLACEMENT
+set flow(place_density) 0.62
+
+# SCAN
+set flow(scan_chains) 4
+set flow(scan_not_last) {}
+set flow(scan_enable_buffer) BUFx4f_ASAP7_75t_L
+set flow(port_buffer) BUFx4f_ASAP7_75t_L
+set flow(setup_margin) 0
+set flow(macro_orients) {R0 MY}

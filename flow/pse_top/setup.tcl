@@ -1,0 +1,42 @@
+# DESIGN
+set flow(top) pse_top
+set flow(vt) {L R}
+set flow(corners) SS                   ;# placement times the slow corner alone
+
+set lane_views $flow_root/build/pse_lane/views
+set flow(macro_lefs) [list $platform/lef/fakeram_256x128.lef $lane_views/pse_lane.lef]
+set flow(macro_libs) [dict create \
+  SS [list $platform/lib/NLDM/fakeram_256x128.lib $lane_views/pse_lane_SS.lib] \
+  TT [list $platform/lib/NLDM/fakeram_256x128.lib $lane_views/pse_lane_TT.lib] \
+  FF [list $platform/lib/NLDM/fakeram_256x128.lib $lane_views/pse_lane_FF.lib]]
+
+# CONSTRAINTS
+set flow(sdc) $flow_root/constraints/pse_top/func.sdc
+set flow(dont_use) {DFFHQx4_* DFFLQ* *x1p*_ASAP7_* *xp*_ASAP7_*}
+
+# FLOORPLAN
+set flow(utilization) 0.54
+set flow(site) asap7sc7p5t
+set flow(core_margin) 2.16
+set flow(macro_halo) 1.08
+set flow(tap_distance) 25
+set flow(tap_cell) TAPCELL_ASAP7_75t_R
+
+# ROUTING
+set flow(signal_layers) M2-M7
+set flow(clock_layers) M4-M7
+set flow(pin_layers) {M5 M3}
+
+# PLACEMENT
+set flow(place_density) 0.62
+set flow(port_buffer) BUFx4f_ASAP7_75t_L
+set flow(setup_margin) 0
+
+# SCAN
+# Chain i runs through lane i/4's chain i%4, then a share of the top's flops
+set flow(scan_chains) 16
+set flow(scan_blocks) {u_lane0 u_lane1 u_lane2 u_lane3}
+set flow(scan_block_chains) 4
+set flow(scan_not_last) {u_core_reset_sync.stage1_n* u_axi_reset_sync.stage1_n*}
+set flow(scan_enable_buffer) BUFx4f_ASAP7_75t_L
+set flow(macro_orients) {R0 MY}
