@@ -212,7 +212,7 @@ module pse_ingest (
   assign queue_level   = 5'(queue_count_q) + 5'(pushes);
   assign slot_ok       = (slot_busy_next != 4'hf) | (open_next & !last_word_due);
   assign queue_ok      = queue_level <= (ready_q ? 5'd4 : 5'd6);
-  assign ready_next    = (open_next | admit) & slot_ok & queue_ok;
+  assign ready_next    = ((open_next & !last_word_due) | admit) & slot_ok & queue_ok;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
