@@ -65,3 +65,7 @@ tool-versions: $(TOOL_VERSIONS)
 	@cat $(TOOL_VERSIONS)
 
 .PHONY: tool-versions
+
+# SIMULATION
+# $(call sim_run,FILE_LIST,TOP,SEED,PLUSARGS): one run, four-state, from a random start state
+sim_run = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) --two-state=random:$(3) $(4)
