@@ -238,9 +238,14 @@ answer ``SLVERR`` with no effect while the core is in reset.
      - [15:0] bits 47:32 of counter i as of the last ``COUNT_LO`` read of
        any counter.
 
-Reset values of the read-write registers are 0. Every other address answers
-``SLVERR`` to reads and writes, and so does a write to a read-only register.
-Neither has an effect.
+Reset values of the read-write registers are 0. Bits that a register does
+not define read 0 and ignore writes. Every other address answers ``SLVERR``
+to reads and writes, and so does a write to a read-only register. Neither has
+an effect.
+
+A core-side access answers ``SLVERR`` when its address handshake completes
+while ``STATUS`` bit 0 is set, that is from the second ``clk`` edge after
+``rst_n`` falls to the second edge after it rises.
 
 Field descriptor (``FIELD_A``, ``FIELD_B``):
 
@@ -348,13 +353,16 @@ commit copies them into the active configuration. A write of 1 to
 ``COMMIT``:
 
 1. answers ``SLVERR`` with no effect if the core is in reset or a commit is
-   already busy, else ``OKAY``. A write with ``wstrb[0]`` low writes 0 to
-   bit 0 and has no effect,
+   already busy, else ``OKAY``. A write of 0 to bit 0, or with ``wstrb[0]``
+   low, answers ``OKAY`` and has no effect, also while a commit is busy, and
+   ``SLVERR`` only during a core reset,
 2. sets commit busy. From this write until the copy, every write to a
    programmed register and every further commit answers ``SLVERR`` with no
    effect,
 3. stops new pages at the next page boundary (``pg_ready`` stays low while
-   no page is open),
+   no page is open). ``pg_ready`` is decided before the word arrives, so a
+   ``pg_first`` inside an open page still opens a page, which runs under the
+   old configuration like every page opened before the copy,
 4. waits until the ingest buffer, the distributor, every lane, every
    lane-to-merge path and the merge are empty (every page opened before the
    commit has its page-end record in the result buffer),
