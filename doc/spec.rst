@@ -390,9 +390,8 @@ offers a transfer while the logic behind it is in reset. A reset takes effect
 at the second ``clk`` (or ``axi_clk``) edge after it falls: transfers can
 still complete at the first two edges, and none completes from the third edge
 after the fall to the second edge after the release. A transfer that
-completes before that is part of the traffic that the reset discards, and
-counting resumes at the third edge after the release. Test mode bypasses both
-synchronizers.
+completes before that is part of the traffic that the reset discards. Test
+mode bypasses both synchronizers.
 
 Both clocks run during either reset. Either reset must be held for at least
 16 ``clk`` cycles, which covers the synchronizer, the longest pipeline
