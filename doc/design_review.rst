@@ -1,0 +1,169 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan, and who worked concrete cases through it. A second
+review of the plan later added the cases R2-1 to R2-5. Each row gives the
+failing case, its severity, the fix now in the specification, and the test or
+run that covers it. A row is closed only when that test or run exists and
+passes. The state of each is kept in the README.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 8 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - ``axi_clk`` took its phase from the AXI reset's release. An
+       interconnect divider one ``clk`` cycle apart left 100 ps for a 900 ps
+       input that STA reported as 1.1 ns, and the AXI reset synchronizer ran
+       on the clock that the same reset stopped.
+     - high
+     - ``axi_clken`` from the SoC clock controller, registered on ``clk``
+       with no reset, enables the clock gate. ``axi_clk`` runs through either
+       reset.
+     - Bench: AXI master clocked from the same ``axi_clken``, AXI traffic
+       during a core reset alone (run ``reset``). STA: ``axi_clken`` budget
+       in the func SDC.
+   * - DR-2
+     - ``prefix_len`` 8, expected lengths [4, 4, 4], predicate on field 2,
+       field 0 of 10 bytes: field 1's header (4) sits where field 2's is
+       predicted, and field 1 was compared as field 2.
+     - high
+     - Every header from 0 up to the field used is checked. A mismatch
+       replays the tuple along its actual headers.
+     - Bench run ``replay`` with this tuple, against the reference
+       model.
+   * - DR-3
+     - Lanes shadowed the configuration at their own page starts, so one
+       schema change in six mixed old and new values inside a page.
+     - medium
+     - Commit register. The commit drains the engine at a page boundary,
+       copies the programmed set in one cycle and sends it to the empty
+       lanes.
+     - Bench run ``commit``: writes without a commit during traffic, and a
+       commit between two streams.
+   * - DR-4
+     - Pages 8 and 9 in lanes 0 and 1 both match at tuple 5, and two equal
+       records leave the merge.
+     - medium
+     - Every record carries the page sequence number and the lane.
+     - Scoreboard matches records by sequence number while pages complete
+       out of order (every run).
+   * - DR-5
+     - Redirect pointers were reported as malformed, and dead pointers with
+       storage returned deleted rows.
+     - medium
+     - Only normal pointers reach cursors. The rest are skipped and counted.
+     - Bench run ``boundary`` with unused, redirect and dead pointers.
+   * - DR-6
+     - After a core reset alone the lanes ran with ``prefix_len`` 0. After an
+       AXI reset alone registers and lanes disagreed.
+     - high
+     - A core reset leaves the engine unconfigured until a commit. An AXI
+       reset leaves the active configuration.
+     - Bench run ``reset``: each reset alone in mid-traffic, then traffic
+       with and without a new commit.
+   * - DR-7
+     - ``lp_off`` 4,064, ``lp_len`` 64 and a field at byte 40 in slot 0
+       reached row 128 of slot 1. ``pd_lower`` 0 gave 16,000 line pointers.
+     - medium
+     - Header and line-pointer bounds are checked, and bank addresses come
+       only from checked 12-bit offsets.
+     - Bench run ``boundary``: each bound, and one either side.
+   * - DR-8
+     - A core reset in mid-page lost a word, and counting words misframed
+       every later page.
+     - medium
+     - ``pg_first`` and ``pg_last`` frame pages. Words after a reset open a
+       framing-error page until the next ``pg_first``.
+     - Bench run ``reset`` at several words of a page, and ``framing``.
+   * - DR-9
+     - ``pg_ready`` stayed high through the cycle in which ``rst_n`` fell, so
+       the buffer manager counted a word that the ingest dropped.
+     - medium
+     - Every ready and valid output is gated by its domain's synchronizer
+       output. See R2-4 for the synchronizer.
+     - Bench assertion: no handshake from the second edge after a reset
+       falls until it ends. Resets that fall in mid-cycle at every port.
+   * - DR-10
+     - The lane budget equalled the 144-cycle target. Three cursors at
+       43-byte tuples gave 146.5 cycles a page.
+     - high
+     - 560 cycles a lane page, a cursor service time of at most 15.0 cycles
+       and the next header read overlapped with the drain.
+     - ``FIGURE page_cycles`` of the workload run against 144, and the
+       ``CURSORS`` = 3 run at 43-byte tuples in runs/.
+   * - R2-1
+     - A commit copied the registers only after the drain, so a write of 9,
+       or half of a constant, after the commit of 7 went live uncommitted.
+       An AXI reset in that window activated the defaults.
+     - high
+     - From the commit write to the copy, configuration writes and further
+       commits answer ``SLVERR``. The copy takes one cycle. An AXI reset
+       cancels a commit not yet copied.
+     - Bench run ``commit``.
+   * - R2-2
+     - "One cycle ahead" let ``axi_clken`` open the gate one edge late, so
+       ``axi_clk`` rose in antiphase to the interconnect and left 100 ps
+       for a 900 ps input. Simulation and STA both passed.
+     - high
+     - The edges are specified: ``axi_clken`` is launched two ``clk`` edges
+       before each interconnect rising edge and sampled high one edge
+       before it.
+     - Bench: the interconnect clock is made on its own and every AXI
+       output must change only after its rising edges.
+   * - R2-3
+     - The top's IR-drop analysis counted 30 mW of SRAM, while the lanes add
+       48 mW of SRAM and 104,000 cells through the same mesh.
+     - high
+     - Sign-off adds each hardened lane's power from the lane's own run to
+       the top's analysis. The mesh is sized for the full load.
+     - The top's ``ir`` check in the whole sign-off run (not run yet).
+   * - R2-4
+     - Asynchronous assertion of a reset changed port gating and SLVERR
+       decisions inside the setup window of live registers in the other
+       domain, unseen by STA.
+     - high
+     - Both synchronizers pass assertion as well as release, with no
+       asynchronous clear. Their outputs reset the domain and gate its
+       ports.
+     - Bench run ``reset`` with resets falling in mid-cycle. Crossing check
+       in sign-off.
+   * - R2-5
+     - After a reset in mid-page, the tail of the page took no number, so
+       the host credited every later match to the preceding page. A page
+       failing the length check gave no page-end record.
+     - medium
+     - Numbering restarts at 0 at a core reset. Every page with an accepted
+       word gets one number and one page-end record with a status.
+     - Bench runs ``reset`` and ``framing``.
+
+Notes that are not faults of the plan
+-------------------------------------
+
+- The kit's SRAM models OR each write into the old word and give X on the
+  cycle after one without ``ce_in``. The project has its own models, and the
+  bench reuses every page slot and result entry many times.
+- In the flow's own timing, a register behind a clock gate whose test enable
+  is held at 1 is left untimed, so shift-mode hold repair can be missed. The
+  flow's SDC leaves ``scan_en`` and ``test_mode`` free, and sign-off's shift
+  mode holds them.
+- The page path's stages are counted in edges after the read edge.
+
+Checked and found consistent
+----------------------------
+
+Area and die size at 54%, SRAM sizes and pin edges, pin counts on the lane
+and die edges, the refresh buffering (a 3-page surplus against 2.8 pages
+drained during a pause), the parity banking of both buffers, merge and DMA
+load at 78%, and scan chain lengths. Not checked by the review: static IR
+drop and its split, clock insertion and skew figures, and hold at the lane
+boundary.
