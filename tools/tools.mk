@@ -67,5 +67,9 @@ tool-versions: $(TOOL_VERSIONS)
 .PHONY: tool-versions
 
 # SIMULATION
-# $(call sim_run,FILE_LIST,TOP,SEED,PLUSARGS): one run, four-state, from a random start state
-sim_run = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) --two-state=random:$(3) $(4)
+# $(call sim_run,FILE_LIST,TOP,SEED,PLUSARGS): one four-state run, from X
+sim_run = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) $(4)
+# The same from a random two-state start, as the bench's runs want
+sim_random_run = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) --two-state=random:$(3) $(4)
+# A netlist with the kit's cell models, without their timing blocks
+sim_netlist_run = $(SIM_TOOL) sim -nospecify -f $(1) --top $(2) --seed $(3) $(4)
