@@ -5,6 +5,8 @@ include tools/tools.mk
 include flow/flow.mk
 include tb/bench.mk
 include model/murphi/model.mk
+include checks/checks.mk
+-include checks/flat.mk
 
 .DEFAULT_GOAL := test
 

@@ -478,7 +478,8 @@ before any logic, except ``rst_n``, ``scan_en`` and ``test_mode``.
    * - ``rec_credit``
      - in
      - 1
-     - One merge FIFO entry freed. The lane starts with four credits.
+     - One merge FIFO entry freed, high for one cycle after the merge's
+       grant of this lane. The lane starts with four credits.
    * - ``cfg_valid``
      - in
      - 1

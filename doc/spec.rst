@@ -384,7 +384,8 @@ Resets
 
 Each domain has its own reset. Each passes through a two-stage synchronizer
 on its own clock, assertion as well as release, with no asynchronous clear.
-The synchronizer output is the reset of every register in its domain and
+The synchronizer output is the reset of every control register in its domain
+(valid bits, state, counters and credits; payload registers have none) and
 gates every valid and ready output of the domain, so no port accepts or
 offers a transfer while the logic behind it is in reset. A reset takes effect
 at the second ``clk`` (or ``axi_clk``) edge after it falls: transfers can
@@ -457,12 +458,13 @@ It must be at most 144.
 Latency
 -------
 
-Page path: from the ``clk`` edge that captures the ingest SRAM read address
-to the edge that writes the word into the farthest lane's bank, at most 7
-cycles. Counting edges after the read edge: the distributor output register
-captures the SRAM data at edge 1, a station at edge 2, the lane's ``fill_``
-input register at edge 3, the fill port register at edge 4, and the bank
-write at edge 5. Two cycles are spare for a second station.
+Page path: from the ``clk`` edge at which the ingest SRAM samples its read
+address to the edge that writes the word into the farthest lane's bank, at
+most 7 cycles. Counting edges after the read edge: the distributor output
+register captures the SRAM data at edge 1, the lane's station at edge 2, the
+lane's ``fill_`` input register at edge 3, the page bank's SRAM input
+register at edge 4, and the bank write at edge 5. Two cycles are spare for a
+second station.
 
 Merge: the arbiter's grant and the 128-bit select from the FIFO heads to the
 result buffer's write register complete in one cycle. The lane-to-merge
@@ -495,7 +497,9 @@ DFT
 ---
 
 Full scan. Each lane has four chains on ``scan_in[3:0]`` and
-``scan_out[3:0]``. The top has 16 chains, each a lane chain followed by a
+``scan_out[3:0]``. ASAP7's scan flop has only an inverted output, so every
+stage inverts and a chain's polarity follows its length and the inverters on
+its path. The top has 16 chains, each a lane chain followed by a
 share of the top's flops, so chains are about equal. Reset synchronizers are
 bypassed by ``test_mode``. Functional clock gates take ``scan_en`` on their
 test enable, and the AXI clock gate takes ``test_mode``. No chain ends on a

@@ -44,11 +44,11 @@ $(BENCH_DIR)/verilator/bench: $(BENCH_SOURCES) $(BENCH_INCLUDES) design.json
 bench-verilator: $(BENCH_DIR)/verilator/bench $(BENCH_DIR)/plusargs.txt
 	@$(call bench_runs,$(BENCH_DIR)/verilator,$(BENCH_DIR)/verilator/bench $$plusargs +period_ns=1)
 
-# The second simulator's command line is sim_run in tools/tools.mk
+# The second simulator's command line is sim_random_run in tools/tools.mk
 bench-simulator: $(BENCH_DIR)/sources.f $(BENCH_DIR)/plusargs.txt
 	@mkdir -p $(BENCH_DIR)/simulator
-	@test -n '$(value sim_run)' || { echo "sim_run is not defined by tools/tools.mk"; exit 1; }
-	@$(call bench_runs,$(BENCH_DIR)/simulator,$(call sim_run,$(BENCH_DIR)/sources.f,pse_tb,$$number,$$plusargs +period_ns=1))
+	@test -n '$(value sim_random_run)' || { echo "sim_random_run is not defined by tools/tools.mk"; exit 1; }
+	@$(call bench_runs,$(BENCH_DIR)/simulator,$(call sim_random_run,$(BENCH_DIR)/sources.f,pse_tb,$$number,$$plusargs +period_ns=1))
 
 bench: bench-verilator bench-simulator
 
