@@ -17,8 +17,8 @@ include checks/checks.mk
 test: function ci-flow early check-placed
 
 function:
-	$(SIGNOFF) run signoff/pse_lane.toml --only lock,design,bench --out $(BUILD)/ci/pse_lane
-	$(SIGNOFF) run signoff/pse_top.toml --only lock,design,bench,mutants --out $(BUILD)/ci/pse_top
+	$(SIGNOFF) run signoff/pse_lane.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/pse_lane
+	$(SIGNOFF) run signoff/pse_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/pse_top
 
 early: $(BUILD)/pse_lane/6_repair.def $(BUILD)/pse_top/1_synth.v
 	$(SIGNOFF) run signoff/pse_lane.toml --early $(BUILD)/pse_lane/6_repair.def --out $(BUILD)/ci/early_lane
