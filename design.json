@@ -59,7 +59,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 15,
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
       "+test=backpressure +seed=2",

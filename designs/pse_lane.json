@@ -53,7 +53,7 @@
     "inc": [],
     "data": [],
     "instance": "dut.u_lane0",
-    "seconds": 15,
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
       "+test=backpressure +seed=2",

@@ -244,8 +244,8 @@ to reads and writes, and so does a write to a read-only register. Neither has
 an effect.
 
 A core-side access answers ``SLVERR`` when its address handshake completes
-while ``STATUS`` bit 0 is set, that is from the second ``clk`` edge after
-``rst_n`` falls to the second edge after it rises.
+at any edge from the third ``clk`` edge after ``rst_n`` falls through the
+second edge after it rises, the edges at which ``STATUS`` bit 0 reads set.
 
 Field descriptor (``FIELD_A``, ``FIELD_B``):
 
@@ -359,10 +359,12 @@ commit copies them into the active configuration. A write of 1 to
 2. sets commit busy. From this write until the copy, every write to a
    programmed register and every further commit answers ``SLVERR`` with no
    effect,
-3. stops new pages at the next page boundary (``pg_ready`` stays low while
-   no page is open). ``pg_ready`` is decided before the word arrives, so a
-   ``pg_first`` inside an open page still opens a page, which runs under the
-   old configuration like every page opened before the copy,
+3. stops new pages at the next page boundary. ``pg_ready`` is decided ahead
+   of the word, so a page whose first word is taken at the edge right after
+   the COMMIT write handshake, or a ``pg_first`` inside an open page, still
+   opens a page, which runs under the old configuration like every page
+   opened before the copy. From the second edge after the write on,
+   ``pg_ready`` stays low while no page is open until the copy,
 4. waits until the ingest buffer, the distributor, every lane, every
    lane-to-merge path and the merge are empty (every page opened before the
    commit has its page-end record in the result buffer),
@@ -372,6 +374,9 @@ commit copies them into the active configuration. A write of 1 to
    configuration word, whose path is shorter. Commit busy covers the whole of this step, so a
    write during the broadcast also answers ``SLVERR``, and busy and
    configured are never both low after a commit was taken.
+
+With ``res_ready`` high, every page opened before a commit has left on
+``res_`` before ``STATUS`` shows the commit done.
 
 An AXI reset during steps 2 to 4 cancels the commit. The active
 configuration and the configured bit stay as they were, and pages are
@@ -415,7 +420,10 @@ Requests that meet
        gap of one cycle.
    * - Several lanes with a free slot
      - The distributor picks the next lane in rotation after the last one
-       it served.
+       it served, and the last one again when only it has a free slot. The
+       rotation's start after a core reset is left open. Pages go to lanes
+       in sequence-number order, so each lane ends its pages in that
+       order.
 
 Lane partition ports
 --------------------

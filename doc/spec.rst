@@ -371,6 +371,11 @@ taken. A cursor takes a new tuple only when none of its reads is in flight.
 ``slot_release`` is raised in the cycle the page-end record leaves on
 ``rec_valid``.
 
+The bank arbiter's rotation, the readers' wait bounds and the longest gap
+between retires change only timing inside a lane, and the engine keeps up
+with the input with or without them. They are checked by the cursor
+pipeline model, not at the ports.
+
 Cursor service time
 ~~~~~~~~~~~~~~~~~~~
 

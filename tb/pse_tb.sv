@@ -122,13 +122,10 @@ module pse_tb;
 
   localparam record_t LANE_MASK = 128'h30;
 
-  // Cycles around a reset edge in which a crossing may still see either state
-  localparam int RESET_MARGIN = 8;
-
-  // Cycles after a commit's write handshake in which a page may still open under the old
-  // configuration. pg_ready is decided two edges ahead, and the commit reaches the ingest
-  // one edge after the handshake.
-  localparam int COMMIT_WINDOW = 8;
+  // A page whose first word is taken this many edges after a commit's write handshake, with
+  // no page open, was admitted before the commit could be seen, because pg_ready is a
+  // register. It runs the old configuration. Later, pg_ready stays low until the copy.
+  localparam int COMMIT_LAG = 1;
 
   // FAILURE
   bit failed = 0;
@@ -165,7 +162,6 @@ module pse_tb;
   bit     core_sync2 = 0;
   bit     axi_sync1 = 0;
   bit     axi_sync2 = 0;
-  longint core_change_cycle = -1000;
   longint core_changes [$];     // edges at which the core synchronizer changed
   bit     core_states [$];      // and whether the core was then in reset
 
@@ -178,7 +174,7 @@ module pse_tb;
     bit           reopened;       // opened by pg_first inside another page
     int           words;
     page_t        bytes;
-    config_t      cfg [2];
+    config_t      cfg [2];        // the configuration the page must run, then the other one
     int           cfg_id [2];
     int           candidates;
     record_t      expected [2][$];
@@ -186,13 +182,13 @@ module pse_tb;
     record_t      got [$];
     int           lane;
     longint       open_cycle;
+    longint       record_cycle;   // edge of the last record received
+    int           longest_gap;
   endclass
 
   page_entry pages [int unsigned];
   page_entry open_page = null;
   bit [31:0] next_seq = 0;
-  int        resolved_seq [$];
-  int        resolved_id [$];
 
   // Configuration as the bench knows it
   bit [31:0] programmed [64];
@@ -206,20 +202,22 @@ module pse_tb;
   bit        commit_tentative = 0;   // the last COMMIT write set commit_pending
   int        config_count = 0;
   longint    commit_cycle [int];     // write handshake of each commit, by configuration
-  bit        commit_taken [int];     // and whether it was answered OKAY
 
   longint    expected_count [COUNTERS];
-  longint    stall_slack [COUNTERS];
   longint    page_ends_seen = 0;
   longint    records_seen = 0;
   longint    last_progress = 0;
   int        idle_refusals = 0;
   int        lane_of [int];          // lane of each ended page since the core reset
+  longint    end_cycle_of [int];     // and the edge of its page-end record
+  int        gap_of [int];           // and the longest gap between its records
+  int        lane_last_seq [int];    // last page ended on each lane
 
   // Workload measurement window, in clk edges
   longint    window_start = -1;
   longint    window_end = -1;
   longint    window_pages = 0;
+  longint    window_words = 0;
 
   // PAGE PORT (buffer manager)
   typedef struct packed {
@@ -275,10 +273,7 @@ module pse_tb;
 
   initial begin
     foreach (programmed[i]) programmed[i] = 0;
-    foreach (expected_count[i]) begin
-      expected_count[i] = 0;
-      stall_slack[i] = 0;
-    end
+    foreach (expected_count[i]) expected_count[i] = 0;
     active_cfg = empty_config();
     pending_cfg = empty_config();
   end
@@ -329,15 +324,13 @@ module pse_tb;
     if (pg_valid && pg_ready) begin
       pg_taken = 1;
       if (judging) ingest_word(pg_first, pg_last, pg_data);
+      if (cycle >= window_start && cycle < window_end) window_words++;
     end
     // An empty, configured engine with no commit under way takes the next page
     if (judging && core_in && configured && !commit_pending && pages.num() == 0 && pg_valid && !pg_ready) idle_refusals++;
     else idle_refusals = 0;
     if (idle_refusals > 16) fail("pg_ready stays low while the engine is empty and configured");
-    if (judging && core_in && pg_valid && !pg_ready) begin
-      expected_count[CNT_PG_STALL]++;
-      if (cycle - core_change_cycle < RESET_MARGIN) stall_slack[CNT_PG_STALL]++;
-    end
+    if (judging && core_in && pg_valid && !pg_ready) expected_count[CNT_PG_STALL]++;
 
     // Result port
     if (judging && core_in && res_hold && !(res_valid && res_data == res_held))
@@ -345,17 +338,13 @@ module pse_tb;
     res_hold = core_in && res_valid && !res_ready;
     res_held = res_data;
     if (res_valid && res_ready && judging) record_received(res_data);
-    if (judging && core_in && res_valid && !res_ready) begin
-      expected_count[CNT_RES_STALL]++;
-      if (cycle - core_change_cycle < RESET_MARGIN) stall_slack[CNT_RES_STALL]++;
-    end
+    if (judging && core_in && res_valid && !res_ready) expected_count[CNT_RES_STALL]++;
 
     // AXI ports, at interconnect edges
-    if (axi_rise && judging) axi_edge(axi_in);
+    if (axi_rise && judging) axi_edge(axi_in, core_in);
 
     // Reset effects, after the edge's transfers
     if (core_was != core_sync2) begin
-      core_change_cycle = cycle;
       core_changes.push_back(cycle);
       core_states.push_back(!core_sync2);
       if (core_changes.size() > 16) begin
@@ -404,10 +393,9 @@ module pse_tb;
     if (first) begin
       bit reopened = open_page != null;
       if (reopened) close_page(1);
-      open_new_page(1);
-      open_page.reopened = reopened;
+      open_new_page(1, reopened);
     end else if (open_page == null) begin
-      open_new_page(0);
+      open_new_page(0, 0);
     end
     if (open_page.words < PAGE_WORDS)
       for (int i = 0; i < 32; i++) open_page.bytes[32 * open_page.words + i] = data[8 * i +: 8];
@@ -415,27 +403,31 @@ module pse_tb;
     if (last) close_page(!(open_page.first_ok && open_page.words == PAGE_WORDS));
   endfunction
 
-  function automatic void open_new_page(bit first_ok);
+  // A page opened before a commit, or inside it while pg_ready was already decided or by a
+  // pg_first inside an open page, runs the old configuration. Any other page opened while
+  // the commit is pending was admitted after the copy and runs the new one.
+  function automatic void open_new_page(bit first_ok, bit reopened);
     page_entry page = new;
+    bit new_config;
     page.seq = next_seq++;
     page.first_ok = first_ok;
-    page.reopened = 0;
+    page.reopened = reopened;
     page.words = 0;
     page.closed = 0;
     page.lane = -1;
     page.open_cycle = cycle;
-    page.candidates = 0;
-    if (configured) begin
-      page.cfg[0] = active_cfg;
-      page.cfg_id[0] = active_id;
-      page.candidates = 1;
+    page.record_cycle = -1;
+    page.longest_gap = 0;
+    if (!configured && !commit_pending) fail("a page opened while the engine is unconfigured");
+    new_config = commit_pending && (!configured || !reopened && cycle - commit_cycle[pending_id] > COMMIT_LAG);
+    page.cfg[0] = new_config ? pending_cfg : active_cfg;
+    page.cfg_id[0] = new_config ? pending_id : active_id;
+    page.candidates = 1;
+    if (commit_pending && configured) begin
+      page.cfg[1] = new_config ? active_cfg : pending_cfg;
+      page.cfg_id[1] = new_config ? active_id : pending_id;
+      page.candidates = 2;
     end
-    if (commit_pending) begin
-      page.cfg[page.candidates] = pending_cfg;
-      page.cfg_id[page.candidates] = pending_id;
-      page.candidates++;
-    end
-    if (page.candidates == 0) fail("a page opened while the engine is unconfigured");
     pages[page.seq] = page;
     open_page = page;
     expected_count[CNT_PAGES_IN]++;
@@ -466,6 +458,8 @@ module pse_tb;
     if (record[3:0] != KIND_MATCH && record[3:0] != KIND_PAGE_END) fail($sformatf("record of unknown kind: %h", record));
     if (!pages.exists(seq)) fail($sformatf("record for a page that is not in flight: %s", record_text(record)));
     page = pages[seq];
+    if (page.record_cycle >= 0 && cycle - page.record_cycle > page.longest_gap) page.longest_gap = cycle - page.record_cycle;
+    page.record_cycle = cycle;
     if (page.lane < 0) page.lane = int'(record[5:4]);
     else if (page.lane != int'(record[5:4])) fail($sformatf("records of page %0d come from lanes %0d and %0d", seq, page.lane, record[5:4]));
     page.got.push_back(record & ~LANE_MASK);
@@ -480,54 +474,37 @@ module pse_tb;
   endfunction
 
   function automatic void finish_page(page_entry page);
-    int chosen = -1;
     if (!page.closed) fail($sformatf("page-end record for page %0d, which has not closed", page.seq));
-    for (int c = 0; c < page.candidates && chosen < 0; c++)
-      if (records_equal(page.got, page.expected[c])) chosen = c;
-    if (chosen < 0) begin
+    if (!records_equal(page.got, page.expected[0])) begin
+      if (page.candidates > 1 && records_equal(page.got, page.expected[1]))
+        fail($sformatf("page %0d opened at %0.1f ns, %0d cycles after the write of a commit, and ran the %s configuration",
+                       page.seq, edge_time(page.open_cycle), page.open_cycle - commit_cycle[page.cfg_id[1] > page.cfg_id[0] ? page.cfg_id[1] : page.cfg_id[0]],
+                       page.cfg_id[1] > page.cfg_id[0] ? "new" : "old"));
       report_mismatch(page);
       fail($sformatf("records of page %0d differ from the model", page.seq));
     end
-    if (page.candidates > 1 && !records_equal(page.expected[0], page.expected[1])) begin
-      // A pg_first inside an open page cannot be held back, so that page may run either
-      if (chosen == 0 && !page.reopened && commit_taken[page.cfg_id[1]] &&
-          page.open_cycle > commit_cycle[page.cfg_id[1]] + COMMIT_WINDOW)
-        fail($sformatf("page %0d opened at %0.1f ns, %0d cycles after a commit was taken, and ran the old configuration",
-                       page.seq, edge_time(page.open_cycle), page.open_cycle - commit_cycle[page.cfg_id[1]]));
-      resolved_seq.push_back(page.seq);
-      resolved_id.push_back(page.cfg_id[chosen]);
-      check_config_order();
-    end
+    // Pages go to the lanes in sequence order, and each lane ends its pages in that order
+    if (lane_last_seq.exists(page.lane) && lane_last_seq[page.lane] > int'(page.seq))
+      fail($sformatf("lane %0d ended page %0d after page %0d", page.lane, page.seq, lane_last_seq[page.lane]));
+    lane_last_seq[page.lane] = page.seq;
     expected_count[CNT_PAGES_DONE]++;
-    expected_count[CNT_TUPLES]    += page.counts[chosen].tuples;
-    expected_count[CNT_MATCHES]   += page.counts[chosen].matched;
-    expected_count[CNT_REPLAYS]   += page.counts[chosen].replays;
-    expected_count[CNT_MALFORMED] += page.counts[chosen].malformed;
-    expected_count[CNT_LP_SKIPPED]+= page.counts[chosen].skipped;
-    expected_count[CNT_LP_BAD]    += page.counts[chosen].bad;
+    expected_count[CNT_TUPLES]    += page.counts[0].tuples;
+    expected_count[CNT_MATCHES]   += page.counts[0].matched;
+    expected_count[CNT_REPLAYS]   += page.counts[0].replays;
+    expected_count[CNT_MALFORMED] += page.counts[0].malformed;
+    expected_count[CNT_LP_SKIPPED]+= page.counts[0].skipped;
+    expected_count[CNT_LP_BAD]    += page.counts[0].bad;
     page_ends_seen++;
     lane_of[page.seq] = page.lane;
+    end_cycle_of[page.seq] = cycle;
+    gap_of[page.seq] = page.longest_gap;
     if (cycle >= window_start && cycle < window_end) window_pages++;
     pages.delete(page.seq);
   endfunction
 
-  // Pages that either configuration could have run must not mix them. By sequence number,
-  // every page under the old one comes before every page under the new one.
-  function automatic void check_config_order();
-    int last = resolved_seq.size() - 1;
-    for (int i = 0; i < last; i++) begin
-      if (resolved_seq[i] < resolved_seq[last] && resolved_id[i] > resolved_id[last] ||
-          resolved_seq[i] > resolved_seq[last] && resolved_id[i] < resolved_id[last])
-        fail($sformatf("page %0d ran the newer configuration and page %0d the older one",
-                       resolved_id[i] > resolved_id[last] ? resolved_seq[i] : resolved_seq[last],
-                       resolved_id[i] > resolved_id[last] ? resolved_seq[last] : resolved_seq[i]));
-    end
-  endfunction
-
   function automatic void report_mismatch(page_entry page);
     int shown = 0;
-    note($sformatf("page %0d: %0d records received, %0d expected (%0d configurations possible)",
-                   page.seq, page.got.size(), page.expected[0].size(), page.candidates));
+    note($sformatf("page %0d: %0d records received, %0d expected", page.seq, page.got.size(), page.expected[0].size()));
     for (int i = 0; i < page.got.size() || i < page.expected[0].size(); i++) begin
       string got_text = i < page.got.size() ? record_text(page.got[i]) : "none";
       string expected_text = i < page.expected[0].size() ? record_text(page.expected[0][i]) : "none";
@@ -547,28 +524,25 @@ module pse_tb;
     configured = 0;
     commit_pending = 0;
     commit_requested = 0;
-    resolved_seq.delete();
-    resolved_id.delete();
     lane_of.delete();
+    end_cycle_of.delete();
+    gap_of.delete();
+    lane_last_seq.delete();
     res_hold = 0;
-    foreach (expected_count[i]) begin
-      expected_count[i] = 0;
-      stall_slack[i] = 0;
-    end
+    foreach (expected_count[i]) expected_count[i] = 0;
   endfunction
 
   // A commit counts from its write handshake, because pages opened after it may already run
   // the new configuration. A refused one is taken back when its response arrives.
-  function automatic void commit_handshake();
+  function automatic void commit_handshake(bit core_in);
     commit_tentative = 0;
-    if (core_reset_at(cycle) == 1 || commit_pending) return;
+    if (!core_in || commit_pending) return;
     commit_pending = 1;
     commit_requested = 1;
     commit_tentative = 1;
     pending_cfg = config_from_programmed();
     pending_id = ++config_count;
     commit_cycle[pending_id] = cycle;
-    commit_taken[pending_id] = 0;
   endfunction
 
   function automatic void axi_reset_effect();
@@ -583,7 +557,7 @@ module pse_tb;
   endfunction
 
   // AXI MONITOR
-  function automatic void axi_edge(bit axi_in);
+  function automatic void axi_edge(bit axi_in, bit core_in);
     if (!axi_in) return;
     if (s_axi_awready !== s_axi_wready) fail("awready and wready are not raised together");
     if ((s_axi_awvalid && s_axi_awready) != (s_axi_wvalid && s_axi_wready)) fail("a write address or data transfer completed alone");
@@ -609,7 +583,7 @@ module pse_tb;
     if (s_axi_wvalid && s_axi_wready) begin
       w_fire = 1;
       writes_open++;
-      if ((s_axi_awaddr & 12'hffc) == REG_COMMIT && s_axi_wdata[0]) commit_handshake();
+      if ((s_axi_awaddr & 12'hffc) == REG_COMMIT && s_axi_wdata[0] && s_axi_wstrb[0]) commit_handshake(core_in);
     end
     if (s_axi_bvalid && s_axi_bready) begin
       b_fire = 1;
@@ -848,14 +822,13 @@ module pse_tb;
     return address == REG_COMMIT || is_counter(address);
   endfunction
 
-  // State of the core reset at an edge (0 out, 1 in). Near a change it is 2, since the
-  // AXI side may still see either.
+  // State of the core reset (0 out, 1 in) for an AXI handshake at an edge, as the core
+  // reset synchronizer output holds it just before that edge. A handshake at the third edge
+  // after rst_n falls is the first in reset, one at the second edge after it rises the last.
   function automatic int core_reset_at(longint handshake_cycle);
     int state = core_sync2 ? 0 : 1;
-    for (int i = core_changes.size() - 1; i >= 0; i--) begin
-      if (handshake_cycle >= core_changes[i] - 2 && handshake_cycle < core_changes[i] + RESET_MARGIN) return 2;
-      if (core_changes[i] > handshake_cycle) state = core_states[i] ? 0 : 1;
-    end
+    for (int i = core_changes.size() - 1; i >= 0 && core_changes[i] >= handshake_cycle; i--)
+      state = core_states[i] ? 0 : 1;
     return state;
   endfunction
 
@@ -864,7 +837,6 @@ module pse_tb;
     if (!is_defined(address) || address == REG_ID || address == REG_STATUS || is_counter(address)) return ALLOW_SLVERR;
     if (is_programmed(address)) return was_pending ? (commit_held() ? ALLOW_SLVERR : ALLOW_EITHER) : ALLOW_OKAY;
     if (in_reset == 1) return ALLOW_SLVERR;
-    if (in_reset == 2) return ALLOW_EITHER;
     if (data[0] && was_pending) return commit_held() ? ALLOW_SLVERR : ALLOW_EITHER;
     return ALLOW_OKAY;
   endfunction
@@ -909,8 +881,6 @@ module pse_tb;
       commit_pending = 0;
       commit_requested = configured;
     end
-    if (word_address == REG_COMMIT && request.data[0] && result.response == OKAY && commit_tentative)
-      commit_taken[pending_id] = 1;
     commit_tentative = 0;
     if (result.response == OKAY && is_programmed(word_address)) begin
       bit [31:0] bytes_on = {{8{request.strobe[3]}}, {8{request.strobe[2]}}, {8{request.strobe[1]}}, {8{request.strobe[0]}}};
@@ -947,9 +917,10 @@ module pse_tb;
   function automatic void check_status(bit [31:0] status, longint handshake_cycle);
     int in_reset = core_reset_at(handshake_cycle);
     if (status[31:4] != 0) fail($sformatf("STATUS reads %h", status));
-    if (in_reset == 2) return;
     if (status[0] != (in_reset == 1)) fail($sformatf("STATUS reads %h while the core reset is %0d", status, in_reset));
     if (in_reset == 1 && status[3:1] != 0) fail($sformatf("STATUS reads %h during the core reset", status));
+    // What the bench knows of the configuration is from after any later reset edge
+    if (core_changes.size() > 0 && core_changes[$] >= handshake_cycle) return;
     if (in_reset == 0 && commit_pending && commit_held() && !status[2]) fail($sformatf("STATUS reads %h, commit busy expected", status));
     if (in_reset == 0 && !commit_pending && status[2]) fail($sformatf("STATUS reads %h with no commit", status));
     if (in_reset == 0 && !commit_pending && status[1] != configured)
@@ -1142,7 +1113,7 @@ module pse_tb;
             high = result.data;
             value = {high[15:0], data};
             if (high[31:16] != 0) fail($sformatf("COUNT_HI[%0d] reads %h", i, high));
-            if (value > expected_count[i] + stall_slack[i] || value < expected_count[i] - stall_slack[i])
+            if (value != expected_count[i])
               fail($sformatf("counter %0d reads %0d, expected %0d", i, value, expected_count[i]));
           end
         end

@@ -1,8 +1,11 @@
 // WORKLOAD
 // Sustained traffic through refresh pauses. The figure is taken over whole refresh periods
-// after a warm-up of three.
+// after a warm-up of three. Pages ended in the window can outnumber pages taken in it by
+// what the buffers held at its start, so the smaller count is used and the figure cannot
+// read better than the input allows.
 task automatic test_workload();
   longint window_cycles;
+  real pages_taken;
   real page_cycles;
   configure(workload_config());
   dma_mode = DMA_READY;
@@ -10,6 +13,7 @@ task automatic test_workload();
   window_start = (cycle / 3900 + 3) * 3900;
   window_end = window_start + refresh_periods * 3900;
   window_pages = 0;
+  window_words = 0;
   while (cycle < window_end) begin
     if (pg_queue.size() < 3 * PAGE_WORDS) begin
       generator.workload_page(builder, tuple_bytes);
@@ -23,8 +27,9 @@ task automatic test_workload();
   check_counters();
   window_cycles = window_end - window_start;
   if (window_pages == 0) fail("no page ended in the measurement window");
-  page_cycles = real'(window_cycles) / real'(window_pages);
-  $display("%0d pages ended in %0d cycles (%0d refresh periods)", window_pages, window_cycles, refresh_periods);
+  pages_taken = real'(window_words) / real'(PAGE_WORDS);
+  page_cycles = real'(window_cycles) / (real'(window_pages) < pages_taken ? real'(window_pages) : pages_taken);
+  $display("%0d pages ended and %0.1f taken in %0d cycles (%0d refresh periods)", window_pages, pages_taken, window_cycles, refresh_periods);
   $display("FIGURE page_cycles %0.1f", page_cycles);
   if (page_cycles > 144.0) fail($sformatf("%0.1f cycles a page, more than 144", page_cycles));
 endtask
@@ -280,11 +285,14 @@ task automatic test_commit();
     read_check(REG_CONST_B_LO);
   end
 
-  // COMMIT reads 0, and writing 0 does nothing
+  // COMMIT reads 0, and writing 0 or writing 1 without its byte strobe does nothing
   read_value(REG_COMMIT, data);
   write_ok(REG_COMMIT, 0);
   read_value(REG_STATUS, status);
   if (status[2]) fail("writing 0 to COMMIT started a commit");
+  write_ok(REG_COMMIT, 32'hffff_ffff, 4'he);
+  read_value(REG_STATUS, status);
+  if (status[2]) fail("writing COMMIT with wstrb[0] low started a commit");
 
   // Read and write in one cycle
   for (int i = 0; i < 6; i++) begin
@@ -425,6 +433,37 @@ task automatic reset_scenario(int kind, bit axi_phase, int during, int hold, con
   check_counters();
 endtask
 
+// Core-side and STATUS accesses back to back while the core reset falls and rises, moved
+// by one clk cycle each time, so that handshakes meet every edge around both changes
+task automatic reset_edge_sweep(config_t cfg);
+  int response;
+  for (int shift = 0; shift < 18; shift++) begin
+    bit done = 0;
+    note($sformatf("reset edge sweep %0d", shift));
+    fork
+      while (!done) begin
+        read_check(REG_COUNT + 8 * CNT_PAGES_IN);
+        read_check(REG_STATUS);
+        reg_write(REG_COMMIT, 0, 4'hf, ALLOW_EITHER, response);
+      end
+      begin
+        wait_phase(1, 0.3);
+        wait_cycles(10 + shift);
+        rst_n = 0;
+        hold_cycles(16 + shift % 5, 0.4);
+        rst_n = 1;
+        wait_cycles(30);
+        done = 1;
+      end
+    join
+    core_commit_after_reset();
+    read_check(REG_STATUS);
+  end
+  stream_pages(cfg, 1);
+  drain();
+  check_counters();
+endtask
+
 task automatic test_reset();
   config_t cfg = generator.random_config();
   configure(cfg);
@@ -440,10 +479,16 @@ task automatic test_reset();
   reset_scenario(RESET_AXI, 0, 2, 16, cfg);
   reset_scenario(RESET_BOTH_CORE_FIRST, 1, 0, 16, cfg);
   reset_scenario(RESET_BOTH_AXI_FIRST, 0, 1, 16, cfg);
+  reset_edge_sweep(cfg);
   check_idle_status();
 endtask
 
 // PROTOCOL CASES
+int     lane_pages [$];       // pages of the lane-choice steps
+int     lane_holds [$];       // and whether each holds its slot
+longint lane_plan_end;
+int     case_seq = -1;        // sequence number of the last case page
+
 task automatic play_steps(input step_t steps [$], input config_t configs [2], inout int current);
   foreach (steps[s]) begin
     case (steps[s].kind)
@@ -460,13 +505,57 @@ task automatic play_steps(input step_t steps [$], input config_t configs [2], in
         queue_page();
       end
       STEP_FRAMING: begin
+        int words = steps[s].argument > 0 ? steps[s].argument : 64;
         generator.random_page(builder, configs[current]);
-        for (int w = 0; w < 64; w++) queue_word(w == 0, 0, builder.word(w));
+        for (int w = 0; w < words; w++) queue_word(w == 0, w == steps[s].argument - 1, builder.word(w));
       end
       STEP_COMMIT: begin
         current = 1 - current;
         program_config(configs[current]);
         commit_start();
+      end
+      STEP_PROGRAM: begin
+        current = 1 - current;
+        program_config(configs[current]);
+      end
+      STEP_COMMIT_NOW: commit_start();
+      STEP_CONFIGURE: begin
+        configs[current] = steps[s].argument < 0 ? generator.random_config() : case_config(steps[s].argument);
+        configure(configs[current]);
+      end
+      STEP_PAGE: begin
+        case_seq = pg_queue.size() == 0 && open_page == null ? next_seq : -1;
+        case_page(steps[s].argument, builder, rng);
+        queue_page();
+      end
+      STEP_DRAIN: drain(200000);
+      // A commit shown done on STATUS has copied, so every page before it has its page end
+      // in the result buffer, and with res_ready high it has left
+      STEP_COMMIT_ENDED: begin
+        foreach (pages[seq])
+          if (pages[seq].open_cycle < commit_cycle[active_id])
+            fail($sformatf("page %0d, opened before a commit, had not ended when STATUS showed the commit done", seq));
+      end
+      STEP_LANE_PAGE: begin
+        wait_queue_below(1);
+        lane_pages.push_back(next_seq);
+        lane_holds.push_back(steps[s].argument);
+        if (steps[s].argument) begin
+          case_page(PAGE_SLOW, builder, rng);
+        end else begin
+          builder.start(rng, 0);
+          builder.set_pd_lower(0);
+        end
+        queue_page();
+        wait_queue_below(1);
+        if (steps[s].argument) wait_cycles(20);
+        else while (pages.exists(lane_pages[$])) @(negedge clk);
+        lane_plan_end = cycle;
+      end
+      STEP_CHECK_LANES: check_lane_choice();
+      STEP_REPORT_GAP: begin
+        if (case_seq < 0 || !gap_of.exists(case_seq)) fail("no gap was measured");
+        $display("W1: the longest gap between records of page %0d was %0d cycles", case_seq, gap_of[case_seq]);
       end
       STEP_COMMIT_WAIT: commit_finish();
       STEP_RESULTS_STOP: dma_mode = DMA_RANDOM;
@@ -490,6 +579,32 @@ task automatic play_steps(input step_t steps [$], input config_t configs [2], in
       default: fail("unknown step");
     endcase
   end
+endtask
+
+// The first lane page ended at once and sets the rotation. Every later one goes to the
+// next lane after the last one served that has a free slot, and a holding page keeps its
+// slot to the end.
+task automatic check_lane_choice();
+  int busy [4] = '{0, 0, 0, 0};
+  int last;
+  drain(200000);
+  last = lane_of[lane_pages[0]];
+  for (int i = 1; i < lane_pages.size(); i++) begin
+    int expected = -1;
+    for (int step = 1; step <= 4 && expected < 0; step++)
+      if (busy[(last + step) % 4] < 2) expected = (last + step) % 4;
+    if (expected < 0) fail("the lane-choice case leaves no lane free");
+    if (lane_of[lane_pages[i]] != expected)
+      fail($sformatf("page %0d went to lane %0d after lane %0d, lane %0d expected (slots taken %0d %0d %0d %0d)",
+                     lane_pages[i], lane_of[lane_pages[i]], last, expected, busy[0], busy[1], busy[2], busy[3]));
+    if (lane_holds[i]) busy[expected]++;
+    last = expected;
+  end
+  foreach (lane_pages[i])
+    if (lane_holds[i] && end_cycle_of[lane_pages[i]] < lane_plan_end)
+      fail($sformatf("page %0d ended before the last lane-choice page was sent", lane_pages[i]));
+  lane_pages.delete();
+  lane_holds.delete();
 endtask
 
 task automatic test_protocol();
