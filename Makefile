@@ -6,7 +6,7 @@ include flow/flow.mk
 include tb/bench.mk
 include model/murphi/model.mk
 include checks/checks.mk
--include checks/flat.mk
+include checks/flat.mk
 
 .DEFAULT_GOAL := test
 

@@ -1,0 +1,656 @@
+# SETTINGS
+set kit $::env(FLOW_HOME)/platforms/asap7
+set flavours {LVT RVT SLVT}
+set sram_libs {fakeram_256x64 fakeram_256x128}
+set lanes [expr {[info exists ::env(FLAT_LANES)] ? $::env(FLAT_LANES) : {u_lane0 u_lane1 u_lane2 u_lane3}}]
+set out_dir [expr {[info exists ::env(FLAT_OUT)] ? $::env(FLAT_OUT) : "."}]
+file mkdir $out_dir
+
+proc stop {message} {
+  puts "FAIL $message"
+  exit 1
+}
+
+proc need_file {path what} {
+  if {$path eq "" || ![file exists $path]} {
+    stop "$what is missing: $path"
+  }
+  return $path
+}
+
+proc write_file {path text} {
+  set channel [open $path w]
+  puts -nonewline $channel $text
+  close $channel
+}
+
+proc read_file {path} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
+# A time from the timer, or "" where no path reaches
+proc finite {value} {
+  if {![string is double -strict $value] || abs($value) > 1e9} {
+    return ""
+  }
+  return $value
+}
+
+# Report output of a script run in the caller's scope. Unlike
+# with_output_to_variable, an error in the script is raised again.
+proc capture {name script} {
+  upvar 1 $name text
+  sta::redirect_string_begin
+  catch {uplevel 1 $script} result options
+  set text [sta::redirect_string_end]
+  return -options $options $result
+}
+
+proc ps {value} {
+  return [expr {$value eq "" ? "-" : [format %.1f $value]}]
+}
+
+proc mean {values} {
+  if {![llength $values]} {
+    return ""
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# LIBRARIES
+# Every flavour is read, so that a cell swapped to another threshold still links
+proc kit_libs {corner} {
+  global kit flavours sram_libs
+  set libs {}
+  foreach vt $flavours {
+    foreach group {INVBUF_%s_%s_nldm_220122.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
+                   AO_%s_%s_nldm_211120.lib.gz OA_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+      lappend libs $kit/lib/NLDM/asap7sc7p5t_[format $group $vt $corner]
+    }
+  }
+  foreach sram $sram_libs {
+    lappend libs $kit/lib/NLDM/$sram.lib
+  }
+  return $libs
+}
+
+# PLACED LEVEL
+# Netlist and placed-wire parasitics of one level, from its DEF. The top reads
+# the lane's abstract only to place its pins, and its slow view only to find
+# the clock net into it.
+proc write_placed_level {} {
+  global kit out_dir
+  set def [need_file $::env(FLAT_DEF) "placed DEF"]
+  read_lef $kit/lef/asap7_tech_1x_201209.lef
+  foreach vt {L R SL} {
+    read_lef $kit/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach lef $::env(FLAT_MACRO_LEFS) {
+    read_lef [need_file $lef "macro abstract"]
+  }
+  foreach lib [concat [kit_libs SS] $::env(FLAT_MACRO_LIBS)] {
+    read_liberty [need_file $lib "library"]
+  }
+  read_def $def
+  read_sdc $::env(FLAT_SDC)
+
+  # Wire values as the flow estimates them, clock nets on M5. Nets of an
+  # ideal clock get no estimate, so the clocks are propagated first.
+  source $kit/setRC.tcl
+  set_wire_rc -clock -layer M5
+  set_propagated_clock [all_clocks]
+  set spef [file join $out_dir placed.spef]
+  estimate_parasitics -placement -spef_file $spef
+
+  set physical {}
+  foreach master [get_lib_cells -quiet {TAPCELL* FILLER* DECAP*}] {
+    lappend physical [get_name $master]
+  }
+  set netlist [file join $out_dir placed.v]
+  write_verilog -remove_cells [lsort -unique $physical] $netlist
+  puts "wrote $netlist and $spef from $def"
+}
+
+# FLAT DESIGN
+proc check_inputs {} {
+  foreach {name what} {FLAT_TOP_NETLIST "top netlist" FLAT_LANE_NETLIST "lane netlist"
+                       FLAT_TOP_SPEF "top parasitics" FLAT_LANE_SPEF "lane parasitics"
+                       FLAT_TOP_SDC "top SDC" FLAT_LANE_SDC "lane SDC"} {
+    need_file [expr {[info exists ::env($name)] ? $::env($name) : ""}] $what
+  }
+}
+
+proc load_flat {corner} {
+  global lanes
+  check_inputs
+  foreach lib [kit_libs $corner] {
+    read_liberty [need_file $lib "library"]
+  }
+  read_verilog $::env(FLAT_LANE_NETLIST)
+  read_verilog $::env(FLAT_TOP_NETLIST)
+  link_design pse_top
+  foreach lane $lanes {
+    if {[get_cells -quiet $lane] eq ""} {
+      stop "the top netlist has no lane $lane"
+    }
+  }
+
+  read_spef $::env(FLAT_TOP_SPEF)
+  foreach lane $lanes {
+    read_spef -path $lane $::env(FLAT_LANE_SPEF)
+  }
+}
+
+# Drivers without parasitics. A driver whose net reaches nothing else, such
+# as an unused adder carry or an unread port, is left out.
+proc unannotated_drivers {} {
+  capture text {report_parasitic_annotation -report_unannotated}
+  set missing {}
+  set partial 0
+  regexp {Found (\d+) partially unannotated} $text -> partial
+  foreach line [split $text \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} {
+      continue
+    }
+    if {[get_ports -quiet $name] ne ""} {
+      set net [get_nets -quiet $name]
+    } else {
+      # An open output has no net, of which the query warns even when quiet
+      capture ignored {set net [get_nets -quiet -of_objects [get_pins $name]]}
+    }
+    if {$net in {"" NULL}} {
+      continue
+    }
+    set others [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] - 1}]
+    if {$others > 0} {
+      lappend missing $name
+    }
+  }
+  return [list $missing $partial $text]
+}
+
+# CONSTRAINTS
+# The top's SDC of the mode as sign-off reads it, after the tree, and the
+# lane's SRAM derates from the lane's SDC of the same mode. Returns every
+# query that matched nothing.
+proc read_flat_constraints {top_sdc lane_sdc} {
+  set ::clock_tree_built 1
+  set ::SIGNOFF_MODE 1
+  capture said {read_sdc [need_file $top_sdc "top SDC"]}
+
+  foreach line [split [read_file [need_file $lane_sdc "lane SDC"]] \n] {
+    if {[regexp {^\s*set_timing_derate\s.*get_lib_cells} $line]} {
+      capture more {uplevel #0 $line}
+      append said $more
+    }
+  }
+  set_propagated_clock [all_clocks]
+  set ::flat_opened_gates [open_held_gates]
+
+  set unmatched {}
+  foreach line [split $said \n] {
+    if {[regexp {not found} $line]} {
+      lappend unmatched [string trim $line]
+    }
+  }
+  return [list $unmatched $said]
+}
+
+# A clock gate whose test enable the constraints hold at 1 passes no rising
+# edge in the timer, which leaves every register behind it unclocked in
+# shift. Its test enable is set to 0 for the timer instead, so that the clock
+# passes through the same arcs as through an open gate. Returns the gates.
+proc open_held_gates {} {
+  set opened {}
+  set gates [get_cells -quiet -hierarchical -filter is_clock_gate *]
+  foreach pin [get_pins -quiet -of_objects $gates -filter "lib_pin_name == SE"] {
+    if {[sta::pin_sim_logic_value $pin] eq "1"} {
+      lappend opened $pin
+    }
+  }
+  if {[llength $opened]} {
+    capture ignored {set_case_analysis 0 $opened}
+  }
+  return $opened
+}
+
+# The lane SDC's port budgets, read in a scratch interpreter in which the SDC
+# commands only record their arguments. Returns a dict: period, setup and
+# hold uncertainty, clock ports, and the delays in SDC order.
+proc lane_budgets {sdc} {
+  set scan [interp create]
+  $scan eval {
+    set clock_ports {}
+    set period ""
+    set uncertainty {setup 0 hold 0}
+    set delays {}
+    proc source {args} { error "not read here" }
+    proc get_ports {patterns} { return [list ports $patterns] }
+    proc all_inputs {args} { return [list inputs {}] }
+    proc all_outputs {args} { return [list outputs {}] }
+    proc create_clock {args} {
+      set ::period [lindex $args [expr {[lsearch $args -period] + 1}]]
+      set target [lindex $args end]
+      if {[lindex $target 0] eq "ports"} {
+        lappend ::clock_ports {*}[lindex $target 1]
+      }
+    }
+    proc set_clock_uncertainty {args} {
+      foreach side {setup hold} {
+        set at [lsearch $args -$side]
+        if {$at >= 0} {
+          dict set ::uncertainty $side [lindex $args $at+1]
+        }
+      }
+    }
+    proc record {direction args} {
+      foreach side {max min} {
+        set at [lsearch $args -$side]
+        if {$at >= 0} {
+          lappend ::delays [list $direction $side [lindex $args $at+1] [lindex $args end]]
+        }
+      }
+    }
+    proc set_input_delay {args} { record in {*}$args }
+    proc set_output_delay {args} { record out {*}$args }
+    foreach name {set_timing_derate set_case_analysis set_driving_cell set_load get_clocks
+                  get_lib_cells get_pins set_false_path set_max_delay set_min_delay} {
+      proc $name {args} {}
+    }
+  }
+  $scan eval [read_file [need_file $sdc "lane SDC"]]
+  set budgets [dict create]
+  foreach name {clock_ports period uncertainty delays} {
+    dict set budgets $name [$scan eval [list set $name]]
+  }
+  interp delete $scan
+  return $budgets
+}
+
+# The budget {max min} of one lane port, the last matching delay winning
+proc port_budget {budgets port direction} {
+  set found {max "" min ""}
+  foreach delay [dict get $budgets delays] {
+    lassign $delay kind side value target
+    if {$kind ne $direction} {
+      continue
+    }
+    lassign $target scope patterns
+    switch $scope {
+      inputs {
+        set match [expr {$direction eq "in" && $port ni [dict get $budgets clock_ports]}]
+      }
+      outputs {
+        set match [expr {$direction eq "out"}]
+      }
+      default {
+        set match 0
+        foreach pattern $patterns {
+          if {[string match $pattern $port]} {
+            set match 1
+          }
+        }
+      }
+    }
+    if {$match} {
+      dict set found $side $value
+    }
+  }
+  return $found
+}
+
+# CLOCK ARRIVALS
+# {pin kind early late} for every register clock pin, kind being flop or
+# sram. Clock gates are left out, since they are no leaves of the tree.
+proc register_clock_arrivals {} {
+  set found {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_clock_gate]} {
+      continue
+    }
+    set kind [expr {[get_property $cell is_memory] ? "sram" : "flop"}]
+    set early [finite [get_property $pin arrival_min_rise]]
+    set late [finite [get_property $pin arrival_max_rise]]
+    lappend found [list [get_full_name $pin] $kind $early $late]
+  }
+  return $found
+}
+
+proc lane_of {name} {
+  if {[regexp {^(u_lane\d+)/} $name -> lane]} {
+    return $lane
+  }
+  return top
+}
+
+# LANE BOUNDARY
+proc lane_ports {lane clock_ports} {
+  set ports {}
+  foreach pin [get_pins $lane/*] {
+    set port [string range [get_full_name $pin] [string length $lane/] end]
+    if {[regsub {\[\d+\]$} $port {}] ni $clock_ports} {
+      lappend ports $pin
+    }
+  }
+  return $ports
+}
+
+# Lane port that a path crosses first, as lane/port, from the lane's own net
+# name at the first point inside or the last point before leaving
+proc crossing_port {points} {
+  set previous ""
+  foreach point $points {
+    set pin [get_property $point pin]
+    set lane [lane_of [get_full_name $pin]]
+    if {$previous ne "" && $lane ne $previous} {
+      set inside [expr {$lane eq "top" ? $last_pin : $pin}]
+      set net [get_nets -quiet -of_objects $inside]
+      set port [expr {$net eq "" ? "?" : [get_full_name $net]}]
+      return [expr {$lane eq "top" ? "$port out" : "$port in"}]
+    }
+    set previous $lane
+    set last_pin $pin
+  }
+  return "?"
+}
+
+proc path_line {path_end} {
+  set points [get_property $path_end points]
+  return [format "%9.1f  %-26s %s -> %s" [get_property $path_end slack] [crossing_port $points] \
+    [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+}
+
+proc sorted_ends {path_ends count} {
+  set ranked {}
+  foreach path_end $path_ends {
+    lappend ranked [list [get_property $path_end slack] $path_end]
+  }
+  set ends {}
+  foreach pair [lrange [lsort -real -index 0 $ranked] 0 [expr {$count - 1}]] {
+    lappend ends [lindex $pair 1]
+  }
+  return $ends
+}
+
+# Worst use of each lane port group against its budget. Inputs are timed at
+# the lane's first cells and outputs at the lane's port drivers, both against
+# the mean clock arrival at that lane's flops.
+proc budget_rows {lane budgets period lane_mean} {
+  lassign $lane_mean early late
+  set setup_uncertainty [dict get $budgets uncertainty setup]
+  set hold_uncertainty [dict get $budgets uncertainty hold]
+  set rows [dict create]
+  foreach pin [lane_ports $lane [dict get $budgets clock_ports]] {
+    set port [string range [get_full_name $pin] [string length $lane/] end]
+    set group [regsub {\[\d+\]$} $port {}]
+    set direction [expr {[get_property $pin direction] eq "input" ? "in" : "out"}]
+    set budget [port_budget $budgets $port $direction]
+    set net [get_nets -quiet $lane/$port]
+    if {$net eq ""} {
+      continue
+    }
+    set setup_use ""
+    set hold_use ""
+    foreach leaf [get_pins -quiet -of_objects $net] {
+      set leaf_direction [get_property $leaf direction]
+      if {$direction eq "in" && $leaf_direction eq "input"} {
+        foreach edge {rise fall} {
+          set latest [finite [get_property $leaf arrival_max_$edge]]
+          set earliest [finite [get_property $leaf arrival_min_$edge]]
+          if {$latest ne ""} {
+            set use [expr {$latest - $late}]
+            if {$setup_use eq "" || $use > $setup_use} { set setup_use $use }
+          }
+          if {$earliest ne ""} {
+            set use [expr {$earliest - $early}]
+            if {$hold_use eq "" || $use < $hold_use} { set hold_use $use }
+          }
+        }
+      } elseif {$direction eq "out" && $leaf_direction eq "output"} {
+        foreach edge {rise fall} {
+          set latest [finite [get_property $leaf arrival_max_$edge]]
+          set setup_slack [finite [get_property $leaf slack_max_$edge]]
+          set earliest [finite [get_property $leaf arrival_min_$edge]]
+          set hold_slack [finite [get_property $leaf slack_min_$edge]]
+          if {$latest ne "" && $setup_slack ne ""} {
+            set use [expr {$early + $period - $setup_uncertainty - ($latest + $setup_slack)}]
+            if {$setup_use eq "" || $use > $setup_use} { set setup_use $use }
+          }
+          if {$earliest ne "" && $hold_slack ne ""} {
+            set use [expr {$late + $hold_uncertainty - ($earliest - $hold_slack)}]
+            if {$hold_use eq "" || $use < $hold_use} { set hold_use $use }
+          }
+        }
+      }
+    }
+    if {![dict exists $rows $group]} {
+      dict set rows $group [dict create direction $direction budget $budget \
+        setup_use "" setup_port "" hold_use "" hold_port ""]
+    }
+    set row [dict get $rows $group]
+    if {$setup_use ne "" && ([dict get $row setup_use] eq "" || $setup_use > [dict get $row setup_use])} {
+      dict set row setup_use $setup_use
+      dict set row setup_port $port
+    }
+    if {$hold_use ne "" && ([dict get $row hold_use] eq "" || $hold_use < [dict get $row hold_use])} {
+      dict set row hold_use $hold_use
+      dict set row hold_port $port
+    }
+    dict set rows $group $row
+  }
+  return $rows
+}
+
+# FLAT RUN
+proc time_flat {} {
+  global lanes out_dir
+  set started [clock seconds]
+  set corner $::env(FLAT_CORNER)
+  set mode $::env(FLAT_MODE)
+  set problems {}
+  set notes {}
+  set summary [list "flat timing, $mode mode, $corner corner" "inputs: $::env(FLAT_SOURCE)"]
+
+  load_flat $corner
+  lassign [unannotated_drivers] missing partial text
+  write_file $out_dir/parasitics.rpt $text
+  if {[llength $missing] || $partial} {
+    lappend problems "parasitics: [llength $missing] driven nets without parasitics and $partial partly annotated (parasitics.rpt)"
+  }
+
+  lassign [read_flat_constraints $::env(FLAT_TOP_SDC) $::env(FLAT_LANE_SDC)] unmatched said
+  write_file $out_dir/sdc.log $said
+  foreach line $unmatched {
+    lappend problems "sdc: $line"
+  }
+  if {[llength $::flat_opened_gates]} {
+    lappend notes "[llength $::flat_opened_gates] clock gates with their test enable held at 1 are timed open"
+  }
+  # Unclocked registers, loops and clocks that lost their source point to a
+  # netlist that no longer fits the constraints. The resets' missing input
+  # delays and their synchronizers' open inputs are the SDC's own choice.
+  capture text {check_setup -verbose}
+  write_file $out_dir/check_setup.rpt $text
+  foreach line [split $text \n] {
+    if {[regexp {^Warning: (.*)} $line -> what]} {
+      if {[regexp {unclocked|loop|generated clock|multiple clocks|no clock} $what]} {
+        lappend problems "check_setup: $what"
+      } else {
+        lappend notes "check_setup: $what"
+      }
+    }
+  }
+
+  # HEADLINE FIGURES
+  # Read back from the timer's own report, so that a changed format fails here
+  capture text {
+    report_worst_slack -max -digits 2
+    report_tns -max -digits 2
+    report_worst_slack -min -digits 2
+    report_tns -min -digits 2
+  }
+  write_file $out_dir/figures.rpt $text
+  set figures {}
+  foreach {key pattern} {wns {worst slack max (\S+)} tns {tns max (\S+)}
+                         hold {worst slack min (\S+)} hold_tns {tns min (\S+)}} {
+    if {![regexp $pattern $text -> value] || ![string is double -strict $value]} {
+      lappend problems "figures.rpt: no $key in the timer's report"
+      set value ""
+    }
+    dict set figures $key $value
+  }
+  lappend summary [format "WNS %s ps, TNS %s ps, worst hold %s ps, hold TNS %s ps" \
+    {*}[dict values $figures]]
+  if {[dict get $figures wns] ne "" && [dict get $figures wns] < 0} {
+    lappend problems "setup: worst slack [dict get $figures wns] ps"
+  }
+  if {[dict get $figures hold] ne "" && [dict get $figures hold] < 0} {
+    lappend problems "hold: worst slack [dict get $figures hold] ps"
+  }
+
+  report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+    -fields {slew cap fanout} -digits 1 > $out_dir/setup.rpt
+  report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+    -fields {slew cap fanout} -digits 1 > $out_dir/hold.rpt
+
+  # CLOCK ARRIVAL AT EACH LANE
+  set budgets [lane_budgets $::env(FLAT_LANE_SDC)]
+  set arrivals [register_clock_arrivals]
+  set unclocked 0
+  foreach lane $lanes {
+    set early_times($lane) {}
+    set late_times($lane) {}
+  }
+  foreach arrival $arrivals {
+    lassign $arrival name kind early late
+    if {$late eq ""} {
+      incr unclocked
+      continue
+    }
+    set lane [lane_of $name]
+    if {$kind eq "flop" && $lane ne "top"} {
+      lappend early_times($lane) $early
+      lappend late_times($lane) $late
+    }
+  }
+  if {$unclocked} {
+    lappend problems "$unclocked register clock pins have no clock arrival"
+  }
+
+  # LANE BOUNDARY PATHS
+  # The timer frees a search's path ends at the next search, so each is
+  # reported before the next begins.
+  set period [get_property [lindex [get_clocks [lindex [dict get $budgets clock_ports] 0]] 0] period]
+  set text ""
+  set full {max "" min ""}
+  set crossing {max {} min {}}
+  foreach lane $lanes {
+    set pins [lane_ports $lane [dict get $budgets clock_ports]]
+    foreach side {max min} {
+      set ends [sorted_ends [find_timing_paths -through $pins -path_delay $side \
+        -group_path_count 10 -endpoint_path_count 1 -sort_by_slack] 10]
+      append text "$lane, [expr {$side eq "max" ? "setup" : "hold"}], worst 10\n"
+      foreach path_end $ends {
+        set line [path_line $path_end]
+        append text $line\n
+        dict lappend crossing $side [list [get_property $path_end slack] $line]
+      }
+      append text \n
+      capture paths {sta::report_path_ends $ends}
+      dict append full $side $paths
+      set worst($lane,$side) [expr {[llength $ends] ? [get_property [lindex $ends 0] slack] : ""}]
+      if {![llength $ends]} {
+        lappend problems "$lane: no $side path crosses its boundary"
+      }
+    }
+  }
+  write_file $out_dir/lane_paths.rpt $text
+  write_file $out_dir/boundary_setup.rpt [dict get $full max]
+  write_file $out_dir/boundary_hold.rpt [dict get $full min]
+
+  # Ten worst over all lanes
+  foreach side {max min} {
+    lappend summary "" "ten worst [expr {$side eq "max" ? "setup" : "hold"}] paths across a lane boundary (slack ps, port, start -> end)"
+    foreach pair [lrange [lsort -real -index 0 [lsort -unique [dict get $crossing $side]]] 0 9] {
+      lappend summary [lindex $pair 1]
+    }
+  }
+
+  # PORT BUDGETS
+  # Use is the top's side in the terms of the lane's SDC: the input delay
+  # that the latest or earliest arrival amounts to, and the output delay that
+  # the top's capture asks for, each against the lane's mean clock arrival.
+  set text [format "%-8s %-14s %-4s %7s %7s  %8s %7s %-16s  %8s %7s %s\n" lane group dir \
+    max min setup_use margin worst hold_use margin worst]
+  lappend summary "" "lane boundary: worst setup and hold slack, least budget margin (ps)"
+  set budgets_hold 1
+  foreach lane $lanes {
+    set lane_mean [list [mean $early_times($lane)] [mean $late_times($lane)]]
+    set least_setup ""
+    set least_hold ""
+    set rows [budget_rows $lane $budgets $period $lane_mean]
+    foreach group [lsort [dict keys $rows]] {
+      set row [dict get $rows $group]
+      set budget_max [dict get $row budget max]
+      set budget_min [dict get $row budget min]
+      set setup_use [dict get $row setup_use]
+      set hold_use [dict get $row hold_use]
+      set setup_margin [expr {$setup_use eq "" || $budget_max eq "" ? "" : $budget_max - $setup_use}]
+      set hold_margin [expr {$hold_use eq "" || $budget_min eq "" ? "" : $hold_use - $budget_min}]
+      append text [format "%-8s %-14s %-4s %7s %7s  %8s %7s %-16s  %8s %7s %s\n" $lane $group \
+        [dict get $row direction] $budget_max $budget_min [ps $setup_use] [ps $setup_margin] \
+        [dict get $row setup_port] [ps $hold_use] [ps $hold_margin] [dict get $row hold_port]]
+      if {$setup_margin ne "" && ($least_setup eq "" || $setup_margin < [lindex $least_setup 0])} {
+        set least_setup [list $setup_margin $group]
+      }
+      if {$hold_margin ne "" && ($least_hold eq "" || $hold_margin < [lindex $least_hold 0])} {
+        set least_hold [list $hold_margin $group]
+      }
+    }
+    foreach least {least_setup least_hold} {
+      if {[set $least] ne "" && [lindex [set $least] 0] < 0} {
+        set budgets_hold 0
+      }
+    }
+    lappend summary [format "%-8s setup %7s hold %7s  budget margin setup %7s (%s) hold %7s (%s)  clock mean %s" \
+      $lane [ps $worst($lane,max)] [ps $worst($lane,min)] [ps [lindex $least_setup 0]] [lindex $least_setup 1] \
+      [ps [lindex $least_hold 0]] [lindex $least_hold 1] [ps [mean $lane_mean]]]
+  }
+  write_file $out_dir/budgets.rpt $text
+  lappend summary [expr {$budgets_hold ? "every lane port keeps within its budget" \
+    : "WARN a lane port exceeds its budget (budgets.rpt)"}]
+
+  # VERDICT
+  lappend summary "" "run time [expr {[clock seconds] - $started}] s"
+  foreach note $notes {
+    lappend summary "NOTE $note"
+  }
+  foreach problem $problems {
+    lappend summary "FAIL $problem"
+  }
+  if {![llength $problems]} {
+    lappend summary "PASS flat timing, $mode mode, $corner corner"
+  }
+  write_file $out_dir/summary.rpt "[join $summary \n]\n"
+  puts [join $summary \n]
+  exit [expr {[llength $problems] ? 1 : 0}]
+}
+
+# TASKS
+if {[info exists flat_procs_only]} {
+  return
+}
+if {[catch {
+  switch $::env(FLAT_TASK) {
+    estimate { write_placed_level }
+    timing { time_flat }
+    default { stop "unknown task $::env(FLAT_TASK)" }
+  }
+} message]} {
+  stop "$message"
+}
