@@ -498,6 +498,12 @@ between ``clk`` and ``axi_clk`` are synchronous and timed.
      - ``scan_en`` and ``test_mode`` high, ``clk`` 10 ns. Every clock gate is
        open and ``axi_clk`` equals ``clk``.
 
+Skew across the hierarchy is the spread of clock arrival over every
+flip-flop of both levels, in func mode at each corner, and must be at most
+100 ps. The SRAMs' clock pins are reported apart. The SLVT share counts
+standard cells without taps, fill and decap, for each level and for the
+whole design, and must be at most 35%.
+
 DFT
 ---
 
