@@ -1,5 +1,7 @@
 BUILD ?= build
 FLOW_LIB := flow/lib
+KLAYOUT ?= klayout
+SIGNOFF ?= signoff
 KIT := $(FLOW_HOME)/platforms/asap7
 LEVEL ?= pse_lane
 FLOW_LEVELS := pse_lane pse_top
@@ -12,6 +14,7 @@ pse_lane_VT := LVT RVT
 pse_lane_MACRO_LIBS := $(KIT)/lib/NLDM/fakeram_256x64.lib
 pse_lane_MACRO_LEFS := $(KIT)/lef/fakeram_256x64.lef
 pse_lane_BLACKBOXES :=
+pse_lane_MACRO_GDS :=
 
 LANE_VIEWS := $(BUILD)/pse_lane/views
 pse_top_TOP := pse_top
@@ -22,6 +25,7 @@ pse_top_MACRO_LIBS := $(KIT)/lib/NLDM/fakeram_256x128.lib $(LANE_VIEWS)/pse_lane
 pse_top_MACRO_LEFS := $(KIT)/lef/fakeram_256x128.lef $(LANE_VIEWS)/pse_lane.lef
 pse_top_BLACKBOXES := pse_lane
 pse_top_FAST_LIBS := $(LANE_VIEWS)/pse_lane_FF.lib
+pse_top_MACRO_GDS := $(BUILD)/pse_lane/final.gds
 
 # Standard cells of a corner in the level's flavours, then its macros
 level_libs = $(foreach vt,$($(1)_VT),\
@@ -109,6 +113,39 @@ $(BUILD)/$(1)/7_clock.hash: $(BUILD)/$(1)/6_repair.odb $(COMMON_SCRIPTS) $(FLOW_
 $(BUILD)/$(1)/7_clock.odb: $(BUILD)/$(1)/7_clock.hash
 	$$(call run_stage,$(1),clock,7_clock)
 
+$(BUILD)/$(1)/8_groute.hash: $(BUILD)/$(1)/7_clock.odb $(COMMON_SCRIPTS) $(FLOW_LIB)/global_route.tcl \
+    flow/$(1)/setup.tcl $($(1)_SDC) $($(1)_FAST_LIBS) FORCE
+	$$(call content_hash,$$(filter-out FORCE,$$^))
+
+$(BUILD)/$(1)/8_groute.odb: $(BUILD)/$(1)/8_groute.hash
+	$$(call run_stage,$(1),global_route,8_groute)
+
+$(BUILD)/$(1)/9_route.hash: $(BUILD)/$(1)/8_groute.odb $(COMMON_SCRIPTS) $(FLOW_LIB)/detail_route.tcl \
+    flow/$(1)/setup.tcl $($(1)_SDC) $($(1)_FAST_LIBS) FORCE
+	$$(call content_hash,$$(filter-out FORCE,$$^))
+
+$(BUILD)/$(1)/9_route.odb: $(BUILD)/$(1)/9_route.hash
+	$$(call run_stage,$(1),detail_route,9_route)
+
+$(BUILD)/$(1)/final.hash: $(BUILD)/$(1)/9_route.odb $(COMMON_SCRIPTS) $(FLOW_LIB)/final.tcl \
+    flow/$(1)/setup.tcl $($(1)_SDC) FORCE
+	$$(call content_hash,$$(filter-out FORCE,$$^))
+
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.hash
+	$$(call run_stage,$(1),final,10_final)
+
+# GDS
+# KLayout streams the final DEF with the cells' own layouts as instances.
+$(BUILD)/$(1)/gds.hash: $(BUILD)/$(1)/final.def $(FLOW_LIB)/gds.py $($(1)_MACRO_LEFS) $($(1)_MACRO_GDS) FORCE
+	$$(call content_hash,$$(filter-out FORCE,$$^))
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.hash
+	@mkdir -p $(BUILD)/$(1)/logs
+	$(KLAYOUT) -zz -r $(FLOW_LIB)/gds.py -rd design=$(BUILD)/$(1)/final.def -rd out=$$@ \
+	  -rd lefs="$(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,$($(1)_VT),$(KIT)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) $($(1)_MACRO_LEFS)" \
+	  -rd gds="$(foreach vt,$($(1)_VT),$(KIT)/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds) $($(1)_MACRO_GDS)" \
+	  > $(BUILD)/$(1)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
+
 $(BUILD)/$(1)/checks.hash: $(BUILD)/$(1)/4_place.odb $(COMMON_SCRIPTS) $(FLOW_LIB)/checks.tcl $($(1)_SDC) FORCE
 	$$(call content_hash,$$(filter-out FORCE,$$^))
 
@@ -121,22 +158,30 @@ $(BUILD)/$(1)/2_floorplan.def: $(BUILD)/$(1)/2_floorplan.odb ;
 $(BUILD)/$(1)/5_stitch.v: $(BUILD)/$(1)/5_stitch.odb ;
 $(BUILD)/$(1)/6_repair.def $(BUILD)/$(1)/6_repair.v: $(BUILD)/$(1)/6_repair.odb ;
 $(BUILD)/$(1)/7_clock.def: $(BUILD)/$(1)/7_clock.odb ;
+$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v: $(BUILD)/$(1)/final.odb ;
 
 synth-$(1): $(BUILD)/$(1)/1_synth.v
 floorplan-$(1): $(BUILD)/$(1)/2_floorplan.odb
 place-$(1): $(BUILD)/$(1)/6_repair.odb
 clock-$(1): $(BUILD)/$(1)/7_clock.odb
+route-$(1): $(BUILD)/$(1)/final.odb
+gds-$(1): $(BUILD)/$(1)/final.gds
 equivalence-$(1): $(BUILD)/$(1)/equivalence/pass
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) clock-$(1) equivalence-$(1)
+# A whole sign-off run takes minutes and much of the machine's memory, so it is never
+# started as a side effect of another target.
+signoff-$(1): $(BUILD)/$(1)/final.gds
+	$$(call signoff_run,$(1))
+
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) clock-$(1) route-$(1) gds-$(1) signoff-$(1) equivalence-$(1)
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
 
 # LANE VIEWS FOR THE TOP
-# One run a corner, from the constraints without a driving cell, after
-# the lane's clock tree
-$(BUILD)/pse_lane/views.hash: $(BUILD)/pse_lane/7_clock.odb $(COMMON_SCRIPTS) $(FLOW_LIB)/views.tcl \
+# One run a corner, from the constraints without a driving cell, on the routed
+# lane with extracted parasitics. Each run also writes the corner's SPEF.
+$(BUILD)/pse_lane/views.hash: $(BUILD)/pse_lane/final.odb $(COMMON_SCRIPTS) $(FLOW_LIB)/views.tcl \
     $(pse_lane_SDC) FORCE
 	$(call content_hash,$(filter-out FORCE,$^))
 
@@ -152,9 +197,45 @@ $(foreach corner,SS TT FF,$(eval $(call lane_view,$(corner))))
 $(LANE_VIEWS)/pse_lane.lef: $(LANE_VIEWS)/pse_lane_SS.lib
 
 lane-views: $(LANE_VIEWS)/pse_lane.lef $(LANE_VIEWS)/pse_lane_TT.lib $(LANE_VIEWS)/pse_lane_FF.lib
+views: lane-views
 
 # Sign-off times the placed top with the lane's views of every corner
 place-pse_top: lane-views
+
+# PICTURES
+# A small picture of each routed level for the run records, under 200 KB
+pse_lane_PICTURE_SCALE := 0.32
+pse_top_PICTURE_SCALE := 0.8
+
+runs/%.png: $(BUILD)/%/final.def $(FLOW_LIB)/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=$($*_PICTURE_SCALE) \
+	  PICTURE_LEFS="$(foreach vt,$($*_VT),$(KIT)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) $($*_MACRO_LEFS)" \
+	  openroad -no_init -no_splash -exit $(FLOW_LIB)/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1
+
+pictures: runs/pse_lane.png runs/pse_top.png
+
+# SIGN-OFF
+# Four cores each. The top runs alone on the machine, since flat it needs about
+# three quarters of the memory.
+SIGNOFF_CORES_pse_lane := 4
+SIGNOFF_CORES_pse_top := 4
+
+# $(call signoff_run,LEVEL): the verdict is the log's last line; OPEN exits 0
+define signoff_run
+	@mkdir -p $(BUILD)/signoff
+	@start=$$(date +%s); \
+	$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_CORES_$(1)) --out $(BUILD)/signoff/$(1) \
+	  > $(BUILD)/signoff/$(1).log 2>&1; status=$$?; \
+	echo "$(1) signoff $$(($$(date +%s) - start)) s" | tee -a $(BUILD)/$(1)/logs/times.txt; \
+	tail -1 $(BUILD)/signoff/$(1).log; exit $$status
+endef
+
+# Both levels from a clean checkout to GDS, then the lane's sign-off and the
+# top's, which reads the lane's verdict. The top runs whatever the lane's
+# verdict, and the target fails if either run fails.
+signoff: gds-pse_lane gds-pse_top
+	@$(MAKE) signoff-pse_lane; lane=$$?; $(MAKE) signoff-pse_top; top=$$?; \
+	  test $$lane -eq 0 && test $$top -eq 0
 
 # TARGETS
 ci-flow: $(BUILD)/pse_top/1_synth.v $(BUILD)/pse_lane/checks.pass $(BUILD)/pse_lane/equivalence/pass
@@ -176,4 +257,4 @@ check-floorplan-bad: $(CHECK_INPUTS)
 	  echo "check-floorplan passed a DEF with $(MOVED_PIN) moved"; exit 1; \
 	else grep FAIL $(BUILD)/$(LEVEL)/reports/moved_pin.txt; echo "check-floorplan failed on the moved pin, as it must"; fi
 
-.PHONY: FORCE lane-views ci-flow check-floorplan check-floorplan-bad
+.PHONY: FORCE lane-views views pictures signoff ci-flow check-floorplan check-floorplan-bad

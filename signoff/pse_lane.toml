@@ -24,6 +24,12 @@ sdc = ["constraints/pse_lane/shift.sdc"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
+# UNREAD PORTS
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the lane's clock gates take scan_en on their test enable and the lane has no reset synchronizer or AXI gate, so nothing in it reads test_mode; the port keeps the station's test interface whole"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,5 +1,6 @@
 include = "signoff/pse_top.limits.toml"
 design = "design.json"
+patience = 2                       # flat, the top holds about 115,000 cells and four lanes
 
 # Every path the flow writes for this level and for the lane
 [vars]
@@ -42,6 +43,17 @@ scheme = "reset"
 from = ["rst_n", "s_axi_aresetn"]
 modes = ["func"]
 reason = "each reset pin enters its own two-stage synchronizer, rst_n on clk and s_axi_aresetn on axi_clk"
+
+# UNREAD AND CONSTANT PORTS
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are 32-bit words at word addresses, and the interface note has the two low address bits ignored"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the only responses are OKAY (0) and SLVERR (2), as the interface note states, so bit 0 of each is always 0"
 
 # SCAN
 [[inserted]]

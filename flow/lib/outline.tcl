@@ -39,8 +39,25 @@ proc master_size {inst} {
   return [list [expr {[$master getWidth] / double([dbu])}] [expr {[$master getHeight] / double([dbu])}]]
 }
 
+# place_macro moves the macro by up to a track, so that its pins lie on the
+# tracks of their layers; the router cannot reach a pin between tracks.
 proc place_fixed {inst x y orient} {
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+
+  # A macro set against the core's edge can be moved past it; it then goes in by steps
+  lassign [core_box] west south east north
+  for {set step 0} {$step < 20} {incr step} {
+    set box [$inst getBBox]
+    set out_x [expr {max([$box xMax] / double([dbu]) - $east, 0) - max($west - [$box xMin] / double([dbu]), 0)}]
+    set out_y [expr {max([$box yMax] / double([dbu]) - $north, 0) - max($south - [$box yMin] / double([dbu]), 0)}]
+    if {$out_x == 0 && $out_y == 0} {
+      break
+    }
+    set x [expr {$x - ($out_x > 0 ? 0.01 : ($out_x < 0 ? -0.01 : 0))}]
+    set y [expr {$y - ($out_y > 0 ? 0.01 : ($out_y < 0 ? -0.01 : 0))}]
+    $inst setPlacementStatus PLACED
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+  }
   $inst setPlacementStatus FIRM
 }
 

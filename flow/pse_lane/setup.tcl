@@ -25,6 +25,7 @@ set flow(tap_cell) TAPCELL_ASAP7_75t_R
 set flow(signal_layers) M2-M6
 set flow(clock_layers) M4-M6
 set flow(pin_layers) {M5 M3}
+set flow(route_adjustment) 0.25         ;# share of each layer's tracks held back at global route
 
 # PLACEMENT
 set flow(place_density) 0.62
@@ -35,4 +36,8 @@ set flow(scan_not_last) {}
 set flow(scan_enable_buffer) BUFx4f_ASAP7_75t_L
 set flow(port_buffer) BUFx4f_ASAP7_75t_L
 set flow(setup_margin) 0
+set flow(hold_margin) 10                 ;# ps kept over hold at the fast corner
 set flow(macro_orients) {R0 MY}
+
+# FILL
+set flow(fill_cells) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

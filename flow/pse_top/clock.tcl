@@ -6,4 +6,3 @@ set flow(clock_buffers) {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_
 set flow(clock_root) BUFx16f_ASAP7_75t_L
 set flow(clock_cluster) 24
 set flow(clock_skew) 30
-set flow(hold_margin) 10                 ;# ps kept over hold at the fast corner

@@ -22,7 +22,10 @@ add_pdn_stripe -grid core -layer M9 -width $bump_pad -spacing [expr {20 - $bump_
   -offset $m9_offset -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8}
+# The stacks from M5 to M8 are kept to four rows of cuts at 80 nm: the full
+# strap width gave V6 cuts 34 nm apart (V6.S.1-2-3 wants 45) and M6 pads
+# 1.57 um high (M6.W.2 allows 0.64).
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # LANES

@@ -26,11 +26,13 @@ set flow(tap_cell) TAPCELL_ASAP7_75t_R
 set flow(signal_layers) M2-M7
 set flow(clock_layers) M4-M7
 set flow(pin_layers) {M5 M3}
+set flow(route_adjustment) 0.20         ;# share of each layer's tracks held back at global route
 
 # PLACEMENT
 set flow(place_density) 0.62
 set flow(port_buffer) BUFx4f_ASAP7_75t_L
 set flow(setup_margin) 0
+set flow(hold_margin) 10                 ;# ps kept over hold at the fast corner
 
 # SCAN
 # Chain i runs through lane i/4's chain i%4, then a share of the top's flops
@@ -40,3 +42,6 @@ set flow(scan_block_chains) 4
 set flow(scan_not_last) {u_core_reset_sync.stage1_n* u_axi_reset_sync.stage1_n*}
 set flow(scan_enable_buffer) BUFx4f_ASAP7_75t_L
 set flow(macro_orients) {R0 MY}
+
+# FILL
+set flow(fill_cells) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

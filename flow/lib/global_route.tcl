@@ -1,0 +1,31 @@
+source [file join [file dirname [info script]] common.tcl]
+
+# Setup at the slow corner and hold at the fast one, in one run
+set flow(corners) {SS FF}
+load_stage 7_clock
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $flow(signal_layers) -clock $flow(clock_layers)
+set_global_routing_layer_adjustment $flow(signal_layers) $flow(route_adjustment)
+run_hook before_global_route
+
+# GLOBAL ROUTE
+# The route must end without overflow: global_route stops with an error otherwise.
+global_route -congestion_report_file $report_dir/8_groute_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage 8_groute_before_repair
+
+# REPAIR ON GLOBAL ROUTES
+# Repair and legalizing edit the routes incrementally, so that no net loses its guide.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $flow(setup_margin)
+repair_timing -hold -hold_margin $flow(hold_margin)
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/8_groute_congestion_final.rpt
+check_placement -verbose -report_file_name $report_dir/8_groute_placement.rpt
+
+estimate_parasitics -global_routing
+report_stage 8_groute
+save_stage 8_groute

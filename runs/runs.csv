@@ -1,0 +1,13 @@
+date,commit,level,stage reached,WNS,TNS,worst hold,overflow,DRC count,cell area,note
+2026-12-23 23:09,bd17459 + flow,pse_lane,detailed route (stopped),,,,,,,banks placed exactly: 556 bank pins off the M4 tracks; see lane-banks-off-track.rst
+2026-12-23 23:11,bd17459 + flow,pse_lane,fill (stopped),,,,1 edge,0,,only RVT fillers named; see lane-final-timing.rst
+2026-12-23 23:12,bd17459 + flow,pse_lane,final,+94.2 ps,0,,1 edge,0,7616 um2 with banks,extracted parasitics not read by the timer; see lane-final-timing.rst
+2026-12-23 23:13,bd17459 + flow,pse_lane,final,+50.7 ps,0,,1 edge,0,7616 um2 with banks,SPEF read back; first GDS and views
+2026-12-23 23:15,bd17459 + flow,pse_lane,sign-off FAIL,passed,0,passed,1 edge,43297 (GDS without cells),,GDS merge lost every instance; test_mode unread; see lane-signoff-1.rst
+2026-12-23 23:42,6646da8 + flow,pse_lane,GDS,+58.6 ps,0,,1 edge,0,7608 um2 with banks,rebuilt after rtl/pse_ingest.sv changed; GDS merge mended
+2026-12-23 23:47,6646da8 + flow,pse_lane,sign-off FAIL (OPEN with the pending rows now written),+63.5 ps,0,+9.2 ps (FF),1 edge,0,4766 um2,stale pending rows; gatesim synth reset seed 6; see lane-signoff-2.rst
+2026-12-23 23:45,6646da8 + flow,pse_top,GDS,+60.7 ps,0,,530 edges,0,64437 um2 with SRAMs,25% held back at global route; see top-route-reserve.rst
+2026-12-24 00:20,6646da8 + flow,pse_top,final,+63.2 ps,0,,10 edges,0,,15% held back; see top-route-reserve.rst
+2026-12-24 00:22,6646da8 + flow,pse_top,GDS,+66.9 ps,0,,7 edges,0,,20% held back and kept; see top-route-reserve.rst
+2026-12-24 00:27,6646da8 + flow,pse_top,sign-off (ended in drc),passed,0,passed,7 edges,V6.S.1-2-3 and M6.W.2 in PDN stacks (drc unfinished),,structure and ir failed; drc ended with 122 of 250 windows; see top-signoff-1.rst
+2026-12-24 01:44,6646da8 + flow,pse_top,GDS,+63.3 ps,0,,8 edges,0,,M5 to M8 stacks limited to four rows of cuts at 80 nm; no sign-off run yet
