@@ -541,3 +541,24 @@ bump positions on M9, with M7 straps only where the mesh joins the lanes' M6
 pins. The 2.5% static IR drop per rail is shared as 1.5% at the top and 1.0%
 in a lane. Utilization at RTL freeze is 54% in lanes and top, with a lane
 counted at the top as a macro by its footprint.
+
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL was frozen at commit b18244b. The outlines below follow from 54% of
+the synthesized areas at that commit and stay fixed from then on, as does the
+south-edge pin order of the interface note.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - Level
+     - Die (um)
+     - Core (um, lower left to upper right)
+   * - ``pse_top``
+     - 422.982 x 281.880 (3:2, long edge south)
+     - (2.160, 2.160) to (420.822, 279.720)
+   * - ``pse_lane``
+     - 95.850 x 133.380
+     - (1.080, 1.080) to (94.770, 132.300)

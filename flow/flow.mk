@@ -233,7 +233,7 @@ endef
 # Both levels from a clean checkout to GDS, then the lane's sign-off and the
 # top's, which reads the lane's verdict. The top runs whatever the lane's
 # verdict, and the target fails if either run fails.
-signoff: gds-pse_lane gds-pse_top
+signoff-levels: gds-pse_lane gds-pse_top
 	@$(MAKE) signoff-pse_lane; lane=$$?; $(MAKE) signoff-pse_top; top=$$?; \
 	  test $$lane -eq 0 && test $$top -eq 0
 
@@ -257,4 +257,4 @@ check-floorplan-bad: $(CHECK_INPUTS)
 	  echo "check-floorplan passed a DEF with $(MOVED_PIN) moved"; exit 1; \
 	else grep FAIL $(BUILD)/$(LEVEL)/reports/moved_pin.txt; echo "check-floorplan failed on the moved pin, as it must"; fi
 
-.PHONY: FORCE lane-views views pictures signoff ci-flow check-floorplan check-floorplan-bad
+.PHONY: FORCE lane-views views pictures signoff-levels ci-flow check-floorplan check-floorplan-bad

@@ -25,7 +25,11 @@ if {[info exists ::SIGNOFF_MODE]} {
 }
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# Hand-off timing views are written with TIMING_VIEW set, because a driving cell
+# would be counted into every arc of the view.
+if {![info exists ::env(TIMING_VIEW)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [get_ports pg_ready]
 set_load 20 [get_ports {res_valid res_data*}]
 set_load 10 [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp* s_axi_arready s_axi_rvalid s_axi_rdata* s_axi_rresp*}]
