@@ -20,7 +20,7 @@ function:
 	$(SIGNOFF) run signoff/pse_lane.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/pse_lane
 	$(SIGNOFF) run signoff/pse_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/pse_top
 
-early: $(BUILD)/pse_lane/6_repair.def $(BUILD)/pse_top/1_synth.v
+early: $(BUILD)/pse_lane/6_repair.def $(BUILD)/pse_top/1_synth.v lane-views
 	$(SIGNOFF) run signoff/pse_lane.toml --early $(BUILD)/pse_lane/6_repair.def --out $(BUILD)/ci/early_lane
 	$(SIGNOFF) run signoff/pse_top.toml --early $(BUILD)/pse_top/1_synth.v --out $(BUILD)/ci/early_top
 
