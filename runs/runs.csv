@@ -11,3 +11,4 @@ date,commit,level,stage reached,WNS,TNS,worst hold,overflow,DRC count,cell area,
 2026-12-24 00:22,6646da8 + flow,pse_top,GDS,+66.9 ps,0,,7 edges,0,,20% held back and kept; see top-route-reserve.rst
 2026-12-24 00:27,6646da8 + flow,pse_top,sign-off (ended in drc),passed,0,passed,7 edges,V6.S.1-2-3 and M6.W.2 in PDN stacks (drc unfinished),,structure and ir failed; drc ended with 122 of 250 windows; see top-signoff-1.rst
 2026-12-24 01:44,6646da8 + flow,pse_top,GDS,+63.3 ps,0,,8 edges,0,,M5 to M8 stacks limited to four rows of cuts at 80 nm; no sign-off run yet
+2026-12-24 02:37,a25d6a0,pse_lane,sign-off PASS,+63.5 ps,0,+9.2 ps (FF),1 edge,0 (16156 stock),4766 um2,third whole run; bench reset windows exact; see lane-signoff-3.rst
