@@ -15,9 +15,9 @@ The bench had decided one edge early whether a COMMIT write met the core
 reset, so a write whose address handshake fell on the edge at which the
 synchronized reset asserts was expected to answer OKAY. The interface note
 now gives the window by edges (third edge after ``rst_n`` falls through the
-second edge after it rises), and the bench checks it to the edge. The
-synthesized netlist had been right, and the RTL and the routed netlist
-passed only because their start states let the sweep miss that edge.
+second edge after it rises), and the bench checks it to the edge. Why the
+RTL and the routed netlist passed the old test while the synthesized netlist
+did not was not traced.
 
 .. list-table::
    :header-rows: 1
