@@ -345,7 +345,7 @@ Power feed
 ----------
 
 The top is fed from micro-bumps over the whole die, which land on the M9
-mesh. Sign-off takes one source a bump, at its centre.
+mesh.
 
 - Bumps stand in columns 20 um apart, from x = 12.5 um. The columns
   alternate between VDD (x = 12.5 + 40k um) and VSS (20 um east of each VDD
@@ -356,9 +356,11 @@ mesh. Sign-off takes one source a bump, at its centre.
   stand 25 um apart.
 - Pads are 12 um wide. On the 423 x 282 um die that gives 99 VDD and 80 VSS
   bumps, which ``signoff/pse_top.toml`` lists.
-- Under each column the mesh has one M9 strap of the column's rail, centred
-  on it and as wide as the pad. Each source lies on that strap's centre
-  line, and sign-off takes it as a square of the strap's width.
+- Under each column the mesh has three M9 straps of the column's rail, 2 um
+  wide (the kit's widest M9) at x - 5, x and x + 5 um, so that together
+  they span the pad. Each pad lands on all three, so sign-off takes three
+  sources a bump, one on each strap's centre line, each a square of the
+  strap's width.
 
 The numbers follow from the drop budget. The top may lose 1.5% of the supply
 from the bumps to the lanes' M6 pins and the SRAMs. On this kit a mesh fed
@@ -378,3 +380,59 @@ under 5 mA.
 The lanes are fed at their own M6 pins, and their 1.0% share of the drop
 is judged at the lane's level. When the outline changes, the columns keep
 their x positions from the die's west edge and the rows are centred again.
+
+Mesh over the lanes
+~~~~~~~~~~~~~~~~~~~
+
+The first routed top read 1.94% on VDD and 2.21% on VSS, far above the
+estimate above, with both worst points inside lanes. The SRAMs read 1.0%
+and the strip's cells at most 0.92%. The drop sits in the path from the
+lanes' pins to the columns, which the estimate leaves out. Sign-off puts
+each lane's 34.5 mW (49 mA at the typical corner's 0.7 V) on the middle of
+each of its 25 M6 pins of a rail, about 2 mA a pin. From there the current runs along the pin to M7, along M7
+to an M8 row, across M8 to the nearest M9 straps of its rail, and up to the
+bumps. We size each step with the kit's resistances:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Step
+     - First top
+     - Now
+   * - M6 pin (1.32 ohm/um) to the nearest M7 strap
+     - up to 5.4 um, 1.9 um at the lanes' middle
+     - 0.43 um
+   * - V6, six cuts of 8.2 ohm
+     - 1.37 ohm a crossing
+     - the same
+   * - M7 (0.74 ohm/um) to an M8 row
+     - up to 10.8 um
+     - 1.16 um
+   * - M8 across the lane, per rail
+     - 1.6 um every 21.6 um, 5.4 ohm/sq
+     - 1.6 um every 5.4 um, 1.35 ohm/sq
+   * - M9 under a column
+     - one strap of 12 um
+     - three straps of 2 um
+
+The widest step is across M8. The lanes' middles stand up to 10.8 um from
+the nearest straps of a rail. ``u_lane0`` has VSS straps 10.8 um to the east
+and 17.2 um to the west, and ``u_lane1`` has VDD straps 7.0 um to the east
+and 21.0 um to the west, which are the two worst points that sign-off found.
+A line of current I and length L (131 um) that drains to both sides over an
+effective distance d drops about I x R x d / L across a sheet of R ohm/sq.
+For ``u_lane0`` on VSS (d = 6.6 um) that is 13 mV with the first M8 and 3.4
+mV with M8 every 5.4 um. The M7 straps every 5.4 um (the pitch of the lanes'
+pins) put a VDD and VSS pair on either side of the lanes' centre line, at
+47.493 and 48.357 um in the lane. Each M8 row lies 1.158 um from the lanes'
+pin rows of its rail. What is left is mostly the V6 cuts (2.7 mV at 2 mA)
+and the sideways step. With the same 202 mW the rebuilt top reads 6.3 mV
+(0.89%) on VDD in ``u_lane1`` and 6.7 mV (0.96%) on VSS in ``u_lane0``,
+against the top's 10.5 mV.
+
+M8 is no signal layer at the top, so the denser rows cost no tracks. They do
+put four times as many M5 to M8 stacks into the strip, whose M6 pads take
+tracks there. Global routing then ended with 31 gcell edges one track over
+the held-back share (17 of them on M6), against 8 before, and detailed
+routing still closed with no violation.
