@@ -11,16 +11,18 @@ partition `pse_lane`: 114,800 cells and 22 SRAMs.
 
 ![Routed top level with its four lanes](runs/pse_top.png)
 
-**Status: not signed off.** Both levels are routed, streamed to GDS and
-through the whole sign-off command. LANE_VERDICT The top fails on static IR
-drop and has not finished its DRC run. Figures below are from commit
-FIGCOMMIT unless a row names another run.
+**Status: not signed off.** Both levels are routed and streamed to GDS. The
+lane partition gives SIGNOFF PASS (runs/signoff/pse_lane.txt, commit
+a25d6a0). The top has not finished a whole sign-off run: its first run
+failed static IR drop, which the denser mesh of commit bc1c643 brings within
+the limit by partial runs, and its DRC run did not end. So the design as a
+whole is not signed off. Each figure below names its run.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, setup | 1.0 GHz, slack at least 0 | +63.5 ps lane, +58.8 ps flat | lane sign-off; `make flat-timing` |
+| Core clock, SS 0.63 V 100 C, setup | 1.0 GHz, slack at least 0 | +63.5 ps lane, +58.8 ps flat, +42.9 ps top after the mesh change | lane sign-off; `make flat-timing` on the first routed top; flow report of bc1c643 |
 | Hold, FF | slack at least 0 | +9.2 ps lane, +9.5 ps flat | lane sign-off; `make flat-timing` |
 | Shift mode, 100 MHz | met | +3.5 ns setup, +9.5 ps hold, flat | `make flat-timing` |
 | Throughput (`bench_page_cycles`) | at most 144 cycles a page | 142.6, the input's own rate | bench run `test=workload` |
@@ -29,7 +31,7 @@ FIGCOMMIT unless a row names another run.
 | Merge grant and select | one cycle | proved | `make check-page-path` |
 | Skew across the hierarchy | at most 100 ps | 42.3 ps SS, 37.8 ps FF | `make skew` |
 | Static IR drop, lane share | at most 1.0% | 0.33% | lane sign-off |
-| Static IR drop, top share | at most 1.5% | 1.94% VDD, 2.21% VSS | top sign-off, runs/signoff/pse_top.txt |
+| Static IR drop, top share | at most 1.5% | 0.89% VDD, 0.96% VSS (1.94% and 2.21% on the first mesh) | partial runs, runs/top-ir-mesh.rst |
 | SLVT share | at most 35% of cells | 0% | `make vt-mix` |
 | Utilization at RTL freeze | 54% | 53.9% lane, 54.0% top | flow floorplan report |
 | Channels between lanes | at most 10 um | 8 um | `make check-floorplan` |
@@ -60,17 +62,35 @@ Closed:
 - The project's own checks: page path and merge, X after reset, scan shift
   through all 4 lane and 16 top chains, flat timing, skew, Vt mix, floorplan
   and scan targets. Each is seen to fail on a broken copy.
+- Every row of the design review table is covered by a passing bench run or
+  check, except R2-3 (the top's IR drop with the lanes' current), which
+  waits for the top's whole run.
 
 Open, each with its figure in `signoff/pending`:
 
-- The top's static IR drop (1.94% and 2.21% against 1.5%).
-- The top's DRC, whose first run did not finish. It found the M9 straps
-  wider than the deck's 2 um, and via stacks that the flow now builds with
-  spaced cuts.
-- The top's `levels` and `record` checks, which follow from the above.
-- Surviving mutants that no short test reaches are listed in
-  runs/signoff/. The lane's port budget for `rec_valid` holds with 19 ps to
-  spare in the flat run.
+- A whole sign-off run of the top on its present layout. The first run
+  passed timing, clocks, electrical, routing, lvs, grid, power, gate-level
+  simulation, equivalence and crossings (runs/signoff/pse_top.txt).
+- The top's static IR drop: 0.89% and 0.96% from partial runs, not yet from
+  a whole run.
+- The top's DRC, whose first run ended with 122 of 250 windows done. The via
+  stack and M9 width faults it found are gone by a run of the deck's upper
+  rules. Rules below M6 are not traced on the present layout.
+- `make signoff` has not yet run from a clean checkout in one go. Each of its
+  steps has run on its own.
+
+Known weak points:
+
+- The lane's output budget for `rec_valid` holds with 19 ps to spare in the
+  flat run, because the valid fans out to every merge FIFO entry's write
+  enable. Registering it near the FIFO would give it room.
+- Five mutants of the top's draw and seven of the lane's survive, within
+  the bars. runs/mutant-survivors.rst argues the top's five and lists the
+  lane's, which are not yet analysed. The rotating bank priority, the
+  readers' wait bounds and the longest retire gap are not visible at the
+  ports and are checked only by the cursor pipeline model.
+- Every power and IR figure rests on estimated SRAM power, and timing
+  through the SRAMs on typical views.
 
 ## Use
 
