@@ -215,16 +215,17 @@ runs/%.png: $(BUILD)/%/final.def $(FLOW_LIB)/picture.tcl
 pictures: runs/pse_lane.png runs/pse_top.png
 
 # SIGN-OFF
-# Four cores each. The top runs alone on the machine, since flat it needs about
-# three quarters of the memory.
-SIGNOFF_CORES_pse_lane := 4
-SIGNOFF_CORES_pse_top := 4
+# Eight cores each, one level at a time: the top's deck windows take most of
+# its run. SIGNOFF_FLAGS passes more options, such as --record.
+SIGNOFF_CORES_pse_lane := 8
+SIGNOFF_CORES_pse_top := 8
+SIGNOFF_FLAGS ?=
 
 # $(call signoff_run,LEVEL): the verdict is the log's last line; OPEN exits 0
 define signoff_run
 	@mkdir -p $(BUILD)/signoff
 	@start=$$(date +%s); \
-	$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_CORES_$(1)) --out $(BUILD)/signoff/$(1) \
+	$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_CORES_$(1)) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(1) \
 	  > $(BUILD)/signoff/$(1).log 2>&1; status=$$?; \
 	echo "$(1) signoff $$(($$(date +%s) - start)) s" | tee -a $(BUILD)/$(1)/logs/times.txt; \
 	tail -1 $(BUILD)/signoff/$(1).log; exit $$status
