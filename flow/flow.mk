@@ -206,9 +206,11 @@ place-pse_top: lane-views
 # A small picture of each routed level for the run records, under 200 KB
 pse_lane_PICTURE_SCALE := 0.32
 pse_top_PICTURE_SCALE := 0.8
+pse_top_PICTURE_HIDDEN := M8 V8 M9 V7
 
 runs/%.png: $(BUILD)/%/final.def $(FLOW_LIB)/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=$($*_PICTURE_SCALE) \
+	  PICTURE_HIDDEN_LAYERS="$($*_PICTURE_HIDDEN)" \
 	  PICTURE_LEFS="$(foreach vt,$($*_VT),$(KIT)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) $($*_MACRO_LEFS)" \
 	  openroad -no_init -no_splash -exit $(FLOW_LIB)/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1
 

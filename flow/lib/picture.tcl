@@ -5,4 +5,9 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_FILE)
+# The top's M8 and M9 mesh covers everything below it, so it is left out
+set options {}
+foreach layer $::env(PICTURE_HIDDEN_LAYERS) {
+  lappend options -display_option [list Layers/$layer false]
+}
+save_image -resolution $::env(PICTURE_RESOLUTION) {*}$options $::env(PICTURE_FILE)

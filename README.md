@@ -9,7 +9,7 @@ commits them between pages. The block is built in ASAP7 for 1.0 GHz at the
 slow corner as a top level `pse_top` with four placed copies of the lane
 partition `pse_lane`: 114,800 cells and 22 SRAMs.
 
-![Routed top level with its four lanes, first routed layout (commit ed550fc), before the power mesh rebuild](runs/pse_top.png)
+![Routed top level with its four lanes at commit d1db054, the M8 and M9 power mesh not drawn](runs/pse_top.png)
 
 **Status: not signed off.** Both levels are routed and streamed to GDS. The
 lane partition gives SIGNOFF PASS (runs/signoff/pse_lane.txt, commit
