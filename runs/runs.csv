@@ -13,3 +13,5 @@ date,commit,level,stage reached,WNS,TNS,worst hold,overflow,DRC count,cell area,
 2026-12-24 01:44,6646da8 + flow,pse_top,GDS,+63.3 ps,0,,8 edges,0,,M5 to M8 stacks limited to four rows of cuts at 80 nm; no sign-off run yet
 2026-12-24 02:37,a25d6a0,pse_lane,sign-off PASS,+63.5 ps,0,+9.2 ps (FF),1 edge,0 (16156 stock),4766 um2,third whole run; bench reset windows exact; see lane-signoff-3.rst
 2026-12-24 02:45,a25d6a0 + mesh,pse_top,GDS,+42.9 ps,0,,31 edges,0 (M6 to M9 rules),,mesh rebuilt: M9 split into 2 um straps, M8 and M7 at 5.4 um; IR 0.89% VDD (power,ir run) and 0.96% VSS (hand run); see top-ir-mesh.rst
+2026-12-24 03:40,17496f7,flat,flat timing and skew,+43.3 ps,0,+7.8 ps (FF),,,,rebuilt mesh; skew 30.7 ps; rec_valid budget -4.5 ps in u_lane0 and u_lane3; see flat-budgets.rst
+2026-12-24 04:00,17496f7 + buffer gain (scratch),flat,flat timing func,+65.2 ps,0,+9.2 ps (FF),,,,repair_design -buffer_gain 4 at the top; rec_valid budget -24.0 ps in u_lane2; not taken; see flat-budgets.rst
