@@ -201,6 +201,7 @@ views: lane-views
 
 # Sign-off times the placed top with the lane's views of every corner
 place-pse_top: lane-views
+signoff-pse_top: lane-views
 
 # PICTURES
 # A small picture of each routed level for the run records, under 200 KB
@@ -236,7 +237,7 @@ endef
 # Both levels from a clean checkout to GDS, then the lane's sign-off and the
 # top's, which reads the lane's verdict. The top runs whatever the lane's
 # verdict, and the target fails if either run fails.
-signoff-levels: gds-pse_lane gds-pse_top
+signoff-levels: gds-pse_lane gds-pse_top lane-views
 	@$(MAKE) signoff-pse_lane; lane=$$?; $(MAKE) signoff-pse_top; top=$$?; \
 	  test $$lane -eq 0 && test $$top -eq 0
 
