@@ -5,8 +5,12 @@ Both levels' benches meet the mutant bars (at least 26 of 30 over all
 modules and 14 of 20 in control logic). The top's draw went from 27 and 15
 to 28 and 17 when new protocol cases caught the cursor's last-header flag
 (mutant 28), its buffer reference (90) and the distributor's lane choice
-(97). The lane's draw stands at 27 and 17. Each remaining survivor was
-reproduced by hand on a copy of the RTL where noted.
+(97). The lane's draw went from 28 and 16 in the last whole run to 29 and 17
+when two more protocol cases caught the walker's window buffer (mutant 27) and
+a cursor's hold on a window (93). Lane mutants 13, 27, 91, 93, 103 and 106
+were reproduced by hand on a copy of the RTL with the change in lane 0 alone.
+The workload run now also times each lane with the input full and no refresh
+pauses, which gives the figures quoted for mutants 13, 103 and 106.
 
 .. list-table::
    :header-rows: 1
@@ -14,7 +18,7 @@ reproduced by hand on a copy of the RTL where noted.
 
    * - Mutant
      - Change
-     - Why no port test catches it
+     - Caught by, or why no port test can catch it
    * - top 1
      - ``b_bytes_q[1]`` stuck at 1 in the cursor's fixed-field A step
      - Field B's own step always overwrites the count when B is read, and it
@@ -41,8 +45,50 @@ reproduced by hand on a copy of the RTL where noted.
        page with and without it, and 128.0 without refresh pauses, so the
        change stays inside what the specification allows. The cursor
        pipeline model checks the rotation (its fault C4).
-   * - lane 13, 16, 27, 91, 93, 103, 106
-     - cursor ``idle`` and buffer references, a walker buffer state, a
-       cursor's field B count, both round-robin arbiters
-     - Not yet analysed one by one. 103 and 106 are the same rotation
-       change as top 108.
+   * - lane 13
+     - cursor 1's ``idle`` stuck at 0
+     - Cursor 1 never takes a tuple, so lane 0 runs on three cursors, a size
+       that the specification supports. Records and counts are unchanged.
+       With the input full the lane ends a workload page every 547.1 cycles,
+       inside the 576 that the specification asks for, against 512.0 with
+       the change off, where the input sets the pace. It passes 576 only at
+       20-byte tuples (606.2), for which the specification sets no lane rate.
+   * - lane 16
+     - a cursor's buffer reference inverted in cursor 0
+     - Caught by the protocol run (case 16), already in the last whole run.
+   * - lane 27
+     - bit 0 of the walker's next state for buffer 1 inverted, except on a
+       delivery
+     - Caught by the protocol run (case 19, pages of line pointers alone).
+       Buffer 1 then reads empty on every other cycle while its window is on
+       its way. A window read held off by a fill into the other slot is
+       granted as the fill ends, the next follows at once, and a third read
+       goes into buffer 1 before the first has arrived. The walk then waits
+       for a window it has already used, and the page-end record never
+       comes.
+   * - lane 91
+     - cursor 1's field B byte count taken from a header past the tuple
+     - That header makes the tuple malformed in the same step, and a
+       malformed tuple gives no match record. The count feeds only field B's
+       compare and is reloaded with the next tuple, so no output changes. The
+       proof reached its limit of eight frames without a verdict.
+   * - lane 93
+     - entry 2 of cursor 1's step queue no longer keeps window buffer 0
+     - Caught by the protocol run (case 18). Field A, header 0 and header 1
+       read windows X, Y and X again, and header 2 needs a new one. With the
+       change header 2's window replaces X while header 1 still waits behind
+       header 0, and the records of page 171 differ from the model.
+   * - lane 103, 106
+     - rotating priority of the predicate's cursor select and of the bank
+       arbiter made fixed
+     - The same change as top 108. After the first idle cycle each grants
+       the lowest requester first. No reader can be granted in two cycles
+       running and a cursor's result waits for its next tuple, so every wait
+       ends and records still retire in order. Lane 0 ends a page every
+       512.0 cycles with the input full, with either change and without, and
+       at 20-byte tuples 513.0 and 512.6 against 513.0.
+
+The two new protocol cases lengthen the protocol run from 72 to 86 us of
+simulated time, and the lane timing lengthens the workload run from 52 to
+58 us. Under Verilator they take 5.7 s and 3.9 s, within the 20 s budget of
+a run.

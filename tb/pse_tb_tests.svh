@@ -32,6 +32,48 @@ task automatic test_workload();
   $display("%0d pages ended and %0.1f taken in %0d cycles (%0d refresh periods)", window_pages, pages_taken, window_cycles, refresh_periods);
   $display("FIGURE page_cycles %0.1f", page_cycles);
   if (page_cycles > 144.0) fail($sformatf("%0.1f cycles a page, more than 144", page_cycles));
+  check_lane_rate();
+endtask
+
+// LANE RATE
+// Each lane must end a workload page every 576 cycles. Without refresh pauses the input
+// brings a page every 128 cycles, more than four such lanes need, so a slower lane keeps
+// both slots full and ends pages at its own rate. Page ends count until the input runs dry.
+task automatic check_lane_rate();
+  localparam int RATE_PAGES = 40;
+  bit [31:0] first_seq = next_seq;
+  longint dry_cycle;
+  longint first_end [4];
+  longint last_end [4];
+  int ended [4] = '{0, 0, 0, 0};
+
+  while (next_seq - first_seq < RATE_PAGES) begin
+    if (pg_queue.size() < 2 * PAGE_WORDS) begin
+      generator.workload_page(builder, tuple_bytes);
+      queue_page();
+    end else begin
+      @(negedge clk);
+    end
+  end
+  wait_queue_below(1);
+  dry_cycle = cycle;
+  drain();
+
+  for (int seq = first_seq; seq < first_seq + RATE_PAGES; seq++) begin
+    int lane = lane_of[seq];
+    if (end_cycle_of[seq] > dry_cycle) continue;
+    if (ended[lane] == 0) first_end[lane] = end_cycle_of[seq];
+    last_end[lane] = end_cycle_of[seq];
+    ended[lane]++;
+  end
+
+  foreach (ended[lane]) begin
+    real lane_cycles;
+    if (ended[lane] < 4) fail($sformatf("lane %0d ended %0d pages while the input was full", lane, ended[lane]));
+    lane_cycles = real'(last_end[lane] - first_end[lane]) / real'(ended[lane] - 1);
+    $display("lane %0d: %0d pages, %0.1f cycles a page", lane, ended[lane], lane_cycles);
+    if (lane_cycles > 576.0) fail($sformatf("lane %0d took %0.1f cycles a page, more than 576", lane, lane_cycles));
+  end
 endtask
 
 // DMA BACK-PRESSURE

@@ -27,13 +27,14 @@ typedef struct {
 } step_t;
 
 // CASE CONFIGURATIONS
-localparam int CFG_ALL_TRUE    = 0;   // neither field read, every tuple matches
-localparam int CFG_TWO_WINDOWS = 1;   // expected lengths 4, 40 and 4, field A on variable field 2
-localparam int CFG_SHORT       = 2;   // expected lengths 4, 4 and 4, field A on variable field 2
-localparam int CFG_FIRST_ONLY  = 3;   // variable field 0 alone, no fixed field
-localparam int CFG_FIFTH       = 4;   // variable fields 4 and 2, no fixed field
-localparam int CFG_SLOW        = 5;   // eight headers a window apart, every tuple replayed
-localparam int CFG_BACK_WINDOW = 6;   // header 2 in the window of field A, headers 0 and 1 before it
+localparam int CFG_ALL_TRUE     = 0;   // neither field read, every tuple matches
+localparam int CFG_TWO_WINDOWS  = 1;   // expected lengths 4, 40 and 4, field A on variable field 2
+localparam int CFG_SHORT        = 2;   // expected lengths 4, 4 and 4, field A on variable field 2
+localparam int CFG_FIRST_ONLY   = 3;   // variable field 0 alone, no fixed field
+localparam int CFG_FIFTH        = 4;   // variable fields 4 and 2, no fixed field
+localparam int CFG_SLOW         = 5;   // eight headers a window apart, every tuple replayed
+localparam int CFG_BACK_WINDOW  = 6;   // header 2 in the window of field A, headers 0 and 1 before it
+localparam int CFG_SPLIT_WINDOW = 7;   // header 1 in the window of field A, header 0 in another
 
 function automatic config_t case_config(int id);
   config_t cfg = empty_config();
@@ -95,6 +96,16 @@ function automatic config_t case_config(int id);
       cfg.field_b = field_descriptor(1, 1, 3, 0, 0, OP_GE);
       cfg.const_b = 0;
     end
+    CFG_SPLIT_WINDOW: begin
+      cfg.prefix = 8;
+      cfg.explen[0] = 40;
+      cfg.explen[1] = 100;
+      cfg.explen[2] = 8;
+      cfg.field_a = field_descriptor(0, 4, 0, 0, 48, OP_NE);
+      cfg.const_a = 0;
+      cfg.field_b = field_descriptor(1, 1, 2, 1, 0, OP_GE);
+      cfg.const_b = 0;
+    end
     default: begin
       cfg.prefix = 8;
       foreach (cfg.explen[j]) cfg.explen[j] = 30;
@@ -118,6 +129,8 @@ localparam int PAGE_TWO_REPLAYS    = 7;   // W1: the first tuple needs two repla
 localparam int PAGE_SLOW           = 8;   // 450 replayed tuples for CFG_SLOW
 localparam int PAGE_EMPTY          = 9;   // good header, no line pointer
 localparam int PAGE_BACK_WINDOW    = 10;  // 500 tuples of CFG_BACK_WINDOW, 8 of them distinct
+localparam int PAGE_SPLIT_WINDOW   = 11;  // 500 tuples of CFG_SPLIT_WINDOW, some cut before header 2
+localparam int PAGE_NO_TUPLES      = 12;  // 600 to 1018 line pointers, all skipped or out of bounds
 
 // A tuple of a prefix and variable fields of the given lengths. The data of field valued
 // starts with value, and every other byte is random.
@@ -215,11 +228,33 @@ function automatic void case_page(int id, page_builder page, pse_random rng);
       for (int n = 0; n < 500; n++) page.add_pointer(4096 - 164 * (1 + rng.below(8)), 164, LP_NORMAL);
       page.finish();
     end
+    PAGE_SPLIT_WINDOW: begin
+      // A tuple cut to 153 bytes ends at header 2 without a new window, which changes the
+      // buffer that the cursor's next tuple starts in
+      for (int copy = 0; copy < 8; copy++)
+        page.put_bytes(4096 - 164 * (copy + 1), fields_tuple(rng, 8, '{40, 100, 8}, 2, 64'(rng.next())));
+      for (int n = 0; n < 500; n++)
+        page.add_pointer(4096 - 164 * (1 + rng.below(8)), rng.chance(1, 4) ? 153 : 162, LP_NORMAL);
+      page.finish();
+    end
+    PAGE_NO_TUPLES: begin
+      int count = rng.range(600, 1018);
+      int pd_lower = 24 + 4 * count;
+      for (int n = 0; n < count; n++) begin
+        case (rng.below(4))
+          0: page.add_pointer(rng.below(1 << 15), rng.below(1 << 15), LP_UNUSED);
+          1: page.add_pointer(rng.below(4096), 0, LP_REDIRECT);
+          2: page.add_pointer(rng.below(4096), rng.range(1, 64), LP_DEAD);
+          default: page.add_pointer(rng.below(pd_lower), rng.below(64), LP_NORMAL);
+        endcase
+      end
+      page.finish();
+    end
     default: page.finish();
   endcase
 endfunction
 
-localparam int PROTOCOL_CASES = 18;
+localparam int PROTOCOL_CASES = 20;
 
 // Each case is a list of steps at the ports. Cases from the counterexamples of the slot
 // protocol (S1 to S5) and the cursor pipeline (C1 to C5, W1) carry the trace's name.
@@ -379,6 +414,18 @@ function automatic void protocol_case(int index, ref step_t steps [$]);
       for (int i = 0; i < 4; i++) steps.push_back('{STEP_PAGE, PAGE_EMPTY});
       steps.push_back('{STEP_CONFIGURE, -1});
       steps.push_back('{STEP_GOOD_PAGE, 50});
+    end
+    // Field A, header 0 and header 1 read windows X, Y and X again, and header 2 needs a new
+    // one. Window X must stay while header 1 waits behind header 0, in either buffer.
+    18: begin
+      steps.push_back('{STEP_CONFIGURE, CFG_SPLIT_WINDOW});
+      for (int i = 0; i < 4; i++) steps.push_back('{STEP_PAGE, PAGE_SPLIT_WINDOW});
+    end
+    // Pages without a tuple back to back, so that each lane walks line-pointer windows with
+    // no cursor reading while its other slot fills. The window request held off by the fill
+    // is granted as the fill ends and the next one at once, so two reads are on their way.
+    19: begin
+      for (int i = 0; i < 40; i++) steps.push_back('{STEP_PAGE, PAGE_NO_TUPLES});
     end
     default: ;
   endcase
