@@ -72,7 +72,69 @@ rose to +65.2 ps and FF hold to +9.2 ps, but the ``rec_valid`` margins moved
 to +41.0, -0.1, -24.0 and +18.6 ps for lanes 0 to 3. The margin follows the
 placement of the merge enables, not a rule, so this trial was not taken.
 
-A fix has to make the top's flow time the lane's outputs at their budget,
-for example by timing the top against lane views whose output arcs stand at
-the budget, then rebuilding the top and running its sign-off again. It is
-open, listed in ``signoff/pending`` as ``lane-port-budgets``.
+Second trial: the top built against the budgets
+-----------------------------------------------
+
+The second trial, also in a scratch build, times the top against the lane's
+budgets rather than the routed lane's own arcs. After the SDC is read, each
+lane output gets an input delay and each lane input an output delay, both
+counted with ``-reference_pin`` from that copy's ``clk`` pin. The values
+come from the lane SDC and from the mean of the view's clock tree paths at a
+20 ps clock transition (156.9 ps at SS, 95.6 ps at FF):
+
+- an output arrives at most ``mean + 1000 - 30 - budget`` (the late mean)
+  and at least ``mean + 8 - minimum`` (the early mean),
+- an input must arrive by ``1000 - 30 - mean - budget`` before the next
+  edge and may not arrive before ``-mean - minimum``.
+
+With the same routed lane, every flat run passed and every lane port kept
+its budget at both corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Present top (17496f7)
+     - Top against budgets (trial)
+   * - ``func`` SS setup WNS
+     - +43.3 ps
+     - +51.3 ps
+   * - ``func`` FF hold
+     - +7.8 ps
+     - +9.4 ps
+   * - ``shift`` SS setup WNS
+     - +3.6 ns
+     - +3.4 ns
+   * - Least budget margin, setup
+     - -4.5 ps (``rec_valid``)
+     - +84.7 ps (``rec_valid``, ``u_lane2``)
+   * - Least budget margin, hold
+     - -5.8 ps (``scan_out``)
+     - +34.6 ps (``fill_data``, ``u_lane1``)
+   * - Hold buffers in the top
+     - 2,777
+     - 6,901
+   * - Top cells without fill, tap and decap
+     - 67,239
+     - 74,689
+
+The price is 4,124 more hold buffers. Part of it is that one minimum value
+serves both corners. It is exact at FF, and at SS it asks for about 60 ps
+more hold than the budget does, so the hold repair at SS pads paths that need
+nothing. Delays per corner (a mode for each corner) would cut that.
+
+This trial changes the top's layout, so it needs a sign-off run of its own,
+and was not taken into the flow yet. ``lane-port-budgets`` stays open in
+``signoff/pending`` until it is.
+
+Rebuilds
+--------
+
+In the same scratch build one of four rebuilds of the lane, from the same
+files and on four threads, gave a different placement (global placement's
+timing-driven pass reached another total negative slack at iteration 165),
+while the other three gave the committed ``final.def`` byte for byte. So a
+rebuild of the lane under heavy load can differ from the signed-off one. The
+flow's stage sums catch changed inputs, not this, and ``make signoff``
+judges whatever layout the rebuild gives.

@@ -15,3 +15,5 @@ date,commit,level,stage reached,WNS,TNS,worst hold,overflow,DRC count,cell area,
 2026-12-24 02:45,a25d6a0 + mesh,pse_top,GDS,+42.9 ps,0,,31 edges,0 (M6 to M9 rules),,mesh rebuilt: M9 split into 2 um straps, M8 and M7 at 5.4 um; IR 0.89% VDD (power,ir run) and 0.96% VSS (hand run); see top-ir-mesh.rst
 2026-12-24 03:40,17496f7,flat,flat timing and skew,+43.3 ps,0,+7.8 ps (FF),,,,rebuilt mesh; skew 30.7 ps; rec_valid budget -4.5 ps in u_lane0 and u_lane3; see flat-budgets.rst
 2026-12-24 04:00,17496f7 + buffer gain (scratch),flat,flat timing func,+65.2 ps,0,+9.2 ps (FF),,,,repair_design -buffer_gain 4 at the top; rec_valid budget -24.0 ps in u_lane2; not taken; see flat-budgets.rst
+2026-12-24 04:05,17496f7 + max fanout 24 (scratch),flat,flat timing func,+65.2 ps,0,+9.2 ps (FF),,,,set_max_fanout 24 at the top's repair; rec_valid budgets met but scan_out hold budget -10.9 ps; not taken; see flat-budgets.rst
+2026-12-24 04:35,eb4edc7 + lane budgets (scratch),flat,flat timing both modes,+51.3 ps,0,+9.4 ps (FF),,,,top timed against the lane's budgets; every lane port within its budget (least +84.7 ps setup and +34.6 ps hold); 4124 more hold buffers; see flat-budgets.rst
