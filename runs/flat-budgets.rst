@@ -63,14 +63,18 @@ The design closes, but a lane that used its whole budget would miss by
 the next top flop of the chain is close, and its clock arrives later than
 the lane's mean.
 
-Trial
------
+First trials
+------------
 
 In a scratch build, ``repair_design -buffer_gain 4`` at the top's repair
 stage gave fanout trees to every high-fanout net. Flat ``func`` SS setup
 rose to +65.2 ps and FF hold to +9.2 ps, but the ``rec_valid`` margins moved
 to +41.0, -0.1, -24.0 and +18.6 ps for lanes 0 to 3. The margin follows the
 placement of the merge enables, not a rule, so this trial was not taken.
+``set_max_fanout 24`` before the same repair brought every ``rec_valid``
+margin above zero (+7.6 to +26.8 ps) and setup to +65.2 ps, but the
+``scan_out`` hold margins fell to -10.9 ps, so it was not taken either.
+Neither trial tells the top's repair what the budget is.
 
 Second trial: the top built against the budgets
 -----------------------------------------------
