@@ -102,7 +102,10 @@ Lane (``pse_lane``):
      - The lane's copy of the active configuration.
 
 ``CURSORS`` is a parameter of ``pse_lane``, 4 by default, and 3 to 5 are
-supported. With 3 cursors full rate holds only for tuples of 43 bytes or more.
+supported. With 3 cursors the service-time budget below holds full rate
+only for tuples of 43 bytes or more. This is a sizing rule, and a
+three-cursor lane may well do better (547 cycles a page at 32-byte tuples
+in the testbench).
 
 Page format
 -----------
@@ -371,10 +374,11 @@ taken. A cursor takes a new tuple only when none of its reads is in flight.
 ``slot_release`` is raised in the cycle the page-end record leaves on
 ``rec_valid``.
 
-The bank arbiter's rotation, the readers' wait bounds and the longest gap
-between retires change only timing inside a lane, and the engine keeps up
-with the input with or without them. They are checked by the cursor
-pipeline model, not at the ports.
+The bank arbiter's rotation, the predicate evaluator's rotating choice of
+cursor, the readers' wait bounds and the longest gap between retires change
+only timing inside a lane, and the engine keeps up with the input with or
+without them. They are checked by the cursor pipeline model, not at the
+ports.
 
 Cursor service time
 ~~~~~~~~~~~~~~~~~~~
@@ -458,7 +462,10 @@ the target.
 
 The sustained workload run of the testbench prints ``FIGURE page_cycles N``,
 the mean cycles per page over at least ten refresh periods in steady state.
-It must be at most 144.
+It must be at most 144. The same run then keeps the input full without
+refresh pauses, so that each lane ends pages at its own rate, and measures
+every lane from its page-end records. Each must be at most 576 cycles a
+page.
 
 Latency
 -------
