@@ -103,9 +103,8 @@ Lane (``pse_lane``):
 
 ``CURSORS`` is a parameter of ``pse_lane``, 4 by default, and 3 to 5 are
 supported. With 3 cursors the service-time budget below holds full rate
-only for tuples of 43 bytes or more. This is a sizing rule, and a
-three-cursor lane may well do better (547 cycles a page at 32-byte tuples
-in the testbench).
+only for tuples of 43 bytes or more. This is a sizing rule, not a
+limit seen at the ports.
 
 Page format
 -----------
