@@ -17,3 +17,6 @@ date,commit,level,stage reached,WNS,TNS,worst hold,overflow,DRC count,cell area,
 2026-12-24 04:00,17496f7 + buffer gain (scratch),flat,flat timing func,+65.2 ps,0,+9.2 ps (FF),,,,repair_design -buffer_gain 4 at the top; rec_valid budget -24.0 ps in u_lane2; not taken; see flat-budgets.rst
 2026-12-24 04:05,17496f7 + max fanout 24 (scratch),flat,flat timing func,+65.2 ps,0,+9.2 ps (FF),,,,set_max_fanout 24 at the top's repair; rec_valid budgets met but scan_out hold budget -10.9 ps; not taken; see flat-budgets.rst
 2026-12-24 04:35,eb4edc7 + lane budgets (scratch),flat,flat timing both modes,+51.3 ps,0,+9.4 ps (FF),,,,top timed against the lane's budgets; every lane port within its budget (least +84.7 ps setup and +34.6 ps hold); 4124 more hold buffers; see flat-budgets.rst
+2026-12-24 04:18,bd9ebcd (clean checkout),pse_lane,sign-off PASS,+63.5 ps,0,+9.2 ps (FF),1 edge,0 (stock markers not judged),4766 um2,fourth whole run in make signoff; same layout as the third
+2026-12-24 05:32,bd9ebcd (clean checkout),pse_top,sign-off PASS,+48.9 ps,0,+8.4 ps (FF),31 edges,0 (129980 stock markers; 250 of 1247 windows),4692 um2 own cells,second whole run; IR 0.90% VDD 0.96% VSS; see top-signoff-2.rst
+2026-12-24 05:44,bd9ebcd (clean checkout),both,make signoff exit 0,+43.3 ps flat,0,+7.8 ps flat (FF),,,,96 min end to end; skew and SLVT pass; lane budgets warn on rec_valid; see top-signoff-2.rst
