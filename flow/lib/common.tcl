@@ -85,10 +85,13 @@ proc load_stage {stage} {
 }
 
 proc read_constraints {} {
-  global platform flow
+  global platform flow level_dir flow_root
   read_sdc $flow(sdc)
   source $platform/setRC.tcl
   set_dont_use $flow(dont_use)
+  if {[file exists $level_dir/budgets.tcl] && ![info exists ::env(TIMING_VIEW)]} {
+    source $level_dir/budgets.tcl
+  }
   run_hook after_constraints
 }
 
