@@ -21,8 +21,8 @@ FLAT_PARASITICS ?= auto
 FLAT_PLACED_STAGES ?= 7_clock 6_repair
 
 flat_routed_netlist = $(BUILD)/$(1)/final.v
-flat_routed_spef = $(firstword $(wildcard $(BUILD)/$(1)/spef/$(1)_$(2).spef $(BUILD)/$(1)/spef/final.spef) \
-  $(BUILD)/$(1)/spef/$(1)_$(2).spef)
+flat_routed_spef = $(BUILD)/$(1)/spef/$(1)_$(2).spef
+flat_routed_view = $(BUILD)/$(1)/views/$(1)_$(2).lib
 flat_placed_def = $(firstword $(wildcard $(foreach stage,$(FLAT_PLACED_STAGES),$(BUILD)/$(1)/$(stage).def)))
 flat_routed = $(strip $(if $(filter auto,$(FLAT_PARASITICS)),$(wildcard $(call flat_routed_netlist,$(1))),\
   $(filter spef,$(FLAT_PARASITICS))))
@@ -58,7 +58,9 @@ $(FLAT_BUILD)/$(1)/placed.spef: $(FLAT_BUILD)/$(1)/placed.v ;
 endef
 
 define flat_spef_rule
-$(FLAT_BUILD)/$(1)/routed_$(2).spef: $(wildcard $(call flat_routed_spef,$(1),$(2)))
+# Each level's view run of the corner extracts its parasitics, and reruns when
+# the routed database changes
+$(FLAT_BUILD)/$(1)/routed_$(2).spef: $(if $(call flat_routed,$(1)),$(call flat_routed_view,$(1),$(2)))
 	@test -e $(call flat_routed_spef,$(1),$(2)) || { echo "FAIL $(1) parasitics are missing: $(call flat_routed_spef,$(1),$(2))"; exit 1; }
 	@mkdir -p $$(dir $$@)
 	cp $(call flat_routed_spef,$(1),$(2)) $$@
