@@ -263,6 +263,16 @@ by ``BUFx4_ASAP7_75t_L`` and outputs carry 10 fF, a short wire to the top's
 first repeater. ``signoff/pse_lane.toml`` holds the lane's SDC to these
 budgets.
 
+The estimate for ``rec_valid`` leaves out the merge's write decode, which
+takes the valid to the enables of 504 FIFO flops. Timed against the lane's
+real views, the top's repair built those enables as serial buffer chains and
+used 604.5 ps of the 600 ps budget in two copies, with the flat slack still
++160 ps. The top's flow is therefore timed against the budgets as well. Each
+lane output gets an input delay and each lane input an output delay, counted
+from the copy's ``clk`` pin plus the mean clock tree path of the lane's view
+(``flow/pse_top/budgets.tcl``). The outputs then arrive where the budget lets
+the lane drive them, and the top must make its side fit.
+
 In shift mode every lane port has 4.0 ns in and out against ``clk``. That
 is the top's 3.0 ns outside and 1.0 ns for the top's wire, and it leaves the
 lane 6 ns.

@@ -26,8 +26,12 @@ Each level is read from its routed netlist and extracted SPEF once its
      - ``final.v``, ``spef/pse_lane_SS.spef`` and ``spef/pse_lane_FF.spef``
      - ``7_clock.def`` (or ``6_repair.def``)
    * - Top
-     - ``final.v``, ``spef/final.spef`` for both corners
+     - ``final.v``, ``spef/pse_top_SS.spef`` and ``spef/pse_top_FF.spef``
      - ``7_clock.def`` (or ``6_repair.def``)
+
+The SPEF of a corner is written by the level's view run of that corner,
+which reruns whenever the routed database changes, so the parasitics always
+belong to the netlist beside them.
 
 - For a placed level, OpenROAD reads the DEF and writes its netlist and
   placed-wire parasitics (``estimate_parasitics -placement -spef_file``),
@@ -121,6 +125,8 @@ the mean clock arrival M at that copy's flops:
 
 A margin below zero is printed as a warning, since only the flat slack
 decides. It shows where the lane's own closure no longer covers the top.
+The top's flow is timed against the same budgets (``flow/pse_top/budgets.tcl``),
+so a warning points at a change in the budgets or the flow.
 
 Skew
 ~~~~

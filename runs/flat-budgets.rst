@@ -128,9 +128,51 @@ serves both corners. It is exact at FF, and at SS it asks for about 60 ps
 more hold than the budget does, so the hold repair at SS pads paths that need
 nothing. Delays per corner (a mode for each corner) would cut that.
 
-This trial changes the top's layout, so it needs a sign-off run of its own,
-and was not taken into the flow yet. ``lane-port-budgets`` stays open in
-``signoff/pending`` until it is.
+In the flow
+-----------
+
+The trial went into the flow as ``flow/pse_top/budgets.tcl``, which the top's
+stages read after the SDC (commit 13d6027). Timing views are written
+without it. The lane rebuilt to the same ``final.def``, and the top gave the
+following in ``make flat-timing skew vt-mix``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Before (17496f7)
+     - Budgets in the flow (13d6027)
+   * - ``func`` SS setup WNS
+     - +43.3 ps
+     - +47.0 ps
+   * - ``func`` FF hold
+     - +7.8 ps
+     - +9.5 ps
+   * - ``shift`` SS setup WNS, hold
+     - +3.6 ns, +22.0 ps
+     - +3.5 ns, +27.2 ps
+   * - Least budget margin, setup (SS)
+     - -4.5 ps (``rec_valid``)
+     - +92.3 ps (``evt_skip``, ``u_lane0``)
+   * - Least budget margin, hold (FF)
+     - +4.9 ps (``scan_out``), -5.8 ps at SS
+     - +44.6 ps (``fill_seq``, ``u_lane2``)
+   * - Skew, SS and FF
+     - 30.7 and 21.4 ps
+     - 31.5 and 21.3 ps
+   * - Hold buffers, top cells without fill
+     - 2,777, 67,239
+     - 6,536, 74,629
+   * - Top's cell area, global-route overflow
+     - 64,440 um2, 31 edges
+     - 64,743 um2, 39 edges
+
+The first flat run on this layout failed on 67,995 nets without
+parasitics. The top's per-corner SPEF came from an earlier hand-off run,
+not from the new layout. Flat timing now takes each level's SPEF from the
+view run of the corner, which reruns whenever the routed database changes
+(9ba8896).
 
 Rebuilds
 --------
