@@ -126,7 +126,9 @@ Findings
      - high
      - Sign-off adds each hardened lane's power from the lane's own run to
        the top's analysis. The mesh is sized for the full load.
-     - The top's ``ir`` check in the whole sign-off run (not run yet).
+     - The top's ``ir`` check in the whole sign-off run, with each lane at
+       its own 34.5 mW: 0.90% on VDD and 0.96% on VSS against 1.5%
+       (runs/top-signoff-2.rst).
    * - R2-4
      - Asynchronous assertion of a reset changed port gating and SLVERR
        decisions inside the setup window of live registers in the other
