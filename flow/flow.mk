@@ -25,6 +25,7 @@ pse_top_MACRO_LIBS := $(KIT)/lib/NLDM/fakeram_256x128.lib $(LANE_VIEWS)/pse_lane
 pse_top_MACRO_LEFS := $(KIT)/lef/fakeram_256x128.lef $(LANE_VIEWS)/pse_lane.lef
 pse_top_BLACKBOXES := pse_lane
 pse_top_FAST_LIBS := $(LANE_VIEWS)/pse_lane_FF.lib
+pse_top_BUDGETS := flow/pse_top/budgets.tcl constraints/pse_lane/func.sdc $(LANE_VIEWS)/pse_lane_FF.lib
 pse_top_MACRO_GDS := $(BUILD)/pse_lane/final.gds
 
 # Standard cells of a corner in the level's flavours, then its macros
@@ -72,63 +73,63 @@ $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.hash
 
 $(BUILD)/$(1)/2_floorplan.hash: $(BUILD)/$(1)/1_synth.v $(COMMON_SCRIPTS) $(FLOW_LIB)/floorplan.tcl \
     $(FLOW_LIB)/outline.tcl $(addprefix flow/$(1)/,setup.tcl floorplan.tcl pins.tcl pdn.tcl) \
-    $($(1)_SDC) $($(1)_MACRO_LEFS) FORCE
+    $($(1)_SDC) $($(1)_BUDGETS) $($(1)_MACRO_LEFS) FORCE
 	$$(call content_hash,$$(filter-out FORCE,$$^))
 
 $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/2_floorplan.hash
 	$$(call run_stage,$(1),floorplan,2_floorplan)
 
 $(BUILD)/$(1)/3_scan.hash: $(BUILD)/$(1)/2_floorplan.odb $(COMMON_SCRIPTS) $(FLOW_LIB)/scan_swap.tcl \
-    flow/$(1)/setup.tcl $($(1)_SDC) FORCE
+    flow/$(1)/setup.tcl $($(1)_SDC) $($(1)_BUDGETS) FORCE
 	$$(call content_hash,$$(filter-out FORCE,$$^))
 
 $(BUILD)/$(1)/3_scan.odb: $(BUILD)/$(1)/3_scan.hash
 	$$(call run_stage,$(1),scan_swap,3_scan)
 
 $(BUILD)/$(1)/4_place.hash: $(BUILD)/$(1)/3_scan.odb $(COMMON_SCRIPTS) $(FLOW_LIB)/place.tcl \
-    flow/$(1)/setup.tcl $($(1)_SDC) FORCE
+    flow/$(1)/setup.tcl $($(1)_SDC) $($(1)_BUDGETS) FORCE
 	$$(call content_hash,$$(filter-out FORCE,$$^))
 
 $(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/4_place.hash
 	$$(call run_stage,$(1),place,4_place)
 
 $(BUILD)/$(1)/5_stitch.hash: $(BUILD)/$(1)/4_place.odb $(COMMON_SCRIPTS) $(FLOW_LIB)/scan_stitch.tcl \
-    flow/$(1)/setup.tcl $($(1)_SDC) FORCE
+    flow/$(1)/setup.tcl $($(1)_SDC) $($(1)_BUDGETS) FORCE
 	$$(call content_hash,$$(filter-out FORCE,$$^))
 
 $(BUILD)/$(1)/5_stitch.odb: $(BUILD)/$(1)/5_stitch.hash
 	$$(call run_stage,$(1),scan_stitch,5_stitch)
 
 $(BUILD)/$(1)/6_repair.hash: $(BUILD)/$(1)/5_stitch.odb $(COMMON_SCRIPTS) $(FLOW_LIB)/repair.tcl \
-    flow/$(1)/setup.tcl flow/$(1)/eco.tcl $($(1)_SDC) FORCE
+    flow/$(1)/setup.tcl flow/$(1)/eco.tcl $($(1)_SDC) $($(1)_BUDGETS) FORCE
 	$$(call content_hash,$$(filter-out FORCE,$$^))
 
 $(BUILD)/$(1)/6_repair.odb: $(BUILD)/$(1)/6_repair.hash
 	$$(call run_stage,$(1),repair,6_repair)
 
 $(BUILD)/$(1)/7_clock.hash: $(BUILD)/$(1)/6_repair.odb $(COMMON_SCRIPTS) $(FLOW_LIB)/clock.tcl \
-    flow/$(1)/setup.tcl flow/$(1)/clock.tcl $($(1)_SDC) $($(1)_FAST_LIBS) FORCE
+    flow/$(1)/setup.tcl flow/$(1)/clock.tcl $($(1)_SDC) $($(1)_BUDGETS) $($(1)_FAST_LIBS) FORCE
 	$$(call content_hash,$$(filter-out FORCE,$$^))
 
 $(BUILD)/$(1)/7_clock.odb: $(BUILD)/$(1)/7_clock.hash
 	$$(call run_stage,$(1),clock,7_clock)
 
 $(BUILD)/$(1)/8_groute.hash: $(BUILD)/$(1)/7_clock.odb $(COMMON_SCRIPTS) $(FLOW_LIB)/global_route.tcl \
-    flow/$(1)/setup.tcl $($(1)_SDC) $($(1)_FAST_LIBS) FORCE
+    flow/$(1)/setup.tcl $($(1)_SDC) $($(1)_BUDGETS) $($(1)_FAST_LIBS) FORCE
 	$$(call content_hash,$$(filter-out FORCE,$$^))
 
 $(BUILD)/$(1)/8_groute.odb: $(BUILD)/$(1)/8_groute.hash
 	$$(call run_stage,$(1),global_route,8_groute)
 
 $(BUILD)/$(1)/9_route.hash: $(BUILD)/$(1)/8_groute.odb $(COMMON_SCRIPTS) $(FLOW_LIB)/detail_route.tcl \
-    flow/$(1)/setup.tcl $($(1)_SDC) $($(1)_FAST_LIBS) FORCE
+    flow/$(1)/setup.tcl $($(1)_SDC) $($(1)_BUDGETS) $($(1)_FAST_LIBS) FORCE
 	$$(call content_hash,$$(filter-out FORCE,$$^))
 
 $(BUILD)/$(1)/9_route.odb: $(BUILD)/$(1)/9_route.hash
 	$$(call run_stage,$(1),detail_route,9_route)
 
 $(BUILD)/$(1)/final.hash: $(BUILD)/$(1)/9_route.odb $(COMMON_SCRIPTS) $(FLOW_LIB)/final.tcl \
-    flow/$(1)/setup.tcl $($(1)_SDC) FORCE
+    flow/$(1)/setup.tcl $($(1)_SDC) $($(1)_BUDGETS) FORCE
 	$$(call content_hash,$$(filter-out FORCE,$$^))
 
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.hash
@@ -146,7 +147,7 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.hash
 	  -rd gds="$(foreach vt,$($(1)_VT),$(KIT)/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds) $($(1)_MACRO_GDS)" \
 	  > $(BUILD)/$(1)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
 
-$(BUILD)/$(1)/checks.hash: $(BUILD)/$(1)/4_place.odb $(COMMON_SCRIPTS) $(FLOW_LIB)/checks.tcl $($(1)_SDC) FORCE
+$(BUILD)/$(1)/checks.hash: $(BUILD)/$(1)/4_place.odb $(COMMON_SCRIPTS) $(FLOW_LIB)/checks.tcl $($(1)_SDC) $($(1)_BUDGETS) FORCE
 	$$(call content_hash,$$(filter-out FORCE,$$^))
 
 $(BUILD)/$(1)/checks.pass: $(BUILD)/$(1)/checks.hash
