@@ -184,3 +184,7 @@ while the other three gave the committed ``final.def`` byte for byte. So a
 rebuild of the lane under heavy load can differ from the signed-off one. The
 flow's stage sums catch changed inputs, not this, and ``make signoff``
 judges whatever layout the rebuild gives.
+
+The whole sign-off of this layout passed at both levels, and flat timing in
+that run found every lane port within its budget (runs/top-signoff-3.rst),
+so ``lane-port-budgets`` left ``signoff/pending``.

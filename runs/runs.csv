@@ -20,3 +20,6 @@ date,commit,level,stage reached,WNS,TNS,worst hold,overflow,DRC count,cell area,
 2026-12-24 04:18,bd9ebcd (clean checkout),pse_lane,sign-off PASS,+63.5 ps,0,+9.2 ps (FF),1 edge,0 (stock markers not judged),4766 um2,fourth whole run in make signoff; same layout as the third
 2026-12-24 05:32,bd9ebcd (clean checkout),pse_top,sign-off PASS,+48.9 ps,0,+8.4 ps (FF),31 edges,0 (129980 stock markers; 250 of 1247 windows),4692 um2 own cells,second whole run; IR 0.90% VDD 0.96% VSS; see top-signoff-2.rst
 2026-12-24 05:44,bd9ebcd (clean checkout),both,make signoff exit 0,+43.3 ps flat,0,+7.8 ps flat (FF),,,,96 min end to end; skew and SLVT pass; lane budgets warn on rec_valid; see top-signoff-2.rst
+2026-12-24 06:51,164d99d (clean checkout),pse_lane,sign-off PASS,+63.5 ps,0,+9.2 ps (FF),1 edge,0 (stock markers not judged),4766 um2,fifth whole run in make signoff; same layout
+2026-12-24 07:38,164d99d (clean checkout),pse_top,sign-off PASS,+52.0 ps,0,+10.1 ps (FF),39 edges,0 (131963 stock markers; 250 of 1247 windows),4994 um2 own cells,third whole run; top timed against the lane budgets; IR 0.90% VDD 0.96% VSS; see top-signoff-3.rst
+2026-12-24 07:39,164d99d (clean checkout),both,make signoff exit 0,+47.0 ps flat,0,+9.5 ps flat (FF),,,,92 min end to end; every lane port within its budget (least +92.3 ps setup +44.6 ps hold); skew 31.5 ps; see top-signoff-3.rst

@@ -7,22 +7,22 @@ pse_lane,excepted_endpoints,0
 pse_lane,exceptions,4
 pse_lane,hold_slack_ns,0.009176
 pse_lane,period_ns,1
-pse_lane,power_mw,34.4976
+pse_lane,power_mw,34.5255
 pse_lane,setup_slack_ns,0.063496
 pse_lane,synth_cells,23328
 pse_lane,timed_endpoints,30734
 pse_lane,wire_length_um,188555
 pse_top,bench_page_cycles,142.6
-pse_top,cell_area_um2,4691.95
+pse_top,cell_area_um2,4994.44
 pse_top,core_area_um2,59910.5
 pse_top,die_area_um2,119230
 pse_top,excepted_endpoints,2306
 pse_top,exceptions,8
-pse_top,hold_slack_ns,0.008429
+pse_top,hold_slack_ns,0.010064
 pse_top,max_delays_ns,8
 pse_top,period_ns,1
-pse_top,power_mw,202.241
-pse_top,setup_slack_ns,0.048932
+pse_top,power_mw,202.428
+pse_top,setup_slack_ns,0.051953
 pse_top,synth_cells,21484
 pse_top,timed_endpoints,31505
-pse_top,wire_length_um,416402
+pse_top,wire_length_um,422376

@@ -67,4 +67,5 @@ the whole die was clean (runs/top-ir-mesh.rst).
 
 What stays open is the lane's port budget on the top's side (``rec_valid``
 setup 4.5 ps and ``scan_out`` hold 5.8 ps over), which flat timing reports
-as a warning while its slack passes (runs/flat-budgets.rst).
+as a warning while its slack passes (runs/flat-budgets.rst). The third run closed it
+(runs/top-signoff-3.rst).
