@@ -24,3 +24,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+[[goal]]
+figure = "die_area_um2"            # outline at RTL freeze, 95.850 x 133.380 um, held to within one site
+min = 12783.5
+max = 12785.5

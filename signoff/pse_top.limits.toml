@@ -74,3 +74,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_page_cycles"       # FIGURE page_cycles from the sustained workload
 max = 144.0
+
+[[goal]]
+figure = "die_area_um2"            # outline at RTL freeze, 422.982 x 281.880 um (3:2, long edge south), held to within one site
+min = 119229.0
+max = 119232.0

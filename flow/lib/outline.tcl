@@ -3,16 +3,20 @@
 set site_width 0.054
 set row_height 0.27
 
-# Rows and sites for a core of the given area, width at least min_width
-proc core_size {area aspect min_width} {
-  global site_width row_height
-  set width [expr {max(sqrt($area / $aspect), $min_width)}]
-  set sites [expr {int(ceil($width / $site_width))}]
-  set rows [expr {int(round($area / ($sites * $site_width) / $row_height))}]
-  if {$rows % 2} {
-    incr rows
+# OUTLINE
+# The die was frozen with the RTL, and a later netlist (an ECO, another
+# synthesis) must not move it, so the core follows from the die and the
+# level's margin alone. The specification derives both dies.
+proc make_outline {} {
+  global flow site_width row_height
+  lassign $flow(die_um) die_width die_height
+  set margin $flow(core_margin)
+  set sites [expr {($die_width - 2 * $margin) / $site_width}]
+  set rows [expr {($die_height - 2 * $margin) / $row_height}]
+  if {abs($sites - round($sites)) > 1e-6 || abs($rows - round($rows)) > 1e-6} {
+    error "die $die_width x $die_height um with margin $margin um is not whole sites and rows"
   }
-  return [list $sites $rows]
+  make_floorplan [expr {round($sites)}] [expr {round($rows)}] $margin
 }
 
 # Die and core from whole rows and sites. The corners are written to the

@@ -1,18 +1,4 @@
 set bank_channel 10.0                    ;# between the pin edges of a bank pair
-set aspect 1.4                           ;# core height over width
-
-# OUTLINE
-# The core holds the synthesized cells and the four banks at 54%. Its width
-# is at least the row of banks with their two pin channels, and its height
-# follows from the area.
-proc make_outline {} {
-  global flow bank_channel aspect
-  lassign [master_size [lindex [insts_of_master fakeram_256x64] 0]] bank_width bank_height
-  set min_width [expr {4 * $bank_width + 2 * $bank_channel}]
-  set area [expr {([design_area_um2 std] + [design_area_um2 macro]) / $flow(utilization)}]
-  lassign [core_size $area $aspect $min_width] sites rows
-  make_floorplan $sites $rows $flow(core_margin)
-}
 
 # BANKS
 # Along the north edge in two pairs, each pair's pin edges facing across a

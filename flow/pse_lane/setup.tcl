@@ -14,7 +14,7 @@ set flow(sdc) $flow_root/constraints/pse_lane/func.sdc
 set flow(dont_use) {DFFHQx4_* DFFLQ* *x1p*_ASAP7_* *xp*_ASAP7_*}
 
 # FLOORPLAN
-set flow(utilization) 0.54
+set flow(die_um) {95.850 133.380}      ;# frozen with the RTL
 set flow(site) asap7sc7p5t
 set flow(core_margin) 1.08               ;# four rows between core and die
 set flow(macro_halo) 1.08

@@ -2,24 +2,6 @@ set lane_channel 8.0                     ;# between neighbouring lanes, at most 
 set pin_band 20.0                        ;# rows between the south edge and the SRAMs
 set pair_channel 10.0                    ;# between the pin edges of an SRAM pair
 
-# OUTLINE
-# A 3:2 die, long edge south, whose core holds the top's cells, its six
-# buffer SRAMs and the four lanes by their footprint at 54%. The row of lanes
-# along the north sets the least core width. For a core of width w and a
-# margin m, w (2/3 (w + 2m) - 2m) is the area, so w = (m + sqrt(m^2 + 6A)) / 2.
-proc make_outline {} {
-  global flow lane_channel site_width row_height
-  set margin $flow(core_margin)
-  lassign [master_size [lindex [insts_of_path u_lane?] 0]] lane_width lane_height
-  set lane_row [expr {4 * $lane_width + 3 * $lane_channel}]
-  set area [expr {([design_area_um2 std] + [design_area_um2 macro]) / $flow(utilization)}]
-  set core_width [expr {max(($margin + sqrt($margin * $margin + 6 * $area)) / 2, $lane_row)}]
-  set sites [expr {int(round($core_width / $site_width))}]
-  set die_width [expr {$sites * $site_width + 2 * $margin}]
-  set rows [expr {int(round(($die_width * 2.0 / 3 - 2 * $margin) / $row_height))}]
-  make_floorplan $sites $rows $margin
-}
-
 proc place_macros {} {
   place_lanes
   place_buffers

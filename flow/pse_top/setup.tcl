@@ -15,7 +15,7 @@ set flow(sdc) $flow_root/constraints/pse_top/func.sdc
 set flow(dont_use) {DFFHQx4_* DFFLQ* *x1p*_ASAP7_* *xp*_ASAP7_*}
 
 # FLOORPLAN
-set flow(utilization) 0.54
+set flow(die_um) {422.982 281.880}     ;# frozen with the RTL
 set flow(site) asap7sc7p5t
 set flow(core_margin) 2.16
 set flow(macro_halo) 1.08
