@@ -106,6 +106,104 @@ supported. With 3 cursors the service-time budget below holds full rate
 only for tuples of 43 bytes or more. This is a sizing rule, not a
 limit seen at the ports.
 
+Size
+----
+
+Sizes here are standard cells after synthesis, without SRAMs, taps and
+fill. Repair, hold buffers and the clock tree come later and are not
+counted. The requirements estimate the block at about 118,000 cells, as four
+lanes of about 26,000 and 14,000 of the top's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - ``CURSORS``
+     - Lane cells
+     - Lane flops
+     - Lane cell area (um2)
+     - Block cells
+   * - 3
+     - 19,044
+     - 6,215
+     - 3,127
+     - 97,639
+   * - 4
+     - 23,328
+     - 7,452
+     - 3,822
+     - 114,775
+   * - 5
+     - 27,632
+     - 8,704
+     - 4,519
+     - 131,991
+
+The block is four lanes and the top's own 21,463 cells. Every lane has its
+four 256x64 SRAMs at any cursor count, and the block has 22 SRAMs. A cursor
+adds about 4,300 cells and 1,240 flops to a lane. Four cursors meet the
+throughput for 32-byte tuples and give the block count nearest the
+estimate, 2.7% under it.
+
+The top's own cells come out well above the estimate, while a lane comes
+out under it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Unit
+     - Cells
+     - Flops
+   * - ``pse_ingest``
+     - 986
+     - 343
+   * - ``pse_ingest_buffer``
+     - 849
+     - 280
+   * - ``pse_distributor``
+     - 1,419
+     - 495
+   * - ``pse_lane_station``, four
+     - 2,704
+     - 1,348
+   * - ``pse_merge``
+     - 7,280
+     - 2,050
+   * - ``pse_result_buffer``
+     - 2,960
+     - 831
+   * - ``pse_regs``
+     - 1,370
+     - 369
+   * - ``pse_config``
+     - 714
+     - 331
+   * - ``pse_counters``
+     - 2,835
+     - 628
+   * - Clock and reset (``pse_clock_divider``, two ``pse_reset_sync``)
+     - 13
+     - 5
+   * - The rest
+     - 333
+     - 1
+   * - Top's own, flat
+     - 21,463
+     - 6,681
+
+Synthesis flattens the top, so each unit was synthesized alone against its
+own clock. Their flops agree exactly with the flat netlist's. The rest row
+is the flat count less the units. It holds the top's own commit-idle logic
+and one flop, and the net effect of optimizing across the unit boundaries.
+
+The top is mostly registers. ASAP7's flops with a scan twin have only an
+inverted output and registers keep their polarity, so about one inverter
+comes with each flop (6,334 at the top). The merge's sixteen 128-bit FIFO
+entries and their one-cycle select are a third of the top, and the counters,
+result buffer and stations most of the remainder. We therefore plan with
+about 21,500 cells for the top and 23,300 for a lane, 114,800 for the block.
+
 Page format
 -----------
 
@@ -544,16 +642,22 @@ that uses them.
 Lanes route signals and their own grid on M1 to M6, with power pins on M6.
 The top routes signals on M1 to M7. Power uses M8 and M9 as a mesh fed at
 bump positions on M9, with M7 straps only where the mesh joins the lanes' M6
-pins. The 2.5% static IR drop per rail is shared as 1.5% at the top and 1.0%
-in a lane. Utilization at RTL freeze is 54% in lanes and top, with a lane
+pins. Utilization at RTL freeze is 54% in lanes and top, with a lane
 counted at the top as a macro by its footprint.
+
+Static IR drop is judged on each rail at the nominal supply of 0.7 V, with
+the power of the workload run at the typical corner, as the sign-off run
+computes it. The requirements' 2.5% per rail is shared as 1.5% at the top,
+from the bumps to the lanes' and SRAMs' pins, and 1.0% inside each lane,
+judged at the lane's own level.
 
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
 The RTL was frozen at commit b18244b. The outlines below follow from 54% of
 the synthesized areas at that commit and stay fixed from then on, as does the
-south-edge pin order of the interface note.
+south-edge pin order of the interface note. Every build must reproduce both
+dies to within one site.
 
 .. list-table::
    :header-rows: 1
@@ -568,3 +672,31 @@ south-edge pin order of the interface note.
    * - ``pse_lane``
      - 95.850 x 133.380
      - (1.080, 1.080) to (94.770, 132.300)
+
+Utilization counts standard cells and macros by their footprint over the
+core. Sites are 0.054 um wide and rows 0.27 um high, and the die adds four
+rows (1.08 um) round the lane's core and eight (2.16 um) round the top's.
+
+In the lane, the synthesized cells (3,822.4 um2) and the four banks
+(4 x 16.72 x 42 um, 2,809.0 um2) need a core of 12,280 um2 at 54%. The core
+is 1.4 times as high as wide, the shape that lets four lanes fill the top's
+width, so it is 93.66 um wide, above the 86.9 um that the row of banks
+needs. Rounded up to 1,735 sites this is 93.690 um. The height is then
+485.46 rows, rounded to 485 and raised to an even count, 486 rows
+(131.220 um). Utilization is 53.9%.
+
+At the top, the top's own cells (3,212.8 um2), the six buffer SRAMs
+(6 x 16.72 x 84 um, 8,426.9 um2) and the four lanes by their footprint
+(4 x 12,784.5 um2) need a core of A = 116,255 um2. With the margin m of
+2.16 um, a 3:2 die gives a core of width w the height 2/3 (w + 2m) - 2m, so
+
+``w = (m + sqrt(m^2 + 6A)) / 2 = 418.67 um``,
+
+which rounds to 7,753 sites (418.662 um) and a die 422.982 um wide. The core
+height 2/3 x 422.982 - 4.32 = 277.67 um rounds to 1,028 rows (277.560 um),
+and the die is 281.880 um high. Utilization is 54.0%. The row of lanes with
+three 8 um channels takes 407.4 um of the core's width.
+
+The top's width is close to a rounding step. More than 3,217.8 um2 of the
+top's own cells would add a site, so the die is fixed at freeze and not
+derived again in later builds.
