@@ -50,6 +50,21 @@ proc read_kit {} {
     }
     return
   }
+
+  # A level whose constraints differ by corner times each corner in a mode
+  # and scene of its own, named after the corner
+  if {[corner_modes]} {
+    foreach corner $flow(corners) {
+      foreach lib [corner_libs $corner] {
+        read_liberty $lib
+      }
+    }
+    foreach corner $flow(corners) {
+      set_mode $corner
+      define_scene $corner -mode $corner -liberty [corner_libs $corner]
+    }
+    return
+  }
   define_corners {*}$flow(corners)
   foreach corner $flow(corners) {
     foreach lib [corner_libs $corner] {
@@ -84,14 +99,33 @@ proc load_stage {stage} {
   read_db $build_dir/$stage.odb
 }
 
+proc corner_modes {} {
+  global flow
+  return [expr {[llength $flow(corners)] > 1 && [info exists flow(corner_modes)] && $flow(corner_modes)
+                && ![info exists ::env(TIMING_VIEW)]}]
+}
+
+# The level's budgets.tcl reads the corner of the mode from $corner
 proc read_constraints {} {
   global platform flow level_dir flow_root
-  read_sdc $flow(sdc)
+  set modes [corner_modes]
+  foreach corner $flow(corners) {
+    if {$modes} {
+      set_mode $corner
+    }
+    read_sdc $flow(sdc)
+    if {[file exists $level_dir/budgets.tcl] && ![info exists ::env(TIMING_VIEW)]} {
+      source $level_dir/budgets.tcl
+    }
+    if {$modes && [info exists ::clock_tree_built]} {
+      set_propagated_clock [all_clocks]
+    }
+    if {!$modes} {
+      break
+    }
+  }
   source $platform/setRC.tcl
   set_dont_use $flow(dont_use)
-  if {[file exists $level_dir/budgets.tcl] && ![info exists ::env(TIMING_VIEW)]} {
-    source $level_dir/budgets.tcl
-  }
   run_hook after_constraints
 }
 

@@ -3,9 +3,9 @@
 # views, so that any lane which meets its own SDC fits all four copies. The
 # views alone left the merge enables behind rec_valid 4.5 ps over budget.
 # Each lane output gets an input delay and each input an output delay, from
-# the copy's clk pin plus the mean clock tree path of the view. The early
-# mean comes from the FF view, so at SS the hold side is padded a little more
-# than the budget needs.
+# the copy's clk pin plus the mean clock tree path of the view of $corner.
+# With several corners each has a mode of its own, so that the slow corner's
+# hold repair does not pad paths for the fast corner's shorter tree path.
 
 # Budgets from the lane SDC, read in a scratch interpreter
 set scan [interp create]
@@ -42,8 +42,7 @@ proc lane_clock_mean {lib} {
   }
   return [expr {$sum / 2.0}]
 }
-set late_mean [lane_clock_mean [lindex [dict get $flow(macro_libs) SS] end]]
-set early_mean [lane_clock_mean [lindex [dict get $flow(macro_libs) FF] end]]
+set mean [lane_clock_mean [lindex [dict get $flow(macro_libs) $corner] end]]
 set period [get_property [get_clocks clk] period]
 set setup_uncertainty [dict get $lane_uncertainty setup]
 set hold_uncertainty [dict get $lane_uncertainty hold]
@@ -59,14 +58,14 @@ foreach lane [get_cells -filter "ref_name == pse_lane" *] {
       lappend pins {*}[get_pins -quiet $lane_name/$pattern]
     }
     if {$direction eq "out" && $side eq "max"} {
-      set_input_delay {*}$reference -max [expr {$late_mean + $period - $setup_uncertainty - $budget}] $pins
+      set_input_delay {*}$reference -max [expr {$mean + $period - $setup_uncertainty - $budget}] $pins
     } elseif {$direction eq "out"} {
-      set_input_delay {*}$reference -min [expr {$early_mean + $hold_uncertainty - $budget}] $pins
+      set_input_delay {*}$reference -min [expr {$mean + $hold_uncertainty - $budget}] $pins
     } elseif {$side eq "max"} {
-      set_output_delay {*}$reference -max [expr {$period - $setup_uncertainty - $late_mean - $budget}] $pins
+      set_output_delay {*}$reference -max [expr {$period - $setup_uncertainty - $mean - $budget}] $pins
     } else {
-      set_output_delay {*}$reference -min [expr {-$early_mean - $budget}] $pins
+      set_output_delay {*}$reference -min [expr {-$mean - $budget}] $pins
     }
   }
 }
-puts "lane budgets: clock mean [format %.1f $late_mean] ps late, [format %.1f $early_mean] ps early"
+puts "lane budgets at $corner: clock mean [format %.1f $mean] ps"

@@ -13,6 +13,7 @@ set flow(macro_libs) [dict create \
 # CONSTRAINTS
 set flow(sdc) $flow_root/constraints/pse_top/func.sdc
 set flow(dont_use) {DFFHQx4_* DFFLQ* *x1p*_ASAP7_* *xp*_ASAP7_*}
+set flow(corner_modes) 1                 ;# the lane budgets differ by corner
 
 # FLOORPLAN
 set flow(die_um) {422.982 281.880}     ;# frozen with the RTL
