@@ -48,8 +48,8 @@ HANDOFF := $(BUILD)/handoff
 TOP_VIEWS := $(BUILD)/pse_top/views
 
 define top_view
-$(TOP_VIEWS)/pse_top_$(1).lib: export VIEW_CORNER = $(1)
-$(TOP_VIEWS)/pse_top_$(1).lib: export TIMING_VIEW = 1
+$(TOP_VIEWS)/pse_top_$(1).lib: private export VIEW_CORNER = $(1)
+$(TOP_VIEWS)/pse_top_$(1).lib: private export TIMING_VIEW = 1
 $(TOP_VIEWS)/pse_top_$(1).lib: $(BUILD)/pse_top/final.odb flow/lib/views.tcl constraints/pse_top/func.sdc
 	$$(call run_stage,pse_top,views,views_$(1))
 endef

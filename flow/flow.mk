@@ -1,5 +1,6 @@
 BUILD ?= build
 FLOW_LIB := flow/lib
+export FLOW_BUILD := $(abspath $(BUILD))
 KLAYOUT ?= klayout
 SIGNOFF ?= signoff
 KIT := $(FLOW_HOME)/platforms/asap7
@@ -57,7 +58,9 @@ endef
 
 FORCE:
 
-COMMON_SCRIPTS := $(FLOW_LIB)/common.tcl $(PNR_HOOKS) $(TOOL_VERSIONS)
+# Constraints of an experiment count among every layout stage's inputs, so
+# that no stage keeps a database built from other constraints.
+COMMON_SCRIPTS := $(FLOW_LIB)/common.tcl $(PNR_HOOKS) $(TOOL_VERSIONS) $(FLOW_SDC)
 RTL_SOURCES := $(wildcard rtl/*.sv)
 
 # STAGES OF ONE LEVEL
@@ -147,7 +150,7 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.hash
 	  -rd gds="$(foreach vt,$($(1)_VT),$(KIT)/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds) $($(1)_MACRO_GDS)" \
 	  > $(BUILD)/$(1)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
 
-$(BUILD)/$(1)/checks.hash: $(BUILD)/$(1)/4_place.odb $(COMMON_SCRIPTS) $(FLOW_LIB)/checks.tcl $($(1)_SDC) $($(1)_BUDGETS) FORCE
+$(BUILD)/$(1)/checks.hash: $(BUILD)/$(1)/5_stitch.odb $(COMMON_SCRIPTS) $(FLOW_LIB)/checks.tcl $($(1)_SDC) $($(1)_BUDGETS) FORCE
 	$$(call content_hash,$$(filter-out FORCE,$$^))
 
 $(BUILD)/$(1)/checks.pass: $(BUILD)/$(1)/checks.hash
@@ -182,13 +185,16 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
 # LANE VIEWS FOR THE TOP
 # One run a corner, from the constraints without a driving cell, on the routed
 # lane with extracted parasitics. Each run also writes the corner's SPEF.
+# The variables are private because make hands a target's own variables to
+# every prerequisite that it rebuilds on the way. A lane rebuilt for its views
+# was otherwise synthesized and placed from the constraints without a driving cell.
 $(BUILD)/pse_lane/views.hash: $(BUILD)/pse_lane/final.odb $(COMMON_SCRIPTS) $(FLOW_LIB)/views.tcl \
     $(pse_lane_SDC) FORCE
 	$(call content_hash,$(filter-out FORCE,$^))
 
 define lane_view
-$(LANE_VIEWS)/pse_lane_$(1).lib: export VIEW_CORNER = $(1)
-$(LANE_VIEWS)/pse_lane_$(1).lib: export TIMING_VIEW = 1
+$(LANE_VIEWS)/pse_lane_$(1).lib: private export VIEW_CORNER = $(1)
+$(LANE_VIEWS)/pse_lane_$(1).lib: private export TIMING_VIEW = 1
 $(LANE_VIEWS)/pse_lane_$(1).lib: $(BUILD)/pse_lane/views.hash
 	$$(call run_stage,pse_lane,views,views_$(1))
 endef

@@ -2,7 +2,13 @@
 set flow_root [file normalize [file join [file dirname [info script]] .. ..]]
 set level $::env(LEVEL)
 set level_dir $flow_root/flow/$level
-set build_dir $flow_root/build/$level
+
+# The make flow names its build folder. Without it the checkout's own is used.
+set build_root $flow_root/build
+if {[info exists ::env(FLOW_BUILD)] && $::env(FLOW_BUILD) ne ""} {
+  set build_root $::env(FLOW_BUILD)
+}
+set build_dir $build_root/$level
 set report_dir $build_dir/reports
 set platform $::env(FLOW_HOME)/platforms/asap7
 file mkdir $report_dir
