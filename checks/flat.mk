@@ -45,6 +45,7 @@ define flat_level_rules
 $(FLAT_BUILD)/$(1)/routed.v: $(call flat_routed_netlist,$(1))
 	@mkdir -p $$(dir $$@)
 	grep -v -E '^\s*\S+\s+\S+\s*\(\);\s*$$$$' $$< > $$@
+	@echo "$(1) $$< of $$$$(date -r $$< '+%F %T')" > $$(dir $$@)source.txt
 
 $(FLAT_BUILD)/$(1)/placed.v: $(call flat_placed_def,$(1)) checks/flat_timing.tcl
 	@mkdir -p $$(dir $$@)
@@ -53,6 +54,7 @@ $(FLAT_BUILD)/$(1)/placed.v: $(call flat_placed_def,$(1)) checks/flat_timing.tcl
 	  $(FLAT_LAYOUT) -no_init -no_splash -exit checks/flat_timing.tcl > $$(dir $$@)placed.log 2>&1 \
 	  || { grep -v STA-1212 $$(dir $$@)placed.log | tail -5; exit 1; }
 	@tail -1 $$(dir $$@)placed.log
+	@echo "$(1) $$< of $$$$(date -r $$< '+%F %T')" > $$(dir $$@)source.txt
 
 $(FLAT_BUILD)/$(1)/placed.spef: $(FLAT_BUILD)/$(1)/placed.v ;
 endef
@@ -74,41 +76,65 @@ FLAT_INPUTS = $(sort $(foreach level,pse_lane pse_top,$(call flat_netlist,$(leve
 
 # $(call flat_env,MODE,CORNER,TOP SDC,OUT)
 flat_env = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(4) FLAT_LANES="$(FLAT_LANES)" \
+  FLAT_CHECKOUT=$(shell git rev-parse --short HEAD) \
   FLAT_TOP_SDC=$(strip $(3)) FLAT_LANE_SDC=constraints/pse_lane/$(1).sdc \
   FLAT_TOP_NETLIST=$(call flat_netlist,pse_top) FLAT_LANE_NETLIST=$(call flat_netlist,pse_lane) \
   FLAT_TOP_SPEF=$(call flat_spef,pse_top,$(2)) FLAT_LANE_SPEF=$(call flat_spef,pse_lane,$(2)) \
   FLAT_SOURCE="top $(strip $(call flat_source,pse_top)), lane $(strip $(call flat_source,pse_lane))"
 
-# $(call flat_run,SCRIPT,ENV,OUT,MARK): one timer run. Its summary is
-# printed, and a failure leaves MARK behind so that the other runs still go.
+# Inputs and settings of the runs, rewritten only when they change, so that
+# a run is repeated when other inputs are chosen
+FLAT_SETTINGS := $(FLAT_BUILD)/settings.txt
+$(FLAT_SETTINGS): FORCE
+	@mkdir -p $(dir $@)
+	@echo "inputs $(FLAT_INPUTS) lanes $(FLAT_LANES) skew limit $(SKEW_LIMIT)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# $(call flat_run,SCRIPT,ENV,OUT): one timer run. Its summary is printed and
+# its verdict written to OUT/status, so that a failed run leaves the others
+# to go on.
 define flat_run
 	@mkdir -p $(3)
+	@rm -f $(3)/status $(3)/*.rpt
 	@start=$$(date +%s); \
 	if FLAT_TASK=timing $(2) $(FLAT_STA) -no_init -no_splash -exit $(1) > $(3)/run.log 2>&1; \
-	then status=passed; else status=FAILED; touch $(4); fi; \
+	then status=passed; else status=FAILED; fi; \
 	if [ -s $(3)/summary.rpt ]; then cat $(3)/summary.rpt; else grep -e '^FAIL' -e 'rror' $(3)/run.log | tail -5; fi; \
-	echo "$(3): $$status in $$(($$(date +%s) - start)) s"; echo
+	echo "$(3): $$status in $$(($$(date +%s) - start)) s"; echo; \
+	echo $$status > $(3)/status
 endef
 
+# $(call flat_verdict,STATUS FILES,TARGET): fails when a status is missing
+# or says anything but passed
+flat_verdict = for status in $(1); do \
+  grep -qx passed $$status 2>/dev/null || { echo "$(2): FAILED ($$status)"; exit 1; }; done; echo "$(2): passed"
+
 # FLAT TIMING
-# Every mode at every corner, with the top's SDC of the mode
+# Every mode at every corner, with the top's SDC of the mode. A run is
+# repeated only when its inputs, scripts or SDC files change, and the runs
+# go one after the other.
 FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
 flat_mode = $(word 1,$(subst _, ,$(1)))
 flat_corner = $(word 2,$(subst _, ,$(1)))
 flat_top_sdc = constraints/pse_top/$(call flat_mode,$(1)).sdc
+FLAT_TIMING_STATUS := $(foreach run,$(FLAT_RUNS),$(FLAT_BUILD)/timing/$(run)/status)
 
-define flat_timing_run
-$(call flat_run,checks/flat_timing.tcl,$(call flat_env,$(call flat_mode,$(1)),$(call flat_corner,$(1)),$(call flat_top_sdc,$(1)),$(FLAT_BUILD)/timing/$(1)),$(FLAT_BUILD)/timing/$(1),$(FLAT_BUILD)/timing/failed)
-
+# $(call flat_timing_rule,RUN,STATUS OF THE RUN BEFORE)
+define flat_timing_rule
+$(FLAT_BUILD)/timing/$(1)/status: $(FLAT_INPUTS) $(FLAT_SETTINGS) checks/flat_timing.tcl $(call flat_top_sdc,$(1)) \
+    constraints/pse_lane/$(call flat_mode,$(1)).sdc | $(2)
+	$$(call flat_run,checks/flat_timing.tcl,$$(call flat_env,$(call flat_mode,$(1)),$(call flat_corner,$(1)),$(call flat_top_sdc,$(1)),$(FLAT_BUILD)/timing/$(1)),$(FLAT_BUILD)/timing/$(1))
 endef
 
-flat-timing: $(FLAT_INPUTS)
-	@rm -f $(FLAT_BUILD)/timing/failed
-	$(foreach run,$(FLAT_RUNS),$(call flat_timing_run,$(run)))
+flat_before :=
+$(foreach run,$(FLAT_RUNS),$(eval $(call flat_timing_rule,$(run),$(flat_before)))\
+  $(eval flat_before := $(FLAT_BUILD)/timing/$(run)/status))
+
+flat-timing: $(FLAT_TIMING_STATUS)
 	@for run in $(FLAT_RUNS); do \
-	  printf '%-12s ' $$run; grep '^WNS' $(FLAT_BUILD)/timing/$$run/summary.rpt 2>/dev/null || echo "no figures"; done
-	@if [ -e $(FLAT_BUILD)/timing/failed ]; then echo "flat-timing: FAILED"; exit 1; fi
-	@echo "flat-timing: passed"
+	  printf '%-12s %-7s ' $$run $$(cat $(FLAT_BUILD)/timing/$$run/status); \
+	  grep '^WNS' $(FLAT_BUILD)/timing/$$run/summary.rpt 2>/dev/null || echo "no figures"; done
+	@$(call flat_verdict,$(FLAT_TIMING_STATUS),flat-timing)
 
 # The top's functional SDC with the clock period halved, at the slow corner,
 # must fail on setup
@@ -117,37 +143,95 @@ flat-timing-bad: $(FLAT_INPUTS)
 	@mkdir -p $(FLAT_BAD)
 	sed 's/-period 1000 /-period 500 /' constraints/pse_top/func.sdc > $(FLAT_BAD)/func.sdc
 	@grep -q -- '-period 500 ' $(FLAT_BAD)/func.sdc || { echo "no clock period to cut"; exit 1; }
-	@rm -f $(FLAT_BAD)/failed
 	$(call flat_run,checks/flat_timing.tcl,\
-	  $(call flat_env,func,SS,$(FLAT_BAD)/func.sdc,$(FLAT_BAD)/timing),$(FLAT_BAD)/timing,$(FLAT_BAD)/failed)
-	@if [ -e $(FLAT_BAD)/failed ] && grep -q '^FAIL setup: worst slack -' $(FLAT_BAD)/timing/summary.rpt; then \
+	  $(call flat_env,func,SS,$(FLAT_BAD)/func.sdc,$(FLAT_BAD)/timing),$(FLAT_BAD)/timing)
+	@if grep -qx FAILED $(FLAT_BAD)/timing/status && grep -q '^FAIL setup: worst slack -' $(FLAT_BAD)/timing/summary.rpt; then \
 	  echo "flat-timing failed on the halved period, as it must"; \
 	else echo "flat-timing did not fail on setup with the halved period"; exit 1; fi
 
 # CLOCK SKEW
 # Spread of clock arrival over the flops of both levels, functional mode
-# $(call flat_skew_run,CORNER,LIMIT,OUT,MARK)
+# $(call flat_skew_run,CORNER,LIMIT,OUT)
 flat_skew_run = $(call flat_run,checks/skew.tcl,FLAT_SKEW_LIMIT=$(2) \
-  $(call flat_env,func,$(1),constraints/pse_top/func.sdc,$(3)),$(3),$(4))
+  $(call flat_env,func,$(1),constraints/pse_top/func.sdc,$(3)),$(3))
 
-define flat_skew_corner
-$(call flat_skew_run,$(1),$(SKEW_LIMIT),$(FLAT_BUILD)/skew/$(1),$(FLAT_BUILD)/skew/failed)
+FLAT_SKEW_STATUS := $(foreach corner,$(FLAT_CORNERS),$(FLAT_BUILD)/skew/$(corner)/status)
 
+define flat_skew_rule
+$(FLAT_BUILD)/skew/$(1)/status: $(FLAT_INPUTS) $(FLAT_SETTINGS) checks/skew.tcl checks/flat_timing.tcl \
+    constraints/pse_top/func.sdc | $(2)
+	$$(call flat_skew_run,$(1),$(SKEW_LIMIT),$(FLAT_BUILD)/skew/$(1))
 endef
 
-skew: $(FLAT_INPUTS)
-	@rm -f $(FLAT_BUILD)/skew/failed
-	$(foreach corner,$(FLAT_CORNERS),$(call flat_skew_corner,$(corner)))
-	@if [ -e $(FLAT_BUILD)/skew/failed ]; then echo "skew: FAILED"; exit 1; fi
-	@echo "skew: passed"
+flat_before :=
+$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_skew_rule,$(corner),$(flat_before)))\
+  $(eval flat_before := $(FLAT_BUILD)/skew/$(corner)/status))
+
+skew: $(FLAT_SKEW_STATUS)
+	@for corner in $(FLAT_CORNERS); do \
+	  printf '%-4s ' $$corner; tail -1 $(FLAT_BUILD)/skew/$$corner/skew.rpt 2>/dev/null || echo "no report"; done
+	@$(call flat_verdict,$(FLAT_SKEW_STATUS),skew)
 
 # A limit of 1 ps, which no tree meets
 skew-bad: $(FLAT_INPUTS)
-	@rm -f $(FLAT_BAD)/skew_failed
-	$(call flat_skew_run,SS,1,$(FLAT_BAD)/skew,$(FLAT_BAD)/skew_failed)
-	@if [ -e $(FLAT_BAD)/skew_failed ] && grep -q '^FAIL skew .* over the limit' $(FLAT_BAD)/skew/skew.rpt; then \
+	$(call flat_skew_run,SS,1,$(FLAT_BAD)/skew)
+	@if grep -qx FAILED $(FLAT_BAD)/skew/status && grep -q '^FAIL skew .* over the limit' $(FLAT_BAD)/skew/skew.rpt; then \
 	  echo "skew failed at a limit of 1 ps, as it must"; \
 	else echo "skew did not fail at a limit of 1 ps"; exit 1; fi
+
+# HAND-OFF REPORTS
+# Copies of the flat runs' reports and the lane budget table, with an
+# overview of their figures. The reports are copied whatever the verdict, and
+# the target fails when a run failed.
+FLAT_HANDOFF ?= $(BUILD)/handoff
+FLAT_REPORTS := summary.rpt figures.rpt worst_paths.rpt setup.rpt hold.rpt lane_paths.rpt \
+  boundary_setup.rpt boundary_hold.rpt budgets.rpt lane_budgets.rpt status
+FLAT_SETUP_RUN := func_SS
+FLAT_HOLD_RUN := func_FF
+FLAT_TABLE := $(FLAT_BUILD)/timing/lane_budgets.rst
+
+$(FLAT_TABLE): $(FLAT_BUILD)/timing/$(FLAT_SETUP_RUN)/status $(FLAT_BUILD)/timing/$(FLAT_HOLD_RUN)/status \
+    checks/flat_timing.tcl
+	FLAT_TASK=budget_table FLAT_TABLE=$@ \
+	  FLAT_SETUP_RUN=$(FLAT_SETUP_RUN) FLAT_SETUP_BUDGETS=$(FLAT_BUILD)/timing/$(FLAT_SETUP_RUN)/lane_budgets.rpt \
+	  FLAT_HOLD_RUN=$(FLAT_HOLD_RUN) FLAT_HOLD_BUDGETS=$(FLAT_BUILD)/timing/$(FLAT_HOLD_RUN)/lane_budgets.rpt \
+	  FLAT_LANES="$(FLAT_LANES)" tclsh checks/flat_timing.tcl
+
+handoff-flat: $(FLAT_TIMING_STATUS) $(FLAT_SKEW_STATUS) $(FLAT_TABLE)
+	@rm -rf $(FLAT_HANDOFF)/flat
+	@for run in $(FLAT_RUNS); do \
+	  mkdir -p $(FLAT_HANDOFF)/flat/timing/$$run; \
+	  for report in $(FLAT_REPORTS); do \
+	    cp $(FLAT_BUILD)/timing/$$run/$$report $(FLAT_HANDOFF)/flat/timing/$$run/ || exit 1; done; done
+	@for corner in $(FLAT_CORNERS); do \
+	  mkdir -p $(FLAT_HANDOFF)/flat/skew/$$corner; \
+	  cp $(FLAT_BUILD)/skew/$$corner/skew.rpt $(FLAT_BUILD)/skew/$$corner/status $(FLAT_HANDOFF)/flat/skew/$$corner/ || exit 1; done
+	@cp $(FLAT_TABLE) $(FLAT_HANDOFF)/flat/
+	@FLAT_TASK=overview FLAT_OUT=$(FLAT_HANDOFF)/flat FLAT_RUNS="$(FLAT_RUNS)" FLAT_CORNERS="$(FLAT_CORNERS)" \
+	  tclsh checks/flat_timing.tcl
+
+# South-edge pins of the routed top, west to east
+handoff-pins: $(FLAT_HANDOFF)/pse_top_pins.txt
+
+$(FLAT_HANDOFF)/pse_top_pins.txt: $(BUILD)/pse_top/final.def flow/handoff/pin_order.py
+	@mkdir -p $(dir $@)
+	python3 flow/handoff/pin_order.py --def $< --out $@
+
+# The top's floorplan check also reads the hand-off order
+check-floorplan: $(if $(filter pse_top,$(LEVEL)),$(FLAT_HANDOFF)/pse_top_pins.txt)
+
+# A copy of the hand-off order with one pin and its east neighbour swapped
+SWAPPED_PIN ?= clk
+check-floorplan-pins-bad: $(FLAT_HANDOFF)/pse_top_pins.txt $(BUILD)/pse_top/6_repair.odb $(LANE_VIEWS)/pse_lane.lef
+	@mkdir -p $(FLAT_BAD)
+	python3 flow/check_floorplan.py --level pse_top --build $(BUILD) --pin-order $< \
+	  --write-swapped-pins $(SWAPPED_PIN) $(FLAT_BAD)/pins_swapped.txt
+	@if python3 flow/check_floorplan.py --level pse_top --build $(BUILD) \
+	    --pin-order $(FLAT_BAD)/pins_swapped.txt > $(FLAT_BAD)/pins_swapped.log; then \
+	  echo "check-floorplan passed a pin order with $(SWAPPED_PIN) swapped"; exit 1; \
+	elif grep '^FAIL .*hand-off pin order' $(FLAT_BAD)/pins_swapped.log; then \
+	  echo "check-floorplan failed on the swapped pins, as it must"; \
+	else grep FAIL $(FLAT_BAD)/pins_swapped.log; echo "check-floorplan failed, but not on the pin order"; exit 1; fi
 
 # THRESHOLD MIX
 vt-mix:
@@ -161,4 +245,5 @@ vt-mix-bad:
 	  cat $(FLAT_BAD)/vt_mix.rpt; echo "vt-mix passed a lane past the SLVT limit"; exit 1; \
 	else grep '^FAIL' $(FLAT_BAD)/vt_mix.rpt; echo "vt-mix failed on the SLVT copy, as it must"; fi
 
-.PHONY: flat-timing flat-timing-bad skew skew-bad vt-mix vt-mix-bad
+.PHONY: flat-timing flat-timing-bad skew skew-bad vt-mix vt-mix-bad handoff-flat handoff-pins \
+  check-floorplan-pins-bad

@@ -1,5 +1,5 @@
 # SETTINGS
-set kit $::env(FLOW_HOME)/platforms/asap7
+set kit [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : ""}]/platforms/asap7
 set flavours {LVT RVT SLVT}
 set sram_libs {fakeram_256x64 fakeram_256x128}
 set lanes [expr {[info exists ::env(FLAT_LANES)] ? $::env(FLAT_LANES) : {u_lane0 u_lane1 u_lane2 u_lane3}}]
@@ -303,6 +303,81 @@ proc port_budget {budgets port direction} {
   return $found
 }
 
+# Rows of the hand-off's budget table: the SDC's four groups, split where
+# their margins part. A port group that none of them names gets a row of its own.
+set budget_groups {
+  fill_*                    {fill_*}
+  cfg_*                     {cfg_*}
+  rec_credit                {rec_credit}
+  rst_n                     {rst_n}
+  scan_en/test_mode/scan_in {scan_en test_mode scan_in}
+  rec_valid                 {rec_valid}
+  rec_data                  {rec_data}
+  slot_*                    {slot_*}
+  evt_*                     {evt_*}
+  scan_out                  {scan_out}
+}
+
+proc budget_group {port_group} {
+  global budget_groups
+  foreach {name patterns} $budget_groups {
+    foreach pattern $patterns {
+      if {[string match $pattern $port_group]} {
+        return $name
+      }
+    }
+  }
+  return $port_group
+}
+
+proc value_or_dash {value} {
+  return [expr {$value eq "" ? "-" : $value}]
+}
+
+# Budget of a row as one word, a range where its ports differ
+proc budget_text {values} {
+  if {![llength $values]} {
+    return "-"
+  }
+  set values [lsort -real -unique $values]
+  return [expr {[llength $values] == 1 ? [lindex $values 0] : "[lindex $values 0]..[lindex $values end]"}]
+}
+
+# Least margins of one lane's port groups gathered into the table's rows, as
+# a dict of row name to {direction budget_max budget_min setup setup_port
+# hold hold_port}
+proc table_rows {rows} {
+  set table [dict create]
+  foreach port_group [dict keys $rows] {
+    set row [dict get $rows $port_group]
+    set name [budget_group $port_group]
+    set budget_max [dict get $row budget max]
+    set budget_min [dict get $row budget min]
+    set setup_use [dict get $row setup_use]
+    set hold_use [dict get $row hold_use]
+    set setup [expr {$setup_use eq "" || $budget_max eq "" ? "" : $budget_max - $setup_use}]
+    set hold [expr {$hold_use eq "" || $budget_min eq "" ? "" : $hold_use - $budget_min}]
+    if {![dict exists $table $name]} {
+      dict set table $name [dict create direction [dict get $row direction] budget_max {} \
+        budget_min {} setup "" setup_port "" hold "" hold_port ""]
+    }
+    set entry [dict get $table $name]
+    foreach {side value port} [list setup $setup [dict get $row setup_port] hold $hold [dict get $row hold_port]] {
+      if {$value ne "" && ([dict get $entry $side] eq "" || $value < [dict get $entry $side])} {
+        dict set entry $side $value
+        dict set entry ${side}_port $port
+      }
+    }
+    foreach key {budget_max budget_min} value [list $budget_max $budget_min] {
+      if {$value ne "" && $value ni [dict get $entry $key]} {
+        dict lappend entry $key $value
+      }
+    }
+    dict set table $name $entry
+  }
+  return $table
+}
+
 # CLOCK ARRIVALS
 # {pin kind early late} for every register clock pin, kind being flop or
 # sram. Clock gates are left out, since they are no leaves of the tree.
@@ -446,6 +521,50 @@ proc budget_rows {lane budgets period lane_mean} {
   return $rows
 }
 
+# Least margin per copy and table row, one line each, for the hand-off
+proc write_budget_table {path mode corner tables} {
+  global budget_groups lanes
+  set lines [list "# lane port budgets, $mode mode, $corner corner, least margin per copy and row (ps)" \
+    "# inputs: $::env(FLAT_SOURCE)" "# layout: [layout_note]" "# checkout: [checkout]" \
+    "# lane row dir budget_max budget_min setup_margin setup_port hold_margin hold_port"]
+  foreach lane $lanes {
+    set table [dict get $tables $lane]
+    set names [dict keys $budget_groups]
+    foreach name [lsort [dict keys $table]] {
+      if {$name ni $names} {
+        lappend names $name
+      }
+    }
+    foreach name $names {
+      if {![dict exists $table $name]} {
+        continue
+      }
+      set row [dict get $table $name]
+      lappend lines [format "%-8s %-26s %-3s %5s %5s %8s %-16s %8s %s" $lane $name [dict get $row direction] \
+        [budget_text [dict get $row budget_max]] [budget_text [dict get $row budget_min]] \
+        [ps [dict get $row setup]] [value_or_dash [dict get $row setup_port]] \
+        [ps [dict get $row hold]] [value_or_dash [dict get $row hold_port]]]
+    }
+  }
+  write_file $path "[join $lines \n]\n"
+}
+
+proc checkout {} {
+  return [expr {[info exists ::env(FLAT_CHECKOUT)] && $::env(FLAT_CHECKOUT) ne "" ? $::env(FLAT_CHECKOUT) : "unknown"}]
+}
+
+# Where each level's netlist came from, as the copy rules noted it
+proc layout_note {} {
+  set notes {}
+  foreach name {FLAT_LANE_NETLIST FLAT_TOP_NETLIST} {
+    set note [file join [file dirname $::env($name)] source.txt]
+    if {[file exists $note]} {
+      lappend notes [string trim [read_file $note]]
+    }
+  }
+  return [expr {[llength $notes] ? [join $notes "; "] : "not noted"}]
+}
+
 # FLAT RUN
 proc time_flat {} {
   global lanes out_dir
@@ -454,7 +573,8 @@ proc time_flat {} {
   set mode $::env(FLAT_MODE)
   set problems {}
   set notes {}
-  set summary [list "flat timing, $mode mode, $corner corner" "inputs: $::env(FLAT_SOURCE)"]
+  set summary [list "flat timing, $mode mode, $corner corner" "inputs: $::env(FLAT_SOURCE)" \
+    "layout: [layout_note]" "checkout: [checkout]"]
 
   load_flat $corner
   lassign [unannotated_drivers] missing partial text
@@ -517,6 +637,22 @@ proc time_flat {} {
     -fields {slew cap fanout} -digits 1 > $out_dir/setup.rpt
   report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
     -fields {slew cap fanout} -digits 1 > $out_dir/hold.rpt
+
+  # Ten worst ends over every path group, one line each
+  set text ""
+  foreach side {max min} {
+    set ends [sorted_ends [find_timing_paths -path_delay $side -group_path_count 10 \
+      -endpoint_path_count 1 -sort_by_slack] 10]
+    append text "[expr {$side eq "max" ? "setup" : "hold"}], ten worst ends (slack ps, clock, start -> end)\n"
+    foreach path_end $ends {
+      set clock [get_property $path_end endpoint_clock]
+      append text [format "%9.1f  %-8s %s -> %s\n" [get_property $path_end slack] \
+        [expr {$clock eq "" ? "-" : [get_name $clock]}] [get_full_name [get_property $path_end startpoint]] \
+        [get_full_name [get_property $path_end endpoint]]]
+    }
+    append text \n
+  }
+  write_file $out_dir/worst_paths.rpt $text
 
   # CLOCK ARRIVAL AT EACH LANE
   set budgets [lane_budgets $::env(FLAT_LANE_SDC)]
@@ -594,6 +730,7 @@ proc time_flat {} {
     set least_setup ""
     set least_hold ""
     set rows [budget_rows $lane $budgets $period $lane_mean]
+    set table($lane) [table_rows $rows]
     foreach group [lsort [dict keys $rows]] {
       set row [dict get $rows $group]
       set budget_max [dict get $row budget max]
@@ -622,6 +759,7 @@ proc time_flat {} {
       [ps [lindex $least_hold 0]] [lindex $least_hold 1] [ps [mean $lane_mean]]]
   }
   write_file $out_dir/budgets.rpt $text
+  write_budget_table $out_dir/lane_budgets.rpt $mode $corner [array get table]
   lappend summary [expr {$budgets_hold ? "every lane port keeps within its budget" \
     : "WARN a lane port exceeds its budget (budgets.rpt)"}]
 
@@ -641,6 +779,150 @@ proc time_flat {} {
   exit [expr {[llength $problems] ? 1 : 0}]
 }
 
+# BUDGET TABLE
+# The documents' table of lane port budgets, from the lane_budgets.rpt of a
+# setup run and a hold run
+proc read_budget_report {path} {
+  set rows [dict create]
+  set layout ""
+  set commit unknown
+  foreach line [split [read_file [need_file $path "lane budget report"]] \n] {
+    if {[regexp {^# layout: (.*)} $line -> layout] || [regexp {^# checkout: (\S+)} $line -> commit]} {
+      continue
+    }
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    lassign $line lane name direction budget_max budget_min setup setup_port hold hold_port
+    dict set rows $name $lane [dict create direction $direction budget_max $budget_max \
+      budget_min $budget_min setup $setup setup_port $setup_port hold $hold hold_port $hold_port]
+  }
+  return [list $rows $layout $commit]
+}
+
+proc signed {value} {
+  if {$value in {"" -}} {
+    return "-"
+  }
+  return [format %+.1f $value]
+}
+
+proc write_budget_doc_table {} {
+  global lanes
+  lassign [read_budget_report $::env(FLAT_SETUP_BUDGETS)] setup_rows layout setup_commit
+  lassign [read_budget_report $::env(FLAT_HOLD_BUDGETS)] hold_rows - hold_commit
+  set run "``$::env(FLAT_SETUP_RUN)`` of $setup_commit, ``$::env(FLAT_HOLD_RUN)`` of $hold_commit"
+  set lines [list ".. Written by checks/flat_timing.tcl (make handoff-flat) from the flat runs" \
+    "   $::env(FLAT_SETUP_RUN) of $setup_commit and $::env(FLAT_HOLD_RUN) of $hold_commit, on the layout of" \
+    {*}[lmap level [split [string map {"; " ";"} $layout] ";"] {format "   %s" $level}] "" \
+    ".. list-table::" "   :header-rows: 1" "   :widths: 22 12 14 14 14 14 10" "" "   * - Ports" "     - Budget"]
+  foreach lane $lanes {
+    lappend lines "     - ``$lane``"
+  }
+  lappend lines "     - Run"
+  foreach name [dict keys $setup_rows] {
+    set first [dict get $setup_rows $name [lindex [dict keys [dict get $setup_rows $name]] 0]]
+    set ports [join [lmap port [split $name /] {format ``%s`` $port}] ", "]
+    lappend lines "   * - $ports" \
+      "     - [dict get $first budget_max] / [dict get $first budget_min] [dict get $first direction]"
+    foreach lane $lanes {
+      set setup [expr {[dict exists $setup_rows $name $lane] ? [dict get $setup_rows $name $lane setup] : "-"}]
+      set hold [expr {[dict exists $hold_rows $name $lane] ? [dict get $hold_rows $name $lane hold] : "-"}]
+      lappend lines "     - [signed $setup] / [signed $hold]"
+    }
+    lappend lines "     - $run"
+  }
+  write_file $::env(FLAT_TABLE) "[join $lines \n]\n"
+  puts "wrote $::env(FLAT_TABLE) from $::env(FLAT_SETUP_BUDGETS) and $::env(FLAT_HOLD_BUDGETS)"
+}
+
+# HAND-OFF OVERVIEW
+# Headline figures of the copied reports, which fails when a run failed or
+# a report is missing
+proc least_margins {path} {
+  set least {setup "" hold ""}
+  foreach line [split [read_file $path] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    lassign $line lane name direction budget_max budget_min setup setup_port hold hold_port
+    foreach side {setup hold} value [list $setup $hold] port [list $setup_port $hold_port] {
+      if {$value ne "-" && ([dict get $least $side] eq "" || $value < [lindex [dict get $least $side] 0])} {
+        dict set least $side [list $value "$lane $name $port"]
+      }
+    }
+  }
+  return $least
+}
+
+proc write_overview {} {
+  set out $::env(FLAT_OUT)
+  set problems {}
+  set layout ""
+  set figures {}
+  set margins {}
+  foreach run $::env(FLAT_RUNS) {
+    set folder $out/timing/$run
+    if {![file exists $folder/summary.rpt] || ![file exists $folder/status]} {
+      lappend problems "$run: no summary or status"
+      continue
+    }
+    set status [string trim [read_file $folder/status]]
+    if {$status ne "passed"} {
+      lappend problems "$run: $status"
+    }
+    set summary [read_file $folder/summary.rpt]
+    regexp -line {^layout: (.*)$} $summary -> layout
+    set commit -
+    regexp -line {^checkout: (\S+)} $summary -> commit
+    if {![regexp -line {^WNS (\S+) ps, TNS (\S+) ps, worst hold (\S+) ps, hold TNS (\S+) ps} $summary -> wns tns whs hold_tns]} {
+      lappend problems "$run: no WNS line in summary.rpt"
+      lassign {- - - -} wns tns whs hold_tns
+    }
+    lappend figures [format "%-10s %-7s %10s %10s %10s %10s  %s" $run $status $wns $tns $whs $hold_tns $commit]
+    if {![file exists $folder/lane_budgets.rpt]} {
+      lappend problems "$run: no lane_budgets.rpt"
+      continue
+    }
+    set least [least_margins $folder/lane_budgets.rpt]
+    foreach side {setup hold} {
+      lassign [dict get $least $side] value where
+      lappend margins [format "%-10s %-6s %8s  %s" $run $side [signed $value] $where]
+    }
+  }
+
+  set skews {}
+  foreach corner $::env(FLAT_CORNERS) {
+    set report $out/skew/$corner/skew.rpt
+    if {![file exists $report]} {
+      lappend problems "skew $corner: no skew.rpt"
+      continue
+    }
+    set text [read_file $report]
+    set verdict [lindex [split [string trim $text] \n] end]
+    if {![string match PASS* $verdict]} {
+      lappend problems "skew $corner: $verdict"
+    }
+    regexp -line {^all flops .*$} $text spread
+    lappend skews [format "%-4s %s" $corner $spread] "     $verdict"
+  }
+
+  set lines [list "flat timing of pse_top with its four lanes" "layout: $layout" "" \
+    [format "%-10s %-7s %10s %10s %10s %10s  %s" run verdict WNS TNS WHS "hold TNS" checkout] {*}$figures "" \
+    "least lane port margin of each run (ps; lane, row, port)" {*}$margins "" \
+    "clock skew, func mode (ps)" [format "%-4s %-10s %9s %8s %8s %8s %8s" corner group registers min mean max spread] \
+    {*}$skews ""]
+  foreach problem $problems {
+    lappend lines "FAIL $problem"
+  }
+  if {![llength $problems]} {
+    lappend lines "PASS every flat run and skew run passed"
+  }
+  write_file $out/overview.rpt "[join $lines \n]\n"
+  puts [join $lines \n]
+  exit [expr {[llength $problems] ? 1 : 0}]
+}
+
 # TASKS
 if {[info exists flat_procs_only]} {
   return
@@ -649,6 +931,8 @@ if {[catch {
   switch $::env(FLAT_TASK) {
     estimate { write_placed_level }
     timing { time_flat }
+    budget_table { write_budget_doc_table }
+    overview { write_overview }
     default { stop "unknown task $::env(FLAT_TASK)" }
   }
 } message]} {

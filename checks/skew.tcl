@@ -72,6 +72,7 @@ proc measure_skew {} {
   # REPORT
   set all [lmap flop $flops {lindex $flop 1}]
   set lines [list "clock arrival at the registers, $::env(FLAT_SOURCE)" \
+    "layout: [layout_note], checkout [checkout]" \
     "$corner corner, func mode, midway between early and late (ps)" "" \
     [format "%-10s %9s %8s %8s %8s %8s" group registers min mean max spread] \
     [spread_line top $times(top)]]

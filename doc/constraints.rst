@@ -277,6 +277,116 @@ In shift mode every lane port has 4.0 ns in and out against ``clk``. That
 is the top's 3.0 ns outside and 1.0 ns for the top's wire, and it leaves the
 lane 6 ns.
 
+Margins in the four copies
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane's ``func.sdc`` is the one budget set that must hold in all four
+placed copies, so we check it in each of them with the flat timing of both
+levels (Flat timing, clock skew and threshold mix, Port budgets). A setup
+margin is the budget less what the top's side uses of it at SS. A hold
+margin is how far the top's side stays above the minimum of 0 at FF. Both
+come from ``func``. Each cell gives the least setup and the least hold
+margin over the row's ports, in ps, and a negative value means that the
+top's side exceeds the budget. The table is written by ``make
+handoff-flat`` and copied here as written.
+
+.. Written by checks/flat_timing.tcl (make handoff-flat) from the flat runs
+   func_SS of bda5fbe and func_FF of bda5fbe, on the layout of
+   pse_lane build/pse_lane/final.v of 2026-12-24 09:50:50
+   pse_top build/pse_top/final.v of 2026-12-24 06:07:35
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 14 14 14 14 10
+
+   * - Ports
+     - Budget
+     - ``u_lane0``
+     - ``u_lane1``
+     - ``u_lane2``
+     - ``u_lane3``
+     - Run
+   * - ``fill_*``
+     - 600 / 0 in
+     - +151.7 / +50.0
+     - +360.0 / +46.1
+     - +355.5 / +44.6
+     - +226.9 / +52.6
+     - ``func_SS`` of bda5fbe, ``func_FF`` of bda5fbe
+   * - ``cfg_*``
+     - 600 / 0 in
+     - +408.8 / +50.5
+     - +458.0 / +44.6
+     - +372.6 / +47.1
+     - +369.4 / +59.7
+     - ``func_SS`` of bda5fbe, ``func_FF`` of bda5fbe
+   * - ``rec_credit``
+     - 600 / 0 in
+     - +231.9 / +144.8
+     - +453.1 / +57.4
+     - +397.4 / +77.1
+     - +296.6 / +115.8
+     - ``func_SS`` of bda5fbe, ``func_FF`` of bda5fbe
+   * - ``rst_n``
+     - 300 / 0 in
+     - +134.3 / +62.2
+     - +151.8 / +53.4
+     - +114.6 / +67.9
+     - +130.7 / +67.7
+     - ``func_SS`` of bda5fbe, ``func_FF`` of bda5fbe
+   * - ``scan_en``, ``test_mode``, ``scan_in``
+     - 550 / 0 in
+     - +261.3 / +84.9
+     - +219.4 / +76.7
+     - +270.4 / +72.9
+     - +272.0 / +77.1
+     - ``func_SS`` of bda5fbe, ``func_FF`` of bda5fbe
+   * - ``rec_valid``
+     - 600 / 0 out
+     - +220.2 / +124.4
+     - +111.3 / +109.5
+     - +99.3 / +107.0
+     - +108.6 / +119.1
+     - ``func_SS`` of bda5fbe, ``func_FF`` of bda5fbe
+   * - ``rec_data``
+     - 600 / 0 out
+     - +150.9 / +116.0
+     - +189.4 / +95.4
+     - +244.4 / +78.9
+     - +210.7 / +93.9
+     - ``func_SS`` of bda5fbe, ``func_FF`` of bda5fbe
+   * - ``slot_*``
+     - 600 / 0 out
+     - +320.3 / +83.8
+     - +285.4 / +88.3
+     - +391.8 / +85.0
+     - +315.8 / +132.4
+     - ``func_SS`` of bda5fbe, ``func_FF`` of bda5fbe
+   * - ``evt_*``
+     - 600 / 0 out
+     - +93.1 / +156.6
+     - +104.1 / +146.8
+     - +159.6 / +83.3
+     - +107.9 / +150.0
+     - ``func_SS`` of bda5fbe, ``func_FF`` of bda5fbe
+   * - ``scan_out``
+     - 600 / 0 out
+     - +325.1 / +80.7
+     - +352.0 / +89.1
+     - +405.4 / +82.9
+     - +355.7 / +82.3
+     - ``func_SS`` of bda5fbe, ``func_FF`` of bda5fbe
+
+On this layout every port keeps its budget in every copy. The least setup
+margin is +93.1 ps (``evt_skip`` in ``u_lane0``) and the least hold margin
++44.6 ps (``cfg_data[31]`` in ``u_lane1`` and ``fill_data[248]`` in
+``u_lane2``). The station inputs hold least at FF because each station
+register stands right under its lane's pins. ``rec_valid`` keeps +99.3 ps
+or more, where the top built without the budgets in its flow left -4.5 ps
+(run record Flat timing on the rebuilt top, and the lane's output budgets).
+Note that the top's database in this run is older than the lane's, so the
+top was built against the lane views of an earlier lane layout.
+
 Exceptions
 ----------
 

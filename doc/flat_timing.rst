@@ -43,6 +43,9 @@ belong to the netlist beside them.
   four timer runs read the same layout while the flow writes a new one.
   On the way the routed netlists lose their fill, decap and tap cells,
   which have no pins. The routed top holds 1.49 million of them.
+- Beside each copy, ``source.txt`` names the file it came from, its date and
+  the commit of the checkout, and every report repeats that on its
+  ``layout`` line.
 
 The timer is OpenSTA (``sta``, 4 threads), in one run for each mode and
 corner. It keeps the hierarchy, which ``read_spef -path`` needs. With
@@ -85,7 +88,11 @@ any of the following:
 - a headline figure that cannot be read back from the timer's own report,
 - a lane with no path across its boundary.
 
-Each run writes its reports to ``build/flat/timing/MODE_CORNER/``.
+Each run writes its reports to ``build/flat/timing/MODE_CORNER/`` and its
+verdict to ``status`` there. A run is repeated only when its copied inputs,
+its scripts or the SDC files of its mode change, or when other inputs are
+chosen, and a failed run stays failed until then. The runs go one after the
+other, also under ``make -j``.
 
 .. list-table::
    :header-rows: 1
@@ -96,6 +103,8 @@ Each run writes its reports to ``build/flat/timing/MODE_CORNER/``.
    * - ``summary.rpt``
      - WNS, TNS, worst hold, the ten worst setup and hold paths across a lane
        boundary, a line for each lane, the verdict
+   * - ``worst_paths.rpt``
+     - The ten worst setup and hold ends over all path groups, a line each
    * - ``setup.rpt``, ``hold.rpt``
      - The ten worst endpoints of each path group in full
    * - ``lane_paths.rpt``
@@ -104,6 +113,9 @@ Each run writes its reports to ``build/flat/timing/MODE_CORNER/``.
      - The same paths in full
    * - ``budgets.rpt``
      - Each lane port group against its budget
+   * - ``lane_budgets.rpt``
+     - The least setup and hold margin of each copy and budget row, one line
+       each, in columns that a script can read
    * - ``parasitics.rpt``, ``sdc.log``, ``check_setup.rpt``
      - What the timer said on reading the inputs
 
@@ -122,6 +134,11 @@ the mean clock arrival M at that copy's flops:
   the lane's port driver, T the period and 30 ps the setup uncertainty. The
   hold side is ``M + 8 - Rmin`` and must stay at or above the SDC's
   minimum.
+
+``lane_budgets.rpt`` gathers the port groups into the rows of the lane's
+SDC, with ``rec_valid``, ``rec_data``, ``slot_``, ``evt_`` and ``scan_out``
+apart, and ``fill_``, ``cfg_`` and ``rec_credit`` apart, since their
+margins differ widely. A port group that no row names gets a row of its own.
 
 A margin below zero is printed as a warning, since only the flat slack
 decides. It shows where the lane's own closure no longer covers the top.
@@ -162,11 +179,59 @@ broken copy.
    * - ``vt-mix-bad``
      - The lane's ``final.def`` with its commonest masters on their SLVT
        twins until it is past the limit (``SDFHx1`` and ``INVx1``, 40.1%).
+   * - ``check-floorplan-pins-bad``
+     - The top's hand-off pin order with ``clk`` and its east neighbour
+       swapped (``SWAPPED_PIN``). It must fail on the order.
+
+Hand-off
+--------
+
+``make handoff-flat`` copies the reports of every flat run and both skew
+runs to ``build/handoff/flat/``, with the lane budget table, and writes
+``overview.rpt`` there. The overview gives WNS, TNS and worst hold of each
+mode and corner, the least lane port margin of each run and the skew at
+both corners. It depends on the runs' verdicts, so it times nothing that is
+up to date. The reports are copied whatever the verdict, and the target
+fails when a run failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File under ``build/handoff/flat/``
+     - Contents
+   * - ``overview.rpt``
+     - Headline figures and the verdict
+   * - ``timing/MODE_CORNER/``
+     - ``summary.rpt``, ``figures.rpt``, ``worst_paths.rpt``, ``setup.rpt``,
+       ``hold.rpt``, ``lane_paths.rpt``, ``boundary_setup.rpt``,
+       ``boundary_hold.rpt``, ``budgets.rpt``, ``lane_budgets.rpt`` and
+       ``status`` of each run
+   * - ``skew/CORNER/``
+     - ``skew.rpt`` and ``status``
+   * - ``lane_budgets.rst``
+     - The table of lane port margins in the constraints note (Timing
+       constraints, Margins in the four copies), setup from ``func`` at SS
+       and hold from ``func`` at FF
+
+``flat_timing.tcl`` writes the table (``FLAT_TASK=budget_table``) and the
+overview (``FLAT_TASK=overview``) with ``tclsh``, from the reports alone.
+
+``make handoff-pins`` writes ``build/handoff/pse_top_pins.txt`` from the
+routed top's ``final.def`` with ``flow/handoff/pin_order.py``. It lists
+every signal pin with its edge, layer and the place of its centre from the
+die's west corner in um, west to east along the south edge, and then any
+pin on another edge. ``make check-floorplan LEVEL=pse_top`` builds the file
+first and checks it against the order in the interface note (Interface,
+South-edge pin order). A pin that is missing, extra, listed twice, on
+another edge, or out of that order fails, and so do lines that do not run
+west to east and a pin on a layer outside the flow's pin layers.
 
 Results
 -------
 
-The figures are from the routed layouts of both levels.
+The figures are from the first routed layouts of both levels (commit
+6646da8).
 
 .. list-table::
    :header-rows: 1

@@ -217,6 +217,53 @@ def first_difference(placed, order):
     return ""
 
 
+def read_pin_order(path):
+    pins = []
+    for line in pathlib.Path(path).read_text().splitlines():
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        position = float(words[3]) if len(words) > 3 and words[3] != "-" else None
+        pins.append({"name": words[0], "side": words[1] if len(words) > 1 else "-",
+                     "layer": words[2] if len(words) > 2 else "-", "position": position})
+    return pins
+
+
+def some(names):
+    return ": " + " ".join(names[:5]) if names else ""
+
+
+def check_handoff_order(report, path, spec_order, settings):
+    label = "hand-off pin order %s" % path
+    if not path.exists():
+        report.check(False, "%s: no such file" % label)
+        return
+    pins = read_pin_order(path)
+    names = [pin["name"] for pin in pins]
+    wanted = set(spec_order)
+    missing = [name for name in spec_order if name not in names]
+    extra = [name for name in names if name not in wanted]
+    repeated = sorted({name for name in names if names.count(name) > 1})
+    off_edge = ["%s (%s)" % (pin["name"], pin["side"]) for pin in pins if pin["side"] != "S"]
+    report.check(not missing, "%s: every pin of the interface note listed (%d missing%s)"
+                 % (label, len(missing), some(missing)))
+    report.check(not extra, "%s: no pin beyond the interface note's (%d extra%s)" % (label, len(extra), some(extra)))
+    report.check(not repeated, "%s: each pin listed once (%d repeated%s)" % (label, len(repeated), some(repeated)))
+    report.check(not off_edge, "%s: every pin on the south edge (%d off%s)" % (label, len(off_edge), some(off_edge)))
+
+    # West to east by position, which must also be the order of the lines
+    south = [pin for pin in pins if pin["side"] == "S" and pin["position"] is not None]
+    by_position = [pin["name"] for pin in sorted(south, key=lambda pin: pin["position"])]
+    listed = [pin["name"] for pin in south]
+    report.check(by_position == listed, "%s: lines run west to east%s"
+                 % (label, first_difference(listed, by_position)))
+    report.check(by_position == spec_order, "%s: %d pins west to east in the interface note's order%s"
+                 % (label, len(by_position), first_difference(by_position, spec_order)))
+    layers = {pin["layer"] for pin in pins}
+    report.check(layers <= set(settings["pin_layers"].split()),
+                 "%s: pins on %s" % (label, " ".join(sorted(layers))))
+
+
 def check_layers(report, design, settings, level):
     limit = MAX_LAYER[level]
     top = settings["signal_layers"].split("-")[-1]
@@ -363,6 +410,19 @@ def move_pin(source, target, pin_name):
     pathlib.Path(target).write_text(text)
 
 
+def swap_pins(source, target, pin_name):
+    """Writes a copy of a pin order file in which one pin trades names with its east neighbour."""
+    lines = pathlib.Path(source).read_text().splitlines()
+    rows = [index for index, line in enumerate(lines) if line.split() and not line.startswith("#")]
+    names = [lines[index].split()[0] for index in rows]
+    here = rows[names.index(pin_name)]
+    there = rows[names.index(pin_name) + 1]
+    first, second = lines[here].split(), lines[there].split()
+    first[0], second[0] = second[0], first[0]
+    lines[here], lines[there] = " ".join(first), " ".join(second)
+    pathlib.Path(target).write_text("\n".join(lines) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True, choices=sorted(MAX_LAYER))
@@ -370,6 +430,9 @@ def main():
     parser.add_argument("--def", dest="def_file", help="placed design, by default the flow's last stage")
     parser.add_argument("--write-moved-pin", nargs=2, metavar=("PIN", "FILE"),
                         help="write a copy of the placed DEF with PIN moved past its neighbour, and stop")
+    parser.add_argument("--pin-order", help="the top's hand-off pin order, by default build/handoff/pse_top_pins.txt")
+    parser.add_argument("--write-swapped-pins", nargs=2, metavar=("PIN", "FILE"),
+                        help="write a copy of the pin order with PIN and its east neighbour swapped, and stop")
     args = parser.parse_args()
 
     root = pathlib.Path(__file__).resolve().parent.parent
@@ -377,6 +440,10 @@ def main():
     placed_def = pathlib.Path(args.def_file) if args.def_file else build / args.level / "6_repair.def"
     if args.write_moved_pin:
         move_pin(placed_def, args.write_moved_pin[1], args.write_moved_pin[0])
+        return 0
+    pin_order = pathlib.Path(args.pin_order) if args.pin_order else build / "handoff" / "pse_top_pins.txt"
+    if args.write_swapped_pins:
+        swap_pins(pin_order, args.write_swapped_pins[1], args.write_swapped_pins[0])
         return 0
 
     kit = pathlib.Path(os.environ["FLOW_HOME"]) / "platforms" / "asap7" / "lef"
@@ -402,6 +469,7 @@ def main():
         spec_order = interface_pin_order(root / "doc" / "interface.rst")
         report.check(order == spec_order, "flow/pse_top/pins.tcl lists the interface note's order%s"
                      % first_difference(order, spec_order))
+        check_handoff_order(report, pin_order, spec_order, settings)
         check_m7_over_lanes(report, design, sizes)
     check_pins(report, design, order, "flow/%s/pins.tcl" % args.level)
     check_layers(report, design, settings, args.level)
