@@ -92,3 +92,69 @@ The two new protocol cases lengthen the protocol run from 72 to 86 us of
 simulated time, and the lane timing lengthens the workload run from 52 to
 58 us. Under Verilator they take 5.7 s and 3.9 s, within the 20 s budget of
 a run.
+
+Checks for the rotating priorities and the cursors
+--------------------------------------------------
+
+The bench now binds two checkers into the design's units. Each round-robin
+arbiter (the lane's bank arbiter, the predicate's cursor select and the
+merge) is checked cycle by cycle against its rotation: a grant goes to the
+first requester after the last winner, and priority stays put in a cycle
+that grants nobody. From that rule a requester that holds its request waits
+at most N - 1 granting cycles for N requesters, which is checked as well. A
+second checker counts the tuples that each cursor takes, and the workload
+run fails if a cursor of any lane takes none. Synthesis flattens the units,
+so on the netlists the checkers are not bound. The log then says that each
+kind is not in view, and the run is judged without them.
+
+Each mutant was built by hand on a copy of the RTL with the change in, and
+run through the ten runs of the bench:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Mutant
+     - Now
+   * - top 108
+     - caught in all ten runs by the rotation check of ``u_lane3``'s bank
+       arbiter (grant 00001 for requests 01001 after requester 2)
+   * - lane 106
+     - caught in all ten runs, same check in ``u_lane0``
+   * - lane 103
+     - caught in nine of ten runs by the rotation check of ``u_lane0``'s
+       cursor select
+   * - lane 13
+     - caught by the workload run: cursor 1 of lane 0 took no tuple
+   * - top 101
+     - still survives. No stimulus was found that gives cursor 2 of lane 2 a
+       walk of one cycle: the walker gives each tuple to the lowest idle
+       cursor, and walks without a field read end before a third cursor is
+       needed.
+   * - lane 91
+     - still survives, all ten runs pass. Its proof was not decided, so the
+       argument above rests on reasoning alone.
+
+The sign-off draw of both levels was not run again with these checks, so
+the counts above (top 28 and 17, lane 29 and 17) are those of the last
+whole run.
+
+Review draw, seed 2
+-------------------
+
+The lane's mutant draw with ``--seed 2`` (before the new checks) caught 25
+of 30 over all modules, one under the bar of 26, and met the control bar.
+It is a listed miss, not yet answered by better tests. Its survivors:
+
+- 12: a cursor's ``finish`` on its last check stuck at 0 (cursor 2)
+- 14: ``header_count`` bit 0 stuck at 1 in ``following_valid`` (cursor 3)
+- 16: the victim choice inverted in ``recent_q`` (cursor 2)
+- 17: ``sequence_end_q[8]`` stuck at 1 on a dispatch (cursor 3)
+- 28: ``sequence_last_q`` stuck at 0 in ``following_valid`` (cursor 3)
+- 97: ``!queue_bad_q[0]`` stuck at 1 in the walker's request (control)
+- 100: reset of ``recent_q`` inverted (cursor 1, control)
+- 107: ``!lookup_q.in_tuple`` stuck at 0 in ``lookup_push`` (cursor 1, control)
+
+Six of the eight lie in the cursors. None has been analysed yet, and none
+was run against the new checks. The top's draw with ``--seed 2`` was not
+run.

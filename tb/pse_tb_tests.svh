@@ -33,6 +33,7 @@ task automatic test_workload();
   $display("FIGURE page_cycles %0.1f", page_cycles);
   if (page_cycles > 144.0) fail($sformatf("%0.1f cycles a page, more than 144", page_cycles));
   check_lane_rate();
+  check_cursor_use();
 endtask
 
 // LANE RATE
