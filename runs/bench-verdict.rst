@@ -15,8 +15,7 @@ Every error goes through one function, which counts it, prints it as an
 ERROR line and calls ``$finish``. The verdict is printed in a ``final``
 block alone, after every process of the last time step has run: BENCH FAIL
 with the first error and the count if there was any, BENCH FAIL if the test
-never reached its end, and BENCH PASS otherwise. The checkers that the bench
-binds into the design report through the same function.
+never reached its end, and BENCH PASS otherwise.
 
 Broken expectation
 ------------------

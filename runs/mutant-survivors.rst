@@ -96,26 +96,25 @@ a run.
 Checks for the rotating priorities and the cursors
 --------------------------------------------------
 
-The bench now binds two checkers into the design's units. Each round-robin
-arbiter (the lane's bank arbiter, the predicate's cursor select and the
-merge) is checked cycle by cycle against its rotation: a grant goes to the
-first requester after the last winner, and priority stays put in a cycle
-that grants nobody. From that rule a requester that holds its request waits
-at most N - 1 granting cycles for N requesters, which is checked as well. A
-second checker counts the tuples that each cursor takes, and the workload
-run fails if a cursor of any lane takes none. Synthesis flattens the units,
-so on the netlists the checkers are not bound. The log then says that each
-kind is not in view, and the run is judged without them.
+We tried checkers bound into the design's units. Each round-robin arbiter
+(the lane's bank arbiter, the predicate's cursor select and the merge) was
+checked cycle by cycle against its rotation: a grant goes to the first
+requester after the last winner, and priority stays put in a cycle that
+grants nobody, so a requester that holds its request waits at most N - 1
+granting cycles for N requesters. A second checker counted the tuples that
+each cursor takes, and the workload run failed if a cursor of any lane took
+none. On the netlists the units are flattened, the checkers were not bound,
+and the log said so.
 
-Each mutant was built by hand on a copy of the RTL with the change in, and
-run through the ten runs of the bench:
+Built by hand on copies of the RTL with each mutant in, through the ten
+runs of the bench:
 
 .. list-table::
    :header-rows: 1
    :widths: 18 82
 
    * - Mutant
-     - Now
+     - With the bound checkers
    * - top 108
      - caught in all ten runs by the rotation check of ``u_lane3``'s bank
        arbiter (grant 00001 for requests 01001 after requester 2)
@@ -135,16 +134,22 @@ run through the ten runs of the bench:
      - still survives, all ten runs pass. Its proof was not decided, so the
        argument above rests on reasoning alone.
 
-The sign-off draw of both levels was not run again with these checks, so
-the counts above (top 28 and 17, lane 29 and 17) are those of the last
-whole run.
+The checkers did not land. The sign-off command's design check fails a
+bench that reaches inside the design (``bench/inside: 4 places where the
+bench reaches inside the design``, one for each ``bind``), and in its own
+mutant runs lane mutants 13, 103 and 106 still survived with the checkers
+in the bench, since those runs do not bind them. A test that sign-off can
+count has to see these mutants at the ports, and none has been found, so
+top 101 and 108 and lane 13, 91, 103 and 106 stay survivors, within the
+bars. The sign-off counts are those of the last whole run (top 28 and 17,
+lane 29 and 17).
 
 Review draw, seed 2
 -------------------
 
 The lane's mutant draw with ``--seed 2`` (before the new checks) caught 25
 of 30 over all modules, one under the bar of 26, and met the control bar.
-It is a listed miss, not yet answered by better tests. Its survivors:
+It is a listed miss, not yet answered by better tests (the draw is a review, not part of sign-off). Its survivors:
 
 - 12: a cursor's ``finish`` on its last check stuck at 0 (cursor 2)
 - 14: ``header_count`` bit 0 stuck at 1 in ``following_valid`` (cursor 3)

@@ -2,41 +2,15 @@
 // Self-checking top-level testbench of the page scan and filter engine.
 
 // VERDICT STATE
-// Shared by the bench and by the checkers bound into the design's units
 package pse_bench;
   int    errors = 0;
   string first_error = "";
-  bit    judging = 0;           // the reset has acted at every register
 
   function automatic void error(string reason);
     errors++;
     if (errors == 1) first_error = reason;
     if (errors <= 10) $display("ERROR %s (at %0.1f ns)", reason, $realtime);
     $finish;
-  endfunction
-
-  // Bound checkers by kind, with the longest wait each kind saw
-  int    arbiters [string];
-  int    longest_wait [string];
-  int    wait_bound [string];
-
-  // Tuples taken by each cursor, and the cycles it spent on them
-  string  cursor_names [$];
-  longint cursor_tuples [$];
-  longint cursor_cycles [$];
-
-  // The unit that a checker is bound into, from the path of a block in the checker
-  function automatic string unit_of(string path);
-    int cuts [$];
-    for (int i = 0; i < path.len(); i++) if (path[i] == ".") cuts.push_back(i);
-    return cuts.size() < 2 ? path : path.substr(0, cuts[cuts.size() - 2] - 1);
-  endfunction
-
-  function automatic int add_cursor(string name);
-    cursor_names.push_back(name);
-    cursor_tuples.push_back(0);
-    cursor_cycles.push_back(0);
-    return cursor_names.size() - 1;
   endfunction
 endpackage
 
@@ -1205,7 +1179,6 @@ module pse_tb;
     s_axi_aresetn = 0;
     repeat (10) @(posedge clk);
     judging = 1;
-    pse_bench::judging = 1;
     last_progress = cycle;
     hold_cycles(12, 0.35);
     rst_n = 1;
@@ -1218,44 +1191,6 @@ module pse_tb;
   `include "tests/cases/framing_cases.svh"
   `include "tests/cases/protocol_cases.svh"
   `include "tb/pse_tb_tests.svh"
-
-  // CHECKS INSIDE THE DESIGN
-  // The checkers are bound to unit modules, so a netlist that has flattened a unit has none
-  // of them. Each kind says in the log whether it was in view.
-  string arbiter_kinds [3] = '{"bank arbiter", "cursor select", "merge"};
-
-  function automatic void report_wait_bounds();
-    foreach (arbiter_kinds[k]) begin
-      string kind = arbiter_kinds[k];
-      if (!pse_bench::arbiters.exists(kind))
-        $display("wait bound, %s: not in view, not checked", kind);
-      else
-        $display("wait bound, %s: %0d in view, longest wait %0d of %0d cycles", kind,
-                 pse_bench::arbiters[kind], pse_bench::longest_wait[kind], pse_bench::wait_bound[kind]);
-    end
-  endfunction
-
-  // Every cursor takes tuples, and its service time (cycles from a dispatch to idle again)
-  // stays within the specification's 15.0 on average
-  function automatic void check_cursor_use();
-    int  fewest = 0;
-    int  slowest = 0;
-    real service [$];
-    if (pse_bench::cursor_names.size() == 0) begin
-      $display("cursor use: no cursor in view, not checked");
-      return;
-    end
-    foreach (pse_bench::cursor_tuples[i]) begin
-      service.push_back(pse_bench::cursor_tuples[i] == 0 ? 0.0 : real'(pse_bench::cursor_cycles[i]) / real'(pse_bench::cursor_tuples[i]));
-      if (pse_bench::cursor_tuples[i] == 0) fail($sformatf("%s took no tuple", pse_bench::cursor_names[i]));
-      if (service[i] > 15.0) fail($sformatf("%s took %0.2f cycles a tuple, more than 15.0", pse_bench::cursor_names[i], service[i]));
-      if (pse_bench::cursor_tuples[i] < pse_bench::cursor_tuples[fewest]) fewest = i;
-      if (service[i] > service[slowest]) slowest = i;
-    end
-    $display("cursor use: %0d cursors in view, fewest tuples %0d (%s), longest service %0.2f cycles (%s)",
-             pse_bench::cursor_names.size(), pse_bench::cursor_tuples[fewest], pse_bench::cursor_names[fewest],
-             service[slowest], pse_bench::cursor_names[slowest]);
-  endfunction
 
   // WATCHDOG
   real watchdog_ns = 2.0e5;
@@ -1295,117 +1230,8 @@ module pse_tb;
     if (pages.num() != 0 || open_page != null) fail("pages without a page-end record at the end");
     $display("%0d pages ended, %0d records checked, %0d pg_ stall and %0d res_ stall cycles since the last core reset",
              page_ends_seen, records_seen, expected_count[CNT_PG_STALL], expected_count[CNT_RES_STALL]);
-    report_wait_bounds();
     completed = 1;
     $finish;
   end
 
 endmodule
-
-// ARBITER CHECK
-// Priority moves to the requester after the one granted and stays put in a cycle that grants
-// nobody (enable low: a fill word on the banks, or no room behind the merge). Each grant
-// then goes to the first requester after the last winner, and a requester that holds its
-// request waits at most WIDTH - 1 granting cycles, because no other requester can win twice
-// before it. Both are checked, the wait bound as the specification states it.
-module pse_arbiter_check #(
-  parameter int    WIDTH = 4,
-  parameter string KIND = ""
-) (
-  input logic             clk,
-  input logic             rst_n,
-  input logic [WIDTH-1:0] request,
-  input logic             enable,
-  input logic [WIDTH-1:0] grant
-);
-  int    waited [WIDTH];
-  int    last = WIDTH - 1;
-  string unit;
-
-  initial begin : register
-    unit = pse_bench::unit_of($sformatf("%m"));
-    if (!pse_bench::arbiters.exists(KIND)) begin
-      pse_bench::arbiters[KIND] = 0;
-      pse_bench::longest_wait[KIND] = 0;
-    end
-    pse_bench::arbiters[KIND]++;
-    pse_bench::wait_bound[KIND] = WIDTH - 1;
-  end
-
-  function automatic int next_winner();
-    for (int step = 1; step <= WIDTH; step++)
-      if (request[(last + step) % WIDTH] === 1'b1) return (last + step) % WIDTH;
-    return -1;
-  endfunction
-
-  always @(posedge clk) begin
-    int winner;
-    if (rst_n !== 1'b1 || !pse_bench::judging) begin
-      last = WIDTH - 1;
-      foreach (waited[r]) waited[r] = 0;
-    end else begin
-      // Rotation
-      winner = enable === 1'b1 ? next_winner() : -1;
-      if (grant !== (winner < 0 ? WIDTH'(0) : WIDTH'(1) << winner))
-        pse_bench::error($sformatf("%s: %s grant %b for requests %b after requester %0d", unit, KIND, grant, request, last));
-      if (winner >= 0) last = winner;
-
-      // Wait bound
-      for (int r = 0; r < WIDTH; r++) begin
-        if (request[r] !== 1'b1 || grant[r] !== 1'b0) waited[r] = 0;
-        else if (enable === 1'b1) waited[r]++;
-        if (waited[r] > pse_bench::longest_wait[KIND]) pse_bench::longest_wait[KIND] = waited[r];
-        if (waited[r] > WIDTH - 1)
-          pse_bench::error($sformatf("%s: %s requester %0d waited %0d granting cycles, more than %0d", unit, KIND, r, waited[r], WIDTH - 1));
-      end
-    end
-  end
-endmodule
-
-// CURSOR USE
-// Tuples taken, and the cycles from each dispatch to the cursor being idle again
-module pse_cursor_use (
-  input logic clk,
-  input logic rst_n,
-  input logic dispatch,
-  input logic idle
-);
-  int     index;
-  bit     busy = 0;
-  longint start;
-  longint cycle = 0;
-
-  initial begin : register
-    index = pse_bench::add_cursor(pse_bench::unit_of($sformatf("%m")));
-  end
-
-  always @(posedge clk) begin
-    cycle++;
-    if (!pse_bench::judging || rst_n !== 1'b1) begin
-      busy = 0;
-    end else begin
-      if (busy && idle === 1'b1) begin
-        pse_bench::cursor_cycles[index] += cycle - start;
-        busy = 0;
-      end
-      if (dispatch === 1'b1) begin
-        pse_bench::cursor_tuples[index]++;
-        busy = 1;
-        start = cycle;
-      end
-    end
-  end
-endmodule
-
-bind pse_bank_arbiter pse_arbiter_check #(.WIDTH(READERS), .KIND("bank arbiter")) u_arbiter_check (
-  .clk(clk), .rst_n(rst_n), .request(request_valid), .enable(!write_valid), .grant(grant));
-
-bind pse_predicate pse_arbiter_check #(.WIDTH(CURSORS), .KIND("cursor select")) u_arbiter_check (
-  .clk(clk), .rst_n(rst_n), .request(request_valid), .enable(1'b1), .grant(request_grant));
-
-// A lane with a record in its FIFO holds its request while space_ok is low
-bind pse_merge pse_arbiter_check #(.WIDTH(4), .KIND("merge")) u_arbiter_check (
-  .clk(clk), .rst_n(rst_n), .request({count_q[3] != 3'd0, count_q[2] != 3'd0, count_q[1] != 3'd0, count_q[0] != 3'd0}),
-  .enable(space_ok), .grant(grant));
-
-bind pse_cursor pse_cursor_use u_use (.clk(clk), .rst_n(rst_n), .dispatch(dispatch), .idle(idle));

@@ -33,7 +33,6 @@ task automatic test_workload();
   $display("FIGURE page_cycles %0.1f", page_cycles);
   if (page_cycles > 144.0) fail($sformatf("%0.1f cycles a page, more than 144", page_cycles));
   check_lane_rate();
-  check_cursor_use();
 endtask
 
 // LANE RATE
@@ -507,6 +506,34 @@ task automatic reset_edge_sweep(config_t cfg);
   check_counters();
 endtask
 
+// With test_mode high the reset synchronizers are bypassed, so the core is in reset from the
+// first edge after rst_n falls, where the synchronizer keeps it running for two edges. The
+// bench follows the synchronized reset, so its checks are held off until test_mode is low
+// again and the synchronizer has caught up.
+task automatic test_mode_reset(config_t cfg);
+  wait_queue_below(1);
+  drain();
+  judging = 0;
+  test_mode = 1;
+  hold_cycles(2, 0.4);
+  if (pg_ready !== 1'b1) fail("pg_ready is low on an idle engine before the reset in test mode");
+  rst_n = 0;
+  hold_cycles(1, 0.25);
+  if (pg_ready !== 1'b0) fail("pg_ready is still high at the first edge after rst_n fell in test mode");
+  hold_cycles(4, 0.5);
+  test_mode = 0;
+  hold_cycles(4, 0.5);
+  core_reset_effect();
+  last_progress = cycle;
+  judging = 1;
+  hold_cycles(12, 0.45);
+  rst_n = 1;
+  core_commit_after_reset();
+  stream_pages(cfg, 2);
+  drain();
+  check_counters();
+endtask
+
 task automatic test_reset();
   config_t cfg = generator.random_config();
   configure(cfg);
@@ -523,6 +550,7 @@ task automatic test_reset();
   reset_scenario(RESET_BOTH_CORE_FIRST, 1, 0, 16, cfg);
   reset_scenario(RESET_BOTH_AXI_FIRST, 0, 1, 16, cfg);
   reset_edge_sweep(cfg);
+  test_mode_reset(cfg);
   check_idle_status();
 endtask
 
