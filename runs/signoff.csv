@@ -13,16 +13,16 @@ pse_lane,synth_cells,23328
 pse_lane,timed_endpoints,30734
 pse_lane,wire_length_um,188555
 pse_top,bench_page_cycles,142.6
-pse_top,cell_area_um2,4994.44
+pse_top,cell_area_um2,4830.75
 pse_top,core_area_um2,59910.5
 pse_top,die_area_um2,119230
 pse_top,excepted_endpoints,2306
 pse_top,exceptions,8
-pse_top,hold_slack_ns,0.010064
+pse_top,hold_slack_ns,0.003092
 pse_top,max_delays_ns,8
 pse_top,period_ns,1
-pse_top,power_mw,202.428
-pse_top,setup_slack_ns,0.051953
+pse_top,power_mw,202.847
+pse_top,setup_slack_ns,0.049235
 pse_top,synth_cells,21484
 pse_top,timed_endpoints,31505
-pse_top,wire_length_um,422376
+pse_top,wire_length_um,419026
