@@ -25,3 +25,4 @@ date,commit,level,stage reached,WNS,TNS,worst hold,overflow,DRC count,cell area,
 2026-12-24 07:39,164d99d (clean checkout),both,make signoff exit 0,+47.0 ps flat,0,+9.5 ps flat (FF),,,,92 min end to end; every lane port within its budget (least +92.3 ps setup +44.6 ps hold); skew 31.5 ps; see top-signoff-3.rst
 2026-12-24 14:17,bda5fbe (clean checkout),pse_lane,sign-off PASS,+63.5 ps,0,+9.2 ps (FF),1 edge,0 (stock markers not judged),4766 um2,outline set from the freeze; die_area_um2 goal passed; same final.def as 164d99d; see top-signoff-4.rst
 2026-12-24 15:27,bda5fbe (clean checkout),pse_top,sign-off PASS,+49.2 ps,0,+3.1 ps (FF),,0 (134312 stock markers; 250 of 1247 windows),4831 um2 own cells,mode per corner for the lane budgets; 4646 hold buffers; IR 0.96%; 202.8 mW; see top-signoff-4.rst
+2026-12-24 15:58,bda5fbe (clean checkout),both,make signoff exit 0,+42.3 ps flat,0,+9.1 ps flat (FF),,,,122 min end to end; every lane port within its budget (least +82.5 ps setup +32.5 ps hold); skew 42.2 ps; see top-signoff-4.rst

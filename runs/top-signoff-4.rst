@@ -55,5 +55,13 @@ Hold at FF came down from +10.1 to +3.1 ps. The flow repairs hold with a
 the flow did on this path. That difference was not traced. The slack is
 positive, and the flat run judges the same paths across both levels.
 
+The project's own checks passed in the same run. Flat timing across both
+levels gave +42.3 ps setup and +32.0 ps hold at SS, +9.1 ps hold at FF, and
++3.46 ns setup in shift mode. Every lane port of the four copies kept its
+budget, least margin +82.5 ps setup (``rst_n``, ``u_lane2``, SS) and
++32.5 ps hold (``fill_data``, ``u_lane2``, FF). Skew across the hierarchy
+was 42.2 ps at SS and 32.8 ps at FF, SLVT 0%. The whole make took 122
+minutes beside other jobs.
+
 Excerpts: runs/signoff/pse_lane.txt and runs/signoff/pse_top.txt. The
 figures went to runs/signoff.csv with ``--record``.
