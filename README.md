@@ -101,6 +101,8 @@ Known weak points:
   bars. Checkers bound into the arbiters and cursors caught four of them,
   but sign-off does not allow a bench that reaches inside the design, so
   they are not in the bench (runs/mutant-survivors.rst).
+- The top's FF hold slack is +3.1 ps in sign-off, down from +10.1 ps, while
+  the flow aimed at 10 ps; the difference was not traced.
 - The top's clock skew rose with the per-corner budgets (31.5 to 42.2 ps at
   SS), still well inside 100 ps.
 
