@@ -47,4 +47,9 @@ copy::
    SIGNOFF FAIL pse_top (not signed off): 0 passed; failed: bench
 
 On the unchanged bench both levels' bench checks pass (13 of 13 items,
-``bench_page_cycles`` 142.6).
+``bench_page_cycles`` 142.6). With the test-mode reset added to the reset
+run, the ten runs take 22.8 s at the top and 17.6 s at the lane
+(``rtl_simulation_s``, on a loaded machine), against 19.5 s in the last
+whole sign-off and the budget of 40 s. The same bench passes sign-off's
+gate-level check at both levels on the present netlists (20 of 20 items
+each), and all ten runs pass in the second simulator.

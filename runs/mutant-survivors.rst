@@ -38,7 +38,7 @@ pauses, which gives the figures quoted for mutants 13, 103 and 106.
      - It ends a walk only when neither field is read. Such walks take a
        cycle and the walker gives each tuple to the lowest idle cursor, so
        cursor 2 never takes one. A hand run with the change in every cursor
-       is caught; in that one cursor every run passes.
+       is caught; in that one cursor every run passes. Proved below.
    * - top 108
      - rotating priority of lane 3's bank arbiter made fixed
      - Records still retire in order. The workload reads 142.6 cycles a
@@ -70,8 +70,9 @@ pauses, which gives the figures quoted for mutants 13, 103 and 106.
      - cursor 1's field B byte count taken from a header past the tuple
      - That header makes the tuple malformed in the same step, and a
        malformed tuple gives no match record. The count feeds only field B's
-       compare and is reloaded with the next tuple, so no output changes. The
-       proof reached its limit of eight frames without a verdict.
+       compare and is reloaded with the next tuple, so no output changes.
+       Sign-off's proof stopped at eight frames, and a deeper one decides it
+       (below).
    * - lane 93
      - entry 2 of cursor 1's step queue no longer keeps window buffer 0
      - Caught by the protocol run (case 18). Field A, header 0 and header 1
@@ -117,49 +118,215 @@ runs of the bench:
      - With the bound checkers
    * - top 108
      - caught in all ten runs by the rotation check of ``u_lane3``'s bank
-       arbiter (grant 00001 for requests 01001 after requester 2)
+       arbiter (grant 00001 for requests 01001 after requester 2). With the
+       rotation check switched off, the wait bound alone catches it in the
+       protocol run (requester 4 waited 5 granting cycles, more than 4).
    * - lane 106
      - caught in all ten runs, same check in ``u_lane0``
    * - lane 103
      - caught in nine of ten runs by the rotation check of ``u_lane0``'s
-       cursor select
+       cursor select. The wait bound alone passed the protocol run, as it
+       must: a cursor presents a result at most once in a walk of several
+       cycles, so even fixed priority serves each one within three granting
+       cycles.
    * - lane 13
      - caught by the workload run: cursor 1 of lane 0 took no tuple
    * - top 101
-     - still survives. No stimulus was found that gives cursor 2 of lane 2 a
-       walk of one cycle: the walker gives each tuple to the lowest idle
-       cursor, and walks without a field read end before a third cursor is
-       needed.
+     - still survives, and no port test can catch it (proof below)
    * - lane 91
-     - still survives, all ten runs pass. Its proof was not decided, so the
-       argument above rests on reasoning alone.
+     - still survives, all ten runs pass, and it changes no output (proof
+       below)
 
 The checkers did not land. The sign-off command's design check fails a
 bench that reaches inside the design (``bench/inside: 4 places where the
-bench reaches inside the design``, one for each ``bind``), and in its own
-mutant runs lane mutants 13, 103 and 106 still survived with the checkers
-in the bench, since those runs do not bind them. A test that sign-off can
-count has to see these mutants at the ports, and none has been found, so
-top 101 and 108 and lane 13, 91, 103 and 106 stay survivors, within the
-bars. The sign-off counts are those of the last whole run (top 28 and 17,
-lane 29 and 17).
+bench reaches inside the design``, one for each ``bind``), and its mutant
+runs simulate a flattened netlist in which the units and their names are
+gone, so lane mutants 13, 103 and 106 still survived there with the
+checkers in the bench. A test that sign-off can count has to see these
+mutants at the ports, and none has been found, so top 101 and 108 and lane
+13, 91, 103 and 106 stay survivors, within the bars.
+
+Proofs
+------
+
+Each proof is a model check (PDR) of the RTL with the flip-flops starting
+at zero, as sign-off's own proofs do. The clock gate of each window buffer
+is modelled as a load enable on ``clk``.
+
+- Lane 91. Cursor 1 and the predicate, unchanged and with the change, run
+  side by side from the same inputs, and the other three cursors' requests
+  to the predicate are free inputs. Every signal that leaves the pair for
+  the rest of the lane (``idle``, the window request, the predicate's grant
+  and every ``done_`` output) is equal in every cycle. PDR passes in
+  20 minutes. The same change on field A's byte count, which reaches
+  ``done_value``, fails the check at step 8.
+- Top 101. Four unchanged cursors under a configuration in which neither
+  field is read, behind the walker's rule (a tuple to the lowest idle
+  cursor, at most one a cycle) and the predicate's rotating select, with
+  tuple arrivals, grants and deliveries free. Cursor 2 and cursor 3 are
+  never given a tuple, so the stuck ``walk_empty`` of cursor 2 never acts.
+  PDR passes in under a minute. With the predicate allowed to hold off a
+  result, the same check fails at step 4, so the proof depends on the
+  select granting every cycle, as the RTL does.
+- Top 100 and lane 17 (review draw, seed 2). One unchanged cursor, given a
+  tuple only while idle and with its configuration steady while it is busy,
+  as the walker and the commit guarantee. A valid fixed step never stays in
+  the sequence register for a cycle, so neither change reaches a step that
+  is used: a valid held step is a header, whose kind bit 0 is already 0 and
+  which does not read ``sequence_end_q``, and an invalid one is reloaded at
+  the next dispatch. PDR passes in under a minute. Without the idle
+  condition the check fails at step 3.
+
+Sign-off draws after the change
+-------------------------------
+
+The bench keeps the single verdict and gains a reset in test mode at the
+end of the reset run (next section). Both levels' draws were run again:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Draw
+     - Before
+     - After
+   * - top, all modules
+     - 28 of 30
+     - 28 of 30
+   * - top, control
+     - 17 of 20
+     - 17 of 20
+   * - lane, all modules
+     - 29 of 30
+     - 29 of 30
+   * - lane, control
+     - 17 of 20
+     - 17 of 20
+
+The survivors are the same: top 1, 29, 101, 102 and 108, and lane 13, 91,
+103 and 106.
 
 Review draw, seed 2
 -------------------
 
-The lane's mutant draw with ``--seed 2`` (before the new checks) caught 25
-of 30 over all modules, one under the bar of 26, and met the control bar.
-It is a listed miss, not yet answered by better tests (the draw is a review, not part of sign-off). Its survivors:
+We drew both levels again with ``--seed 2``, before and after the change
+to the bench:
 
-- 12: a cursor's ``finish`` on its last check stuck at 0 (cursor 2)
-- 14: ``header_count`` bit 0 stuck at 1 in ``following_valid`` (cursor 3)
-- 16: the victim choice inverted in ``recent_q`` (cursor 2)
-- 17: ``sequence_end_q[8]`` stuck at 1 on a dispatch (cursor 3)
-- 28: ``sequence_last_q`` stuck at 0 in ``following_valid`` (cursor 3)
-- 97: ``!queue_bad_q[0]`` stuck at 1 in the walker's request (control)
-- 100: reset of ``recent_q`` inverted (cursor 1, control)
-- 107: ``!lookup_q.in_tuple`` stuck at 0 in ``lookup_push`` (cursor 1, control)
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
 
-Six of the eight lie in the cursors. None has been analysed yet, and none
-was run against the new checks. The top's draw with ``--seed 2`` was not
-run.
+   * - Draw
+     - Before
+     - After
+   * - top, all modules
+     - 27 of 30
+     - 28 of 30
+   * - top, control
+     - 18 of 20
+     - 18 of 20
+   * - lane, all modules
+     - 25 of 30
+     - 25 of 30
+   * - lane, control
+     - 17 of 20
+     - 17 of 20
+
+The lane's draw stays one under the bar of 26 over all modules. It is a
+review draw and not part of sign-off, and it is listed here as a miss. The
+top's draw also set aside 19 mutants by sign-off's rule for RAM pins and
+scan mode, and proved one equivalent.
+
+Top mutant 20 (``reset_n_in`` stuck at 1 in the core reset synchronizer's
+test-mode bypass) led to a new step at the end of the reset run. With
+``test_mode`` high the synchronizer is bypassed, so the core must be in
+reset at the first ``clk`` edge after ``rst_n`` falls, where the
+synchronized reset leaves it running for two edges. The step checks that
+``pg_ready`` has fallen at that edge, then lowers ``test_mode`` with
+``rst_n`` still low and finishes as a normal reset with a commit and two
+pages. With the change ``pg_ready`` stays high and the reset run fails:
+
+::
+
+   ERROR pg_ready is still high at the first edge after rst_n fell in test mode, test reset (at 15963.8 ns)
+
+The other survivors, top first:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 38 52
+
+   * - Mutant
+     - Change
+     - Why it survives
+   * - top 0
+     - ``data_end[16:12] != 0`` stuck at 0 in lane 2 cursor 3's replay
+       place
+     - A replay step whose place passes byte 4,095 keeps the low bits of the
+       sum instead of 4,096. The step is outside the tuple either way, its
+       check finds it so and ends the walk as malformed, and its place is
+       never used again. A proof of the cursor with and without the change
+       ran for an hour without a verdict, so this rests on reasoning.
+   * - top 12
+     - ``|grant`` stuck at 1 in lane 2's cursor select rotation
+     - Priority returns to cursor 0 after every cycle without a result, the
+       same kind of change as top 108. Only timing inside the lane moves,
+       and the bound rotation check caught it in nine of ten hand runs.
+   * - top 100
+     - lane 2 cursor 2's ``sequence_kind_q[0]`` cleared while the step
+       waits in the sequence register
+     - Only a fixed field B step would change, into field A. A fixed step
+       never waits there: the first step of a tuple moves on in the cycle
+       after the dispatch, because the cursor was idle, and field B follows
+       field A in the cycle that field A leaves the lookup, which it always
+       does at once on a new tuple. Proved (see Proofs).
+   * - top 107
+     - lane 2 cursor 0's ``request_valid`` stuck at 1
+     - Cursor 0 never reads idle, so lane 2 runs on three cursors, like lane
+       mutant 13, and its window reads go to a buffer that no step uses.
+       The bound cursor-use check caught it in the workload run.
+   * - lane 12
+     - cursor 2's end of walk on its last check stuck at 0
+     - The walk then ends through ``walk_empty`` once the cursor's pipeline
+       is empty, at least a cycle later, with the fields and flags that the
+       last check wrote. Steps still queued behind a header past the tuple
+       lie past the tuple too and read nothing. Timing only.
+   * - lane 14, 28
+     - cursor 3 goes on past its last step (``header_count`` read as odd
+       after a fixed field, or ``sequence_last_q`` read as 0)
+     - The last step still carries its flag and ends the walk, and the end
+       flushes the extra step. A window read that the extra step started is
+       cancelled, or, if granted, arrives while the cursor waits for it.
+       Timing only.
+   * - lane 16, 100
+     - cursor 2's choice of the window to keep inverted, and cursor 1's
+       ``recent_q`` held in reset while running
+     - Both change only which of two evictable buffers is replaced, and a
+       buffer that a queued step uses is never evictable. Timing only.
+   * - lane 17
+     - cursor 3's ``sequence_end_q[8]`` set while the step waits in the
+       sequence register
+     - The bit enters only the in-tuple test of a fixed step, and a fixed
+       step never waits there (top 100). Proved (see Proofs).
+   * - lane 107
+     - cursor 1's step outside the tuple waits for a free buffer before it
+       enters the queue
+     - It reads nothing either way, and buffers free as their windows
+       arrive. Timing only.
+   * - lane 97
+     - the walker asks for the header window of a framing-error page
+     - Open. The page is closed without a look at the window, and the read
+       is granted at once and lands in buffer 0 while the walker is idle,
+       so every run passes. It would show if the next page's fill held the
+       read off, so that it landed while that page waits for its header:
+       that page would then be walked with the header of the slot named
+       last in the walker's queue. That needs a framing-error page and a
+       good page to the same lane back to back, with every other lane full,
+       and we have not built such a case yet.
+
+"Timing only" means that records, counts and their order are unchanged,
+and that the change moves only timing inside a lane that the specification
+leaves open (cursor service, the bank arbiter's order, the cursors' window
+reuse), so no port test can fail on it without a figure that the
+specification does not set. The workload's lane rate and page rate hold
+with each of them.
