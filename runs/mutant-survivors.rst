@@ -210,32 +210,40 @@ Review draw, seed 2
 -------------------
 
 We drew both levels again with ``--seed 2``, before and after the change
-to the bench:
+to the bench, and the lane once more after protocol case 20 (below):
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 28 24 24 24
 
    * - Draw
      - Before
      - After
+     - With case 20
    * - top, all modules
      - 27 of 30
      - 28 of 30
+     - not drawn again
    * - top, control
      - 18 of 20
      - 18 of 20
+     - not drawn again
    * - lane, all modules
+     - 25 of 30
      - 25 of 30
      - 25 of 30
    * - lane, control
      - 17 of 20
      - 17 of 20
+     - 18 of 20
 
-The lane's draw stays one under the bar of 26 over all modules. It is a
-review draw and not part of sign-off, and it is listed here as a miss. The
-top's draw also set aside 19 mutants by sign-off's rule for RAM pins and
-scan mode, and proved one equivalent.
+The lane's draw stays one under the bar of 26 over all modules. Case 20
+catches lane mutant 97, which belongs to the control draw, so only the
+control count rises. The five survivors over all modules (lane 12, 14, 16,
+17 and 28) are all in the cursors and are unchanged. It is a review draw and
+not part of sign-off, and it is listed here as a miss. The top's draw also
+set aside 19 mutants by sign-off's rule for RAM pins and scan mode, and
+proved one equivalent.
 
 Top mutant 20 (``reset_n_in`` stuck at 1 in the core reset synchronizer's
 test-mode bypass) led to a new step at the end of the reset run. With
@@ -250,7 +258,36 @@ pages. With the change ``pg_ready`` stays high and the reset run fails:
 
    ERROR pg_ready is still high at the first edge after rst_n fell in test mode, test reset (at 15963.8 ns)
 
-The other survivors, top first:
+Lane mutant 97 (``!queue_bad_q[0]`` stuck at 1 in the walker's
+``request_valid``) led to protocol case 20. With the change the walker asks
+for the header window of a framing-error page. The read does no harm unless
+a fill holds it off until the lane's next page waits for its header, and
+then it arrives first and brings the header of the slot named last in the
+walker's queue. The case sends a framing-error page and a good page to lane
+0 back to back while slow pages hold both slots of lanes 1 to 3. Lane 0
+first walks 60 predicted tuples with a one-tuple page queued behind them,
+and a framing-error page takes the slot freed after that walk. The last two
+page ends then leave in consecutive cycles, so the pair goes out at once
+and the good page's fill starts two cycles after the framing-error word.
+The framing-error page lands in the slot of the one-tuple page, and with
+the change the good page is walked with that page's header of one line
+pointer. The mutant run of the seed-2 draw fails the protocol run:
+
+::
+
+   record 0: received end seq 228 lane 0 status 0 tuples 1 matched 0 skipped 0 bad 0 replays 1 malformed 1
+   record 0: expected end seq 228 lane 0 status 0 tuples 14 matched 0 skipped 0 bad 0 replays 5 malformed 2
+   ERROR records of page 228 differ from the model, test protocol (at 88360.5 ns)
+
+The same change made by hand in lane 0 alone on a copy of the RTL fails the
+protocol run with these lines, and the other nine runs pass. It also fails
+the protocol run with seeds 11, 12 and 13. With the RTL unchanged all ten
+runs pass. The case lengthens the protocol run from 86 to 93 us of simulated
+time, 6.7 s under Verilator in sign-off's bench check, where the ten runs
+take 20.5 s together, within the 40 s budget. The default draw stays at 29
+of 30 and 17 of 20, with the same survivors (lane 13, 91, 103 and 106).
+
+The other mutants that survived the seed-2 draw, top first:
 
 .. list-table::
    :header-rows: 1
@@ -258,7 +295,7 @@ The other survivors, top first:
 
    * - Mutant
      - Change
-     - Why it survives
+     - Caught by, or why it survives
    * - top 0
      - ``data_end[16:12] != 0`` stuck at 0 in lane 2 cursor 3's replay
        place
@@ -315,14 +352,10 @@ The other survivors, top first:
        arrive. Timing only.
    * - lane 97
      - the walker asks for the header window of a framing-error page
-     - Open. The page is closed without a look at the window, and the read
-       is granted at once and lands in buffer 0 while the walker is idle,
-       so every run passes. It would show if the next page's fill held the
-       read off, so that it landed while that page waits for its header:
-       that page would then be walked with the header of the slot named
-       last in the walker's queue. That needs a framing-error page and a
-       good page to the same lane back to back, with every other lane full,
-       and we have not built such a case yet.
+     - Caught by the protocol run (case 20, above). Alone, a framing-error
+       page is closed without a look at the window, and the read lands in
+       buffer 0 while the walker is idle. Only a fill that holds the read
+       off until the next page waits for its header makes it show.
 
 "Timing only" means that records, counts and their order are unchanged,
 and that the change moves only timing inside a lane that the specification

@@ -624,6 +624,20 @@ task automatic play_steps(input step_t steps [$], input config_t configs [2], in
         lane_plan_end = cycle;
       end
       STEP_CHECK_LANES: check_lane_choice();
+      // With the engine empty each page goes to the lane after the last one served
+      STEP_ALIGN_LANE: begin
+        int seq;
+        for (int tries = 0; tries < 4; tries++) begin
+          seq = next_seq;
+          builder.start(rng, 0);
+          builder.set_pd_lower(0);
+          queue_page();
+          wait_queue_below(1);
+          while (pages.exists(seq)) @(negedge clk);
+          if (lane_of[seq] == steps[s].argument) break;
+        end
+        if (lane_of[seq] != steps[s].argument) fail($sformatf("no page ended on lane %0d", steps[s].argument));
+      end
       STEP_REPORT_GAP: begin
         if (case_seq < 0 || !gap_of.exists(case_seq)) fail("no gap was measured");
         $display("W1: the longest gap between records of page %0d was %0d cycles", case_seq, gap_of[case_seq]);

@@ -18,7 +18,8 @@ typedef enum {
   STEP_COMMIT_ENDED,    // every page opened before the last commit ended before its copy was seen
   STEP_LANE_PAGE,       // argument 0: a page that ends at once, 1: a page that holds its lane slot
   STEP_CHECK_LANES,     // the lane-page pages went to the lanes that the rotation rule gives
-  STEP_REPORT_GAP       // longest gap between records of the last case page
+  STEP_REPORT_GAP,      // longest gap between records of the last case page
+  STEP_ALIGN_LANE       // pages that end at once, one at a time, until one ends on lane argument
 } step_kind_t;
 
 typedef struct {
@@ -131,6 +132,8 @@ localparam int PAGE_EMPTY          = 9;   // good header, no line pointer
 localparam int PAGE_BACK_WINDOW    = 10;  // 500 tuples of CFG_BACK_WINDOW, 8 of them distinct
 localparam int PAGE_SPLIT_WINDOW   = 11;  // 500 tuples of CFG_SPLIT_WINDOW, some cut before header 2
 localparam int PAGE_NO_TUPLES      = 12;  // 600 to 1018 line pointers, all skipped or out of bounds
+localparam int PAGE_PREDICTED_RUN  = 13;  // 60 predicted tuples for CFG_SLOW
+localparam int PAGE_ONE_REPLAY     = 14;  // one replayed tuple for CFG_SLOW
 
 // A tuple of a prefix and variable fields of the given lengths. The data of field valued
 // starts with value, and every other byte is random.
@@ -237,6 +240,18 @@ function automatic void case_page(int id, page_builder page, pse_random rng);
         page.add_pointer(4096 - 164 * (1 + rng.below(8)), rng.chance(1, 4) ? 153 : 162, LP_NORMAL);
       page.finish();
     end
+    PAGE_PREDICTED_RUN: begin
+      tuple = fields_tuple(rng, 8, '{30, 30, 30, 30, 30, 30, 30, 30}, -1, 0);
+      for (int n = 0; n < 60; n++) page.add_pointer(4096 - tuple.size(), tuple.size(), LP_NORMAL);
+      page.put_bytes(4096 - tuple.size(), tuple);
+      page.finish();
+    end
+    PAGE_ONE_REPLAY: begin
+      tuple = fields_tuple(rng, 8, '{31, 30, 30, 30, 30, 30, 30, 30}, -1, 0);
+      page.add_pointer(4096 - tuple.size(), tuple.size(), LP_NORMAL);
+      page.put_bytes(4096 - tuple.size(), tuple);
+      page.finish();
+    end
     PAGE_NO_TUPLES: begin
       int count = rng.range(600, 1018);
       int pd_lower = 24 + 4 * count;
@@ -254,7 +269,7 @@ function automatic void case_page(int id, page_builder page, pse_random rng);
   endcase
 endfunction
 
-localparam int PROTOCOL_CASES = 20;
+localparam int PROTOCOL_CASES = 21;
 
 // Each case is a list of steps at the ports. Cases from the counterexamples of the slot
 // protocol (S1 to S5) and the cursor pipeline (C1 to C5, W1) carry the trace's name.
@@ -426,6 +441,25 @@ function automatic void protocol_case(int index, ref step_t steps [$]);
     // is granted as the fill ends and the next one at once, so two reads are on their way.
     19: begin
       for (int i = 0; i < 40; i++) steps.push_back('{STEP_PAGE, PAGE_NO_TUPLES});
+    end
+    // A framing-error page and a good page to lane 0 back to back, the good page's fill
+    // starting two cycles after the framing-error word. Slow pages, each with a bad-header
+    // page behind it, hold both slots of lanes 1 to 3. In lane 0 a one-tuple page waits
+    // behind 60 predicted tuples, and a framing-error page takes the first slot freed after
+    // that walk. Their page ends leave in consecutive cycles, so the pair is sent at once,
+    // and the framing-error page lands in the slot whose word 0 still holds the one-tuple
+    // page's header.
+    20: begin
+      steps.push_back('{STEP_CONFIGURE, CFG_SLOW});
+      steps.push_back('{STEP_RESULTS_GO, 0});
+      steps.push_back('{STEP_ALIGN_LANE, 0});
+      for (int i = 0; i < 3; i++) steps.push_back('{STEP_PAGE, PAGE_SLOW});
+      for (int i = 0; i < 4; i++) steps.push_back('{STEP_BAD_HEADER, 0});
+      steps.push_back('{STEP_PAGE, PAGE_PREDICTED_RUN});
+      steps.push_back('{STEP_PAGE, PAGE_ONE_REPLAY});
+      steps.push_back('{STEP_FRAMING, 6});
+      steps.push_back('{STEP_FRAMING, 6});
+      steps.push_back('{STEP_GOOD_PAGE, 14});
     end
     default: ;
   endcase
