@@ -41,36 +41,157 @@ signoff:
 	$(MAKE) check-floorplan LEVEL=pse_top || status=1; \
 	exit $$status
 
-# HAND-OFF VIEWS
-# The top's timing views, one corner a run, from the constraints without a
-# driving cell, and copies of every view that chip integration takes.
+# HAND-OFF
+# Every file that chip integration takes, each from a rule of its own, in
+# $(HANDOFF). The lane's files are written once and serve all four copies.
 HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(HANDOFF)/work
+HANDOFF_LEVELS := pse_lane pse_top
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_THREADS ?= 4
+HANDOFF_LAYOUT ?= openroad -threads $(HANDOFF_THREADS)
+HANDOFF_STA ?= sta -threads $(HANDOFF_THREADS)
+HANDOFF_FILES :=
+HANDOFF_REPORTS :=
 TOP_VIEWS := $(BUILD)/pse_top/views
+
+# TOP VIEWS
+# One run a corner, from the constraints without a driving cell, on the routed
+# top with the lane's views. Each run also writes the corner's SPEF.
+$(BUILD)/pse_top/views.hash: $(BUILD)/pse_top/final.odb $(COMMON_SCRIPTS) $(FLOW_LIB)/views.tcl \
+    flow/pse_top/setup.tcl $(pse_top_SDC) $(LANE_VIEWS)/pse_lane.lef \
+    $(foreach corner,$(HANDOFF_CORNERS),$(LANE_VIEWS)/pse_lane_$(corner).lib) FORCE
+	$(call content_hash,$(filter-out FORCE,$^))
 
 define top_view
 $(TOP_VIEWS)/pse_top_$(1).lib: private export VIEW_CORNER = $(1)
 $(TOP_VIEWS)/pse_top_$(1).lib: private export TIMING_VIEW = 1
-$(TOP_VIEWS)/pse_top_$(1).lib: $(BUILD)/pse_top/final.odb flow/lib/views.tcl constraints/pse_top/func.sdc
+$(TOP_VIEWS)/pse_top_$(1).lib: $(BUILD)/pse_top/views.hash
 	$$(call run_stage,pse_top,views,views_$(1))
 endef
 
-$(foreach corner,SS TT FF,$(eval $(call top_view,$(corner))))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call top_view,$(corner))))
 
-$(TOP_VIEWS)/pse_top.lef: $(TOP_VIEWS)/pse_top_SS.lib
+# Files that each level's view run writes beside its view. A view run of SS
+# also writes the abstract, which is copied whenever that view is rebuilt.
+$(TOP_VIEWS)/pse_top.lef: $(TOP_VIEWS)/pse_top_SS.lib ;
+$(BUILD)/pse_top/spef/pse_top_%.spef: $(TOP_VIEWS)/pse_top_%.lib ;
+$(BUILD)/pse_lane/spef/pse_lane_%.spef: $(LANE_VIEWS)/pse_lane_%.lib ;
 
-handoff: $(BUILD)/pse_top/final.gds $(TOP_VIEWS)/pse_top.lef $(foreach corner,SS TT FF,$(TOP_VIEWS)/pse_top_$(corner).lib) lane-views
-	mkdir -p $(HANDOFF)
-	cp $(BUILD)/pse_top/final.gds $(HANDOFF)/pse_top.gds
-	cp $(TOP_VIEWS)/pse_top.lef $(TOP_VIEWS)/pse_top_*.lib $(HANDOFF)/
-	cp $(BUILD)/pse_top/final.v $(HANDOFF)/pse_top.v
-	cp $(BUILD)/pse_lane/final.v $(HANDOFF)/pse_lane.v
-	for corner in SS FF; do \
-	  cp $(BUILD)/pse_top/spef/pse_top_$$corner.spef $(HANDOFF)/; \
-	  cp $(BUILD)/pse_lane/spef/pse_lane_$$corner.spef $(HANDOFF)/; \
-	done
-	cp constraints/pse_top/func.sdc $(HANDOFF)/pse_top_func.sdc
-	cp constraints/pse_top/shift.sdc $(HANDOFF)/pse_top_shift.sdc
-	ls -l $(HANDOFF)
+# LAYOUT, VIEWS, NETLISTS AND PARASITICS
+# The handed parasitics are sign-off's own extraction of each level, so that
+# the handed files time the layout as sign-off did. The flow's extraction,
+# which the views and flat timing read, holds 8 to 10% more capacitance.
+HANDOFF_SPEF_DIR = $(BUILD)/signoff/$(1)/parasitics
+
+$(BUILD)/signoff/%.spef:
+	@echo "$@ is missing: the hand-off takes sign-off's parasitics, so make signoff must run first"; exit 1
+
+define handoff_copy
+$(HANDOFF)/$(1): $(2)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+HANDOFF_FILES += $(HANDOFF)/$(1)
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),\
+  $(eval $(call handoff_copy,$(level).gds,$(BUILD)/$(level)/final.gds)) \
+  $(eval $(call handoff_copy,$(level).lef,$(BUILD)/$(level)/views/$(level).lef $(BUILD)/$(level)/views/$(level)_SS.lib)) \
+  $(eval $(call handoff_copy,$(level).v,$(BUILD)/$(level)/final.v)) \
+  $(foreach corner,$(HANDOFF_CORNERS),\
+    $(eval $(call handoff_copy,$(level)_$(corner).lib,$(BUILD)/$(level)/views/$(level)_$(corner).lib)) \
+    $(eval $(call handoff_copy,$(level)_$(corner).spef,$(call HANDOFF_SPEF_DIR,$(level))/$(corner).spef))))
+
+# CLOCK GATE LIBRARIES
+# The kit's clock gates pass the clock on a conditional arc, which the timer
+# turns off wherever the enable or the scan enable is held at 1. Every register
+# behind a gate is then unclocked in shift. Sign-off times the gates without
+# that condition, and so does every run below.
+HANDOFF_LIB_DIR := $(HANDOFF_WORK)/lib
+
+$(HANDOFF_LIB_DIR)/asap7sc7p5t_SEQ_%.lib: $(KIT)/lib/NLDM/asap7sc7p5t_SEQ_%.lib
+	@mkdir -p $(@D)
+	@awk '/timing_type : combinational/ { arc = NR } \
+	  arc && NR == arc + 1 && /when : "\(ENA\) \+ \(!ENA \* SE\)";/ { sub(/when.*/, ""); removed++ } \
+	  { print } END { if (!removed) exit 1 }' $< > $@ || { rm -f $@; echo "no clock gate condition in $<"; exit 1; }
+
+# $(call handoff_libs,LEVEL,CORNER): the level's libraries at the corner, with
+# the lane's view of that corner
+handoff_libs = $(patsubst $(KIT)/lib/NLDM/asap7sc7p5t_SEQ_%,$(HANDOFF_LIB_DIR)/asap7sc7p5t_SEQ_%,\
+  $(patsubst %/pse_lane_SS.lib,%/pse_lane_$(2).lib,$(call level_libs,$(1),$(2))))
+handoff_lefs = $(KIT)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$($(1)_VT),$(KIT)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) $($(1)_MACRO_LEFS)
+
+# STANDALONE CONSTRAINTS
+# One file a level, mode and corner, from the routed layout and the corner's
+# SPEF (flow/handoff/sdc.tcl). The first run reads the committed constraints as
+# sign-off does and writes each port budget as a plain number, the second moves
+# each number onto the slack that the budget gave. OpenROAD runs both, because
+# it is the timer that sign-off runs. The flow's layout tool times the clock
+# port's driving cell and output budgets differently.
+SIGNOFF_PROCS := /opt/signoff/sdc.tcl
+
+define handoff_sdc
+$(HANDOFF_WORK)/$(1)_$(2)_$(3).hash: $(BUILD)/$(1)/final.def $(call HANDOFF_SPEF_DIR,$(1))/$(3).spef \
+    constraints/$(1)/$(2).sdc flow/handoff/sdc.tcl $(SIGNOFF_PROCS) $(call handoff_libs,$(1),$(3)) \
+    $(call handoff_lefs,$(1)) FORCE
+	$$(call content_hash,$$(filter-out FORCE,$$^))
+
+$(HANDOFF)/$(1)_$(2)_$(3).sdc: $(HANDOFF_WORK)/$(1)_$(2)_$(3).hash
+	@for step in resolve calibrate; do \
+	  HANDOFF_STEP=$$$$step HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_DEF=$(BUILD)/$(1)/final.def \
+	    HANDOFF_SPEF=$(call HANDOFF_SPEF_DIR,$(1))/$(3).spef HANDOFF_SPEF_NAME=$(1)_$(3).spef HANDOFF_SDC=constraints/$(1)/$(2).sdc \
+	    HANDOFF_DRAFT=$(HANDOFF_WORK)/$(1)_$(2)_$(3).draft HANDOFF_SLACK=$(HANDOFF_WORK)/$(1)_$(2)_$(3).slack \
+	    HANDOFF_OUT=$(HANDOFF)/$(1)_$(2)_$(3).sdc FLOW_THREADS=$(HANDOFF_THREADS) \
+	    HANDOFF_LIBS="$(call handoff_libs,$(1),$(3))" HANDOFF_LEFS="$(call handoff_lefs,$(1))" \
+	    $(HANDOFF_LAYOUT) -no_init -no_splash -exit flow/handoff/sdc.tcl \
+	    > $(HANDOFF_WORK)/$(1)_$(2)_$(3)_$$$$step.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/$(1)_$(2)_$(3)_$$$$step.log; exit 1; }; done
+	@tail -1 $(HANDOFF_WORK)/$(1)_$(2)_$(3)_calibrate.log
+
+$(HANDOFF_WORK)/$(1)_$(2)_$(3).slack: $(HANDOFF)/$(1)_$(2)_$(3).sdc ;
+
+HANDOFF_FILES += $(HANDOFF)/$(1)_$(2)_$(3).sdc
+endef
+
+# TIMING OF THE HAND-OFF
+# The timer reads the handed netlist, SPEF and constraints of each level, mode
+# and corner, and the handed lane views at the top, as chip integration will.
+# Each report gives the worst slack, and every port's beside its slack under
+# the committed constraints. A port whose slack differs by more than
+# HANDOFF_PORT_LIMIT ps fails the run.
+HANDOFF_PORT_LIMIT ?= 0.1
+
+define handoff_timing
+$(HANDOFF)/timing/$(1)_$(2)_$(3).rpt: $(HANDOFF)/$(1).v $(HANDOFF)/$(1)_$(3).spef $(HANDOFF)/$(1)_$(2)_$(3).sdc \
+    $(HANDOFF_WORK)/$(1)_$(2)_$(3).slack flow/handoff/timing.tcl \
+    $(patsubst $(LANE_VIEWS)/%,$(HANDOFF)/%,$(call handoff_libs,$(1),$(3)))
+	@mkdir -p $$(@D)
+	@HANDOFF_TOP=$(1) HANDOFF_NETLIST=$(HANDOFF)/$(1).v HANDOFF_SPEF=$(HANDOFF)/$(1)_$(3).spef \
+	  HANDOFF_SDC=$(HANDOFF)/$(1)_$(2)_$(3).sdc HANDOFF_REFERENCE=$(HANDOFF_WORK)/$(1)_$(2)_$(3).slack \
+	  HANDOFF_PORT_LIMIT=$(HANDOFF_PORT_LIMIT) HANDOFF_REPORT=$$@.new \
+	  HANDOFF_LIBS="$(patsubst $(LANE_VIEWS)/%,$(HANDOFF)/%,$(call handoff_libs,$(1),$(3)))" \
+	  $(HANDOFF_STA) -no_init -no_splash -exit flow/handoff/timing.tcl > $$(@:.rpt=.log) 2>&1 \
+	  || { tail -20 $$(@:.rpt=.log); exit 1; }
+	@mv $$@.new $$@
+
+HANDOFF_REPORTS += $(HANDOFF)/timing/$(1)_$(2)_$(3).rpt
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_sdc,$(level),$(mode),$(corner))) \
+  $(eval $(call handoff_timing,$(level),$(mode),$(corner))))))
+
+# The flat timing reports and the top's pin order come from checks/flat.mk
+handoff: $(HANDOFF_FILES) $(HANDOFF_REPORTS) handoff-flat handoff-pins
+	@cd $(HANDOFF) && ls -l $(notdir $(HANDOFF_FILES)) pse_top_pins.txt
+	@for report in $(HANDOFF_REPORTS); do \
+	  printf '%-22s %s\n' $$(basename $$report .rpt) "$$(sed -n '4,6p' $$report | tr '\n' ' ')"; done
+
+handoff-timing: $(HANDOFF_REPORTS)
+
+.PHONY: handoff-timing
 
 # PROTOCOL MODELS (outside CI)
 models: model

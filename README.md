@@ -119,7 +119,7 @@ the protocol models, and the four tools named in
 | `make bench` | Every testbench run in both simulators |
 | `make gds-pse_lane`, `make gds-pse_top` | A level from the RTL to its GDS |
 | `make signoff` | Both levels to GDS, the sign-off command on each, then the project's own checks (about 100 minutes on a clean checkout); `SIGNOFF_FLAGS=--record` writes runs/signoff.csv |
-| `make handoff` | The top's GDS, LEF, Liberty, netlists, SPEF and SDC for chip integration |
+| `make handoff` | After `make signoff`: every hand-off file of both levels (GDS, LEF, Liberty of three corners, routed netlists, sign-off's SPEF, standalone SDC of each mode and corner), their timing reports, the flat reports and the pin order, in `build/handoff/` (doc/integration.rst) |
 | `make handoff-flat`, `make handoff-pins` | Flat timing reports with the lane budget table, and the south-edge pin order file |
 | `make sizing` | The lane at 3, 4 and 5 cursors and the top's units, synthesized one by one |
 | `make checks`, `make flat-timing`, `make skew`, `make vt-mix` | The project's own checks |
