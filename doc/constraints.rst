@@ -291,9 +291,9 @@ top's side exceeds the budget. The table is written by ``make
 handoff-flat`` and copied here as written.
 
 .. Written by checks/flat_timing.tcl (make handoff-flat) from the flat runs
-   func_SS of bda5fbe and func_FF of bda5fbe, on the layout of
-   pse_lane build/pse_lane/final.v of 2026-12-24 09:50:50
-   pse_top build/pse_top/final.v of 2026-12-24 06:07:35
+   func_SS of 661756c and func_FF of 661756c, on the layout of
+   pse_lane build/pse_lane/final.v of 2026-12-24 18:32:50
+   pse_top build/pse_top/final.v of 2026-12-24 18:37:09
 
 .. list-table::
    :header-rows: 1
@@ -308,84 +308,81 @@ handoff-flat`` and copied here as written.
      - Run
    * - ``fill_*``
      - 600 / 0 in
-     - +151.7 / +50.0
-     - +360.0 / +46.1
-     - +355.5 / +44.6
-     - +226.9 / +52.6
-     - ``func_SS`` of bda5fbe, ``func_FF`` of bda5fbe
+     - +205.5 / +43.4
+     - +279.6 / +35.9
+     - +270.4 / +32.5
+     - +250.3 / +44.5
+     - ``func_SS`` of 661756c, ``func_FF`` of 661756c
    * - ``cfg_*``
      - 600 / 0 in
-     - +408.8 / +50.5
-     - +458.0 / +44.6
-     - +372.6 / +47.1
-     - +369.4 / +59.7
-     - ``func_SS`` of bda5fbe, ``func_FF`` of bda5fbe
+     - +280.6 / +44.8
+     - +268.3 / +35.2
+     - +279.5 / +33.3
+     - +258.8 / +49.8
+     - ``func_SS`` of 661756c, ``func_FF`` of 661756c
    * - ``rec_credit``
      - 600 / 0 in
-     - +231.9 / +144.8
-     - +453.1 / +57.4
-     - +397.4 / +77.1
-     - +296.6 / +115.8
-     - ``func_SS`` of bda5fbe, ``func_FF`` of bda5fbe
+     - +227.5 / +148.3
+     - +457.4 / +54.6
+     - +431.1 / +59.9
+     - +331.5 / +101.4
+     - ``func_SS`` of 661756c, ``func_FF`` of 661756c
    * - ``rst_n``
      - 300 / 0 in
-     - +134.3 / +62.2
-     - +151.8 / +53.4
-     - +114.6 / +67.9
-     - +130.7 / +67.7
-     - ``func_SS`` of bda5fbe, ``func_FF`` of bda5fbe
+     - +128.7 / +61.6
+     - +85.9 / +77.8
+     - +82.5 / +78.3
+     - +135.6 / +57.0
+     - ``func_SS`` of 661756c, ``func_FF`` of 661756c
    * - ``scan_en``, ``test_mode``, ``scan_in``
      - 550 / 0 in
-     - +261.3 / +84.9
-     - +219.4 / +76.7
-     - +270.4 / +72.9
-     - +272.0 / +77.1
-     - ``func_SS`` of bda5fbe, ``func_FF`` of bda5fbe
+     - +218.4 / +84.3
+     - +254.3 / +70.1
+     - +279.1 / +69.8
+     - +224.2 / +82.9
+     - ``func_SS`` of 661756c, ``func_FF`` of 661756c
    * - ``rec_valid``
      - 600 / 0 out
-     - +220.2 / +124.4
-     - +111.3 / +109.5
-     - +99.3 / +107.0
-     - +108.6 / +119.1
-     - ``func_SS`` of bda5fbe, ``func_FF`` of bda5fbe
+     - +170.8 / +137.9
+     - +147.8 / +106.6
+     - +144.3 / +77.5
+     - +155.2 / +102.4
+     - ``func_SS`` of 661756c, ``func_FF`` of 661756c
    * - ``rec_data``
      - 600 / 0 out
-     - +150.9 / +116.0
-     - +189.4 / +95.4
-     - +244.4 / +78.9
-     - +210.7 / +93.9
-     - ``func_SS`` of bda5fbe, ``func_FF`` of bda5fbe
+     - +122.5 / +113.3
+     - +284.8 / +69.4
+     - +401.0 / +65.0
+     - +280.6 / +81.1
+     - ``func_SS`` of 661756c, ``func_FF`` of 661756c
    * - ``slot_*``
      - 600 / 0 out
-     - +320.3 / +83.8
-     - +285.4 / +88.3
-     - +391.8 / +85.0
-     - +315.8 / +132.4
-     - ``func_SS`` of bda5fbe, ``func_FF`` of bda5fbe
+     - +422.0 / +74.3
+     - +469.2 / +60.5
+     - +437.8 / +62.6
+     - +282.8 / +125.8
+     - ``func_SS`` of 661756c, ``func_FF`` of 661756c
    * - ``evt_*``
      - 600 / 0 out
-     - +93.1 / +156.6
-     - +104.1 / +146.8
-     - +159.6 / +83.3
-     - +107.9 / +150.0
-     - ``func_SS`` of bda5fbe, ``func_FF`` of bda5fbe
+     - +118.0 / +171.8
+     - +126.7 / +85.0
+     - +285.8 / +56.2
+     - +135.7 / +125.8
+     - ``func_SS`` of 661756c, ``func_FF`` of 661756c
    * - ``scan_out``
      - 600 / 0 out
-     - +325.1 / +80.7
-     - +352.0 / +89.1
-     - +405.4 / +82.9
-     - +355.7 / +82.3
-     - ``func_SS`` of bda5fbe, ``func_FF`` of bda5fbe
+     - +440.6 / +48.8
+     - +367.3 / +46.9
+     - +472.7 / +47.0
+     - +445.9 / +47.8
+     - ``func_SS`` of 661756c, ``func_FF`` of 661756c
 
-On this layout every port keeps its budget in every copy. The least setup
-margin is +93.1 ps (``evt_skip`` in ``u_lane0``) and the least hold margin
-+44.6 ps (``cfg_data[31]`` in ``u_lane1`` and ``fill_data[248]`` in
-``u_lane2``). The station inputs hold least at FF because each station
-register stands right under its lane's pins. ``rec_valid`` keeps +99.3 ps
-or more, where the top built without the budgets in its flow left -4.5 ps
-(run record Flat timing on the rebuilt top, and the lane's output budgets).
-Note that the top's database in this run is older than the lane's, so the
-top was built against the lane views of an earlier lane layout.
+On the layout of release 1.0 every port keeps its budget in every copy.
+The least setup margin is +82.5 ps (``rst_n`` in ``u_lane2``) and the least
+hold margin +32.5 ps (``fill_data[192]`` in ``u_lane2``), both from the
+flat runs of the release run (runs/release-1.0.rst). The station inputs
+hold least at FF because each station register stands right under its
+lane's pins.
 
 Exceptions
 ----------

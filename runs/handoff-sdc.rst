@@ -152,7 +152,8 @@ and hold.
      - 0.001
 
 Every hand-off run gives sign-off's worst setup and hold slack to within
-0.001 ps. The timing run fails above 0.1 ps of port difference
+0.001 ps. ``make handoff`` in the release run of 661756c gave the same
+figures (runs/release-1.0.rst). The timing run fails above 0.1 ps of port difference
 (``HANDOFF_PORT_LIMIT``). With the ``-max`` delay of ``cfg_data[12]`` raised
 by 5 ps in a copy of the lane's ``func`` SS file, it stopped with::
 

@@ -223,11 +223,11 @@ to the bench, and the lane once more after protocol case 20 (below):
    * - top, all modules
      - 27 of 30
      - 28 of 30
-     - not drawn again
+     - 28 of 30
    * - top, control
      - 18 of 20
      - 18 of 20
-     - not drawn again
+     - 18 of 20
    * - lane, all modules
      - 25 of 30
      - 25 of 30
@@ -236,6 +236,11 @@ to the bench, and the lane once more after protocol case 20 (below):
      - 17 of 20
      - 17 of 20
      - 18 of 20
+
+The last column comes from the review runs of release 1.0 at 661756c
+(runs/release-1.0.rst): whole runs of both levels with ``--release --seed
+2``. At the lane mutants was the only failing check, and the top passed. The top's survivors are the same four as before (top 0, 12,
+100 and 107).
 
 The lane's draw stays one under the bar of 26 over all modules. Case 20
 catches lane mutant 97, which belongs to the control draw, so only the

@@ -26,3 +26,9 @@ date,commit,level,stage reached,WNS,TNS,worst hold,overflow,DRC count,cell area,
 2026-12-24 14:17,bda5fbe (clean checkout),pse_lane,sign-off PASS,+63.5 ps,0,+9.2 ps (FF),1 edge,0 (stock markers not judged),4766 um2,outline set from the freeze; die_area_um2 goal passed; same final.def as 164d99d; see top-signoff-4.rst
 2026-12-24 15:27,bda5fbe (clean checkout),pse_top,sign-off PASS,+49.2 ps,0,+3.1 ps (FF),,0 (134312 stock markers; 250 of 1247 windows),4831 um2 own cells,mode per corner for the lane budgets; 4646 hold buffers; IR 0.96%; 202.8 mW; see top-signoff-4.rst
 2026-12-24 15:58,bda5fbe (clean checkout),both,make signoff exit 0,+42.3 ps flat,0,+9.1 ps flat (FF),,,,122 min end to end; every lane port within its budget (least +82.5 ps setup +32.5 ps hold); skew 42.2 ps; see top-signoff-4.rst
+2026-12-24 19:13,661756c (clean checkout),pse_lane,sign-off PASS (--release),+63.5 ps,0,+9.2 ps (FF),,0 (16156 stock markers; 36 of 140 windows),4766 um2,release 1.0; record compared 15 of 15; same final.def as bda5fbe; see release-1.0.rst
+2026-12-24 20:20,661756c (clean checkout),pse_top,sign-off PASS (--release),+49.2 ps,0,+3.1 ps (FF),,0 (134312 stock markers; 250 of 1247 windows),4831 um2 own cells,release 1.0; record compared 16 of 16; same final.def as bda5fbe; see release-1.0.rst
+2026-12-24 20:43,661756c (clean checkout),both,make signoff exit 0,+42.3 ps flat,0,+9.1 ps flat (FF),,,,release 1.0; 117 min on built stages after a first attempt refused --record with --release; skew 42.2 ps; see release-1.0.rst
+2026-12-24 18:28,661756c layout (working checkout),pse_lane,review FAIL (--release --seed 2),+63.5 ps,0,+9.2 ps (FF),,0 (15820 stock markers; 36 other windows),4766 um2,only mutants failed: 25 of 30 (bar 26) and 18 of 20; see release-1.0.rst and mutant-survivors.rst
+2026-12-24 21:21,661756c (clean checkout),pse_top,review PASS (--release --seed 2),+49.2 ps,0,+3.1 ps (FF),,0 (123673 stock markers; 250 other windows),4831 um2 own cells,mutants 28 of 30 and 18 of 20; see release-1.0.rst
+2026-12-24 21:21,661756c (clean checkout),both,make handoff exit 0,,,,,,,38 min; every hand-off SDC gives sign-off's worst slack within 0.001 ps; see release-1.0.rst
