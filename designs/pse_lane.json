@@ -64,7 +64,8 @@
       "+test=framing +seed=7",
       "+test=random +seed=8 +verilator+rand+reset+2",
       "+test=random +seed=9 +verilator+rand+reset+2",
-      "+test=protocol +seed=10"
+      "+test=protocol +seed=10",
+      "+test=cursor_rate +seed=11"
     ]
   },
   "spec": "doc/spec.rst",

@@ -485,6 +485,70 @@ being free for the next, arbitration waits and replays included. It must not
 exceed 15.0 cycles for the workload below (Throughput), which sets the size
 of every cursor pipeline.
 
+Cursor schedule
+~~~~~~~~~~~~~~~
+
+The walker hands out at most one tuple a cycle, to the lowest-numbered idle
+cursor. A tuple whose steps lie in one window then moves through the cursor
+as below, counted from the cycle in which the cursor takes it, when its read
+is granted in the cycle it is asked for.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Cursor
+   * - 0
+     - Takes the tuple.
+   * - 1
+     - Holds the first step in its sequence register.
+   * - 2
+     - Looks the step up in its two window buffers. A miss reserves a
+       buffer.
+   * - 3
+     - Asks for the window and is granted.
+   * - 7
+     - Holds the window and moves the step to its check.
+   * - 8
+     - Checks the step. The last step ends the walk and offers the fields to
+       the predicate evaluator.
+   * - 9
+     - Is idle and takes the next tuple.
+
+Each further step in the same window adds a cycle, and a read that waits for
+its grant adds the wait.
+
+Between pages the walker runs as below, counted from the cycle in which it
+hands out the last tuple of a page, when the next page is already filled.
+Line pointer ``n`` lies in window ``(n + 6) / 8`` of the page.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Walker
+   * - 2
+     - Closes the page, whose end takes a reorder entry.
+   * - 3
+     - Asks for window 0 of the next page, which holds the header and line
+       pointers 0 and 1.
+   * - 4
+     - Is granted window 0.
+   * - 8
+     - Holds window 0 and checks the header.
+   * - 10
+     - Hands out line pointer 0 and asks for window 1 (line pointers 2 to 9).
+   * - 11
+     - Hands out line pointer 1.
+   * - 15
+     - Hands out line pointer 2, the cycle after window 1 has arrived.
+
+From then on the walker holds two line-pointer windows. Two cycles after it
+has taken the last line pointer of one, it asks for the window after the
+other.
+
 Resets
 ------
 
@@ -563,6 +627,54 @@ It must be at most 144. The same run then keeps the input full without
 refresh pauses, so that each lane ends pages at its own rate, and measures
 every lane from its page-end records. Each must be at most 576 cycles a
 page.
+
+Cursor-limited page time
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The shortest tuples give a lane the most cursor work per page. With field A
+a 1-byte fixed field at offset 0 and field B not read, a 1-byte tuple is well
+formed, and a page holds 814 of them (4,072 bytes at 5 bytes a tuple with its
+line pointer). Each tuple needs one window, so by the cursor schedule a
+cursor takes a tuple every 9 cycles, and four cursors take four every 9
+cycles while their reads are granted at once. With both page slots kept
+full, a lane ends such a page at most every:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 76 24
+
+   * - Term
+     - Cycles
+   * - Cursors, 814 x 9 / 4
+     - 1,831.5
+   * - Fill of the slot that the previous page released, which holds every
+       read
+     - 128
+   * - Restart after the fill, with the walker and four cursors granted one
+       a cycle
+     - 4
+   * - Walker's turn from the last tuple of a page to the first of the next
+     - 10
+   * - Cursor-limited page time
+     - 1,973.5
+   * - Line-pointer windows 1 to 102, one cycle each
+     - 102
+   * - Limit
+     - 2,075.5
+
+The fill, the restart and the turn are counted in full, although the cursors
+finish the reads already granted when the fill starts, and the last tuples
+of a page overlap the turn. Without a fill or a line-pointer read in the way
+the cursors' reads never meet, because each cursor asks three cycles after
+it takes a tuple and the walker hands out one tuple a cycle. A line-pointer
+read that meets a cursor's read is granted first when that cursor does not
+follow the last reader granted in the rotation, and the cursors then lose a
+cycle. The limit therefore adds a cycle for each window that the walker
+reads during the page. Line pointer 813 lies in window 102.
+
+The cursor rate run of the testbench sends such pages with the input full,
+so both slots of every lane stay full, and measures every lane from its
+page-end records. Each must be at most 2,075.5 cycles a page.
 
 Latency
 -------

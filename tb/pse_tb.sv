@@ -1225,6 +1225,7 @@ module pse_tb;
       "framing":      test_framing();
       "random":       test_random();
       "protocol":     test_protocol();
+      "cursor_rate":  test_cursor_rate();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     if (pages.num() != 0 || open_page != null) fail("pages without a page-end record at the end");

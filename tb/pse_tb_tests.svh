@@ -76,6 +76,73 @@ task automatic check_lane_rate();
   end
 endtask
 
+// CURSOR RATE
+// Pages of one-byte tuples, of which only field A is read, keep the cursors of every lane
+// busy. A lane then needs far more than the 512 cycles in which the input brings it a page,
+// so both of its slots stay full and it ends pages at the cursors' rate.
+localparam real CURSOR_PAGE_LIMIT = 2075.5;   // 1973.5 and a cycle for each of 102 line-pointer windows
+
+function automatic config_t cursor_rate_config();
+  config_t cfg = empty_config();
+  cfg.prefix = 1;
+  cfg.field_a = field_descriptor(0, 1, 0, 0, 0, OP_EQ);
+  cfg.const_a = 64'h5a;
+  cfg.field_b = field_descriptor(0, 1, 0, 0, 0, OP_TRUE);
+  return cfg;
+endfunction
+
+// 814 tuples, one in sixteen a match
+function automatic void cursor_rate_page(page_builder page, pse_random rng);
+  page.start(rng, 1);
+  forever begin
+    bytes_t tuple = '{rng.chance(1, 16) ? 8'h5a : 8'(rng.below(90))};
+    if (!page.add_tuple(tuple)) break;
+  end
+  page.finish();
+endfunction
+
+task automatic test_cursor_rate();
+  localparam int RATE_PAGES = 32;
+  bit [31:0] first_seq;
+  longint dry_cycle;
+  longint first_end [4];
+  longint last_end [4];
+  int ended [4] = '{0, 0, 0, 0};
+
+  configure(cursor_rate_config());
+  dma_mode = DMA_READY;
+  first_seq = next_seq;
+  while (next_seq - first_seq < RATE_PAGES) begin
+    if (pg_queue.size() < 2 * PAGE_WORDS) begin
+      cursor_rate_page(builder, rng);
+      queue_page();
+    end else begin
+      @(negedge clk);
+    end
+  end
+  wait_queue_below(1);
+  dry_cycle = cycle;
+  drain(200000);
+  check_counters();
+
+  for (int seq = first_seq; seq < first_seq + RATE_PAGES; seq++) begin
+    int lane = lane_of[seq];
+    if (end_cycle_of[seq] > dry_cycle) continue;
+    if (ended[lane] == 0) first_end[lane] = end_cycle_of[seq];
+    last_end[lane] = end_cycle_of[seq];
+    ended[lane]++;
+  end
+
+  foreach (ended[lane]) begin
+    real lane_cycles;
+    if (ended[lane] < 4) fail($sformatf("lane %0d ended %0d pages while the input was full", lane, ended[lane]));
+    lane_cycles = real'(last_end[lane] - first_end[lane]) / real'(ended[lane] - 1);
+    $display("lane %0d: %0d pages, %0.1f cycles a page", lane, ended[lane], lane_cycles);
+    if (lane_cycles > CURSOR_PAGE_LIMIT)
+      fail($sformatf("lane %0d took %0.1f cycles a page, more than %0.1f", lane, lane_cycles, CURSOR_PAGE_LIMIT));
+  end
+endtask
+
 // DMA BACK-PRESSURE
 task automatic test_backpressure();
   bit [31:0] records_before = 0;
