@@ -246,8 +246,9 @@ The lane's draw stays one under the bar of 26 over all modules. Case 20
 catches lane mutant 97, which belongs to the control draw, so only the
 control count rises. The five survivors over all modules (lane 12, 14, 16,
 17 and 28) are all in the cursors and are unchanged. It is a review draw and
-not part of sign-off, and it is listed here as a miss. The top's draw also
-set aside 19 mutants by sign-off's rule for RAM pins and scan mode, and
+not part of sign-off, and it is listed here as a miss. The cursor rate run
+later brought it to 26 (Cursor-limited page time, below). The top's draw
+also set aside 19 mutants by sign-off's rule for RAM pins and scan mode, and
 proved one equivalent.
 
 Top mutant 20 (``reset_n_in`` stuck at 1 in the core reset synchronizer's
@@ -332,7 +333,8 @@ The other mutants that survived the seed-2 draw, top first:
      - The walk then ends through ``walk_empty`` once the cursor's pipeline
        is empty, at least a cycle later, with the fields and flags that the
        last check wrote. Steps still queued behind a header past the tuple
-       lie past the tuple too and read nothing. Timing only.
+       lie past the tuple too and read nothing. Caught by the cursor rate
+       run (below).
    * - lane 14, 28
      - cursor 3 goes on past its last step (``header_count`` read as odd
        after a fixed field, or ``sequence_last_q`` read as 0)
@@ -368,3 +370,101 @@ leaves open (cursor service, the bank arbiter's order, the cursors' window
 reuse), so no port test can fail on it without a figure that the
 specification does not set. The workload's lane rate and page rate hold
 with each of them.
+
+Cursor-limited page time
+------------------------
+
+Lane mutants 12, 14, 16 and 28 change only how fast a cursor works, and every
+earlier run paced the lanes by their input. The specification now gives the
+cursor's and the walker's schedule (Lane memory and reads, Cursor schedule)
+and derives from it the page time of a lane whose cursors are the limit
+(Throughput, Cursor-limited page time). Pages of 814 one-byte tuples, with
+field A a 1-byte fixed field and field B not read, keep four cursors busy at 9
+cycles a tuple. With the fill, the restart after it and the walker's turn
+between pages counted in full, a lane needs 1,973.5 cycles a page, and a cycle
+for each of the 102 line-pointer windows sets the limit at 2,075.5.
+
+The new bench run ``+test=cursor_rate +seed=11`` sends 32 such pages with the
+input full and holds every lane to that limit, measured between its page-end
+records. A lane needs almost four times the 512 cycles in which the input
+brings it a page, so both of its slots stay full. Both design descriptions
+list the run. On the unchanged RTL it passes in Verilator and in the second
+simulator with the same figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Lane
+     - Pages measured
+     - Cycles a page
+   * - 0
+     - 6
+     - 1,966.2
+   * - 1
+     - 6
+     - 1,964.6
+   * - 2
+     - 6
+     - 1,964.8
+   * - 3
+     - 5
+     - 1,964.8
+
+The run takes 18 us of simulated time and 1.5 s under Verilator. The eleven
+runs take 26.9 s together, within the bench's budget of 40 s. Sign-off's lock,
+design and bench checks pass at both levels.
+
+Lane mutant 12 made by hand in cursor 2 of lane 0 alone, on a copy of the RTL,
+fails the run:
+
+::
+
+   lane 0: 5 pages, 2090.8 cycles a page
+   ERROR lane 0 took 2090.8 cycles a page, more than 2075.5, test cursor_rate (at 18585.0 ns)
+
+Sign-off's mutant run has the change in all four lanes, and each takes 2,090.2
+to 2,091.0 cycles a page. The slower cursor costs more than its own share,
+which would be about 47 cycles a page. It now goes idle in the same cycle as
+cursor 3, and the walker hands out one tuple a cycle to the lower-numbered
+cursor, so cursor 3 waits a cycle as well. The default draw's lane mutant 13
+(cursor 1 never idle) is caught by the same run at 2,572.0 cycles a page in
+lane 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Lane draw
+     - Before
+     - After
+   * - seed 2, all modules
+     - 25 of 30
+     - 26 of 30
+   * - seed 2, control
+     - 18 of 20
+     - 18 of 20
+   * - default, all modules
+     - 29 of 30
+     - 30 of 30
+   * - default, control
+     - 17 of 20
+     - 17 of 20
+
+The seed-2 draw now meets the bar of 26. Its survivors are lane 14, 16, 17
+and 28, and 100 and 107 in control logic. Lane 17 changes no output (see
+Proofs), and 16, 100 and 107 are unchanged in kind (table above). A tuple of
+the run needs one window and starts with both window buffers empty, so there
+is no window to keep. Lanes 14 and 28 add a step after the last one. Mutant 14
+does so only after a fixed field B and 28 only after a header, and the run
+reads neither. The extra step reads a window only when it lies in the tuple
+and outside the windows already held. Its request normally follows the walk's
+last read by two cycles, so the window arrives by the cycle in which the
+cursor goes idle anyway, unless the arbiter holds it off. With the shortest
+tuples of a schema that reads headers, the header after the last lies past
+the tuple and reads nothing. The default draw keeps lane 91, 103 and 106 in
+control logic. Mutants 103 and 106 change only the order of grants when
+requests meet. In the cursor rate run the readers meet at the end of each
+fill, where every order restarts the four cursors in four consecutive
+cycles, and the predicate evaluator takes the cursors' results in different
+cycles. The run passes with either change. The top's draws were not run again.
