@@ -38,11 +38,15 @@ $(BUILD)/%/equivalence/ref.v: $(BUILD)/%/1_synth.v
 	  -o $@ $(foreach box,$($*_BLACKBOXES),--blackbox $(box)) $($*_SOURCES) -y rtl \
 	  > $(dir $@)ref.log 2>&1
 
+# The lane's job took 26 s at most beside one busy loop per core, and 222 s
+# there without its hints. The limit is about four times the slower figure.
+EQ_WALL ?= 900
+
 $(BUILD)/%/equivalence/pass: $(BUILD)/%/equivalence/ref.v $(BUILD)/%/5_stitch.odb
 	python3 $(TOOLS_DIR)/eqcheck/prepare.py --job $(call EQ_DIR,$*)/job --top $($*_TOP) \
 	  --ref $< --netlist $(BUILD)/$*/5_stitch.v --stages $(BUILD)/$*/synth/stages \
 	  $(call eq_libs,$*) --clock clk --const scan_en=0 --remove-port scan_out \
-	  --threads $(FLOW_THREADS) --wall 600
+	  --threads $(FLOW_THREADS) --wall $(EQ_WALL)
 	cd $(call EQ_DIR,$*)/job && $(EQ_TOOL) --config job.yaml > run.log 2>&1; \
 	  status=$$?; tail -3 run.log; test $$status -eq 0
 	touch $@
