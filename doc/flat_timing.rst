@@ -227,6 +227,85 @@ South-edge pin order). A pin that is missing, extra, listed twice, on
 another edge, or out of that order fails, and so do lines that do not run
 west to east and a pin on a layer outside the flow's pin layers.
 
+Lane view against the flat run
+------------------------------
+
+Sign-off times the top with the lane's Liberty view, and chip integration
+receives that view together with the lane's SPEF. The two must give the
+same timing at the lane boundary. ``make view-flat`` (``checks/view_flat.mk``)
+compares them at every lane port group of every copy, setup at SS and hold
+at FF, in ``func`` mode. It fails when the worst slack of a group differs by
+more than ``VIEW_FLAT_LIMIT`` (2 ps) between the two runs below.
+
+- The view run times the top as sign-off does. OpenSTA reads the top's
+  routed netlist (the flat timing's copy without fill cells), the top's SPEF
+  of the corner, the kit's LVT and RVT libraries of the corner with the
+  clock gates' condition removed, ``fakeram_256x128`` and the lane view of
+  the corner. It then reads the top's ``func`` SDC with ``SIGNOFF_MODE`` and
+  ``clock_tree_built`` set. The SPEF goes first, because the port budgets
+  take their reference register from the extracted clock tree.
+- The flat run reads the flat timing's routed inputs and constraints with
+  the procedures of ``flat_timing.tcl``, the lane SPEF once for each copy.
+
+The groups are the rows of the lane budget table:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Direction
+     - Groups
+   * - In
+     - ``fill_*``, ``cfg_*``, ``rec_credit``, ``rst_n``,
+       ``scan_en``/``test_mode``/``scan_in``
+   * - Out
+     - ``rec_valid``, ``rec_data``, ``slot_*``, ``evt_*``, ``scan_out``
+
+A group's slack is the worst over the paths through that copy's pins of the
+group. In the view run an input path ends at the pin's setup or hold arc,
+and in the flat run it goes on to the lane's first register. An output path
+starts at the view's clock arc or at the lane's own register.
+
+The check also fails when:
+
+- a file of the build is missing, or a flat copy is older than the file it
+  was copied from,
+- a run stops, or leaves no report,
+- a driven net has no parasitics, or an SDC query matches nothing,
+- a group is missing, or has no constrained path, in either run.
+
+The build is only read, so the check can time a released build. Each run
+uses 4 threads (``VIEW_FLAT_THREADS``) and is repeated when a build file, a
+script or an SDC changes. ``VIEW_FLAT_OUT``
+moves the results, and ``VIEW_FLAT_LANE_SPEF`` names another lane SPEF for
+the flat run, with ``%`` for the corner. That is needed where the handed
+SPEF is not the flow's extraction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File under ``build/flat/view_flat/``
+     - Contents
+   * - ``view_flat.rpt``
+     - A table a corner of copy, group, view slack, flat slack and
+       difference, the largest difference and the verdict
+   * - ``view_CORNER/groups.rpt``, ``flat_CORNER/groups.rpt``
+     - Each run's worst slack per copy and group, with start and end point
+   * - ``inputs_CORNER.txt``
+     - The build files of the corner's runs, with size and date
+
+A path that starts at a top port takes its input delay from the reference
+register of the top's SDC. In the view run the lane's registers are hidden
+in the view, so that register is one of the top's, while the flat run picks
+it among the registers of both levels. Such a group (``scan_in`` in
+``func``) therefore differs by the clock arrival between the two registers
+as well as by the lane's timing.
+
+``make view-flat-bad`` reads the FF view in the view run at SS and compares
+it with the flat run at SS. It passes only when the comparison fails on
+slack differences, not on a missing group or file.
+
 Results
 -------
 
