@@ -8,6 +8,8 @@ include tb/bench.mk
 include model/murphi/model.mk
 include checks/checks.mk
 include checks/flat.mk
+include checks/view_flat.mk
+include flow/correlation/correlation.mk
 
 .DEFAULT_GOAL := test
 
@@ -18,12 +20,12 @@ include checks/flat.mk
 test: function ci-flow early check-placed
 
 function:
-	$(SIGNOFF) run signoff/pse_lane.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/pse_lane
-	$(SIGNOFF) run signoff/pse_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/pse_top
+	$(SIGNOFF) run signoff/pse_lane.toml $(SIGNOFF_VARS_pse_lane) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/pse_lane
+	$(SIGNOFF) run signoff/pse_top.toml $(SIGNOFF_VARS_pse_top) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/pse_top
 
 early: $(BUILD)/pse_lane/6_repair.def $(BUILD)/pse_top/1_synth.v lane-views
-	$(SIGNOFF) run signoff/pse_lane.toml --early $(BUILD)/pse_lane/6_repair.def --out $(BUILD)/ci/early_lane
-	$(SIGNOFF) run signoff/pse_top.toml --early $(BUILD)/pse_top/1_synth.v --out $(BUILD)/ci/early_top
+	$(SIGNOFF) run signoff/pse_lane.toml $(SIGNOFF_VARS_pse_lane) --early $(BUILD)/pse_lane/6_repair.def --out $(BUILD)/ci/early_lane
+	$(SIGNOFF) run signoff/pse_top.toml $(SIGNOFF_VARS_pse_top) --early $(BUILD)/pse_top/1_synth.v --out $(BUILD)/ci/early_top
 
 check-placed: $(BUILD)/pse_lane/6_repair.odb
 	$(MAKE) check-floorplan LEVEL=pse_lane
@@ -59,7 +61,7 @@ TOP_VIEWS := $(BUILD)/pse_top/views
 # TOP VIEWS
 # One run a corner, from the constraints without a driving cell, on the routed
 # top with the lane's views. Each run also writes the corner's SPEF.
-$(BUILD)/pse_top/views.hash: $(BUILD)/pse_top/final.odb $(COMMON_SCRIPTS) $(FLOW_LIB)/views.tcl \
+$(BUILD)/pse_top/views.hash: $(BUILD)/pse_top/final.odb $(BUILD)/pse_top/spef/final.spef $(COMMON_SCRIPTS) $(FLOW_LIB)/views.tcl \
     flow/pse_top/setup.tcl $(pse_top_SDC) $(LANE_VIEWS)/pse_lane.lef \
     $(foreach corner,$(HANDOFF_CORNERS),$(LANE_VIEWS)/pse_lane_$(corner).lib) FORCE
 	$(call content_hash,$(filter-out FORCE,$^))
@@ -80,13 +82,10 @@ $(BUILD)/pse_top/spef/pse_top_%.spef: $(TOP_VIEWS)/pse_top_%.lib ;
 $(BUILD)/pse_lane/spef/pse_lane_%.spef: $(LANE_VIEWS)/pse_lane_%.lib ;
 
 # LAYOUT, VIEWS, NETLISTS AND PARASITICS
-# The handed parasitics are sign-off's own extraction of each level, so that
-# the handed files time the layout as sign-off did. The flow's extraction,
-# which the views and flat timing read, holds 8 to 10% more capacitance.
-HANDOFF_SPEF_DIR = $(BUILD)/signoff/$(1)/parasitics
-
-$(BUILD)/signoff/%.spef:
-	@echo "$@ is missing: the hand-off takes sign-off's parasitics, so make signoff must run first"; exit 1
+# The handed parasitics are the flow's extraction of each level, which the
+# views and the flat timing also read. It is made by the extractor and rules
+# that sign-off runs, and gives sign-off's SPEF to the byte but for its date.
+handoff_spef = $(BUILD)/$(1)/spef/$(1)_$(2).spef
 
 define handoff_copy
 $(HANDOFF)/$(1): $(2)
@@ -101,7 +100,7 @@ $(foreach level,$(HANDOFF_LEVELS),\
   $(eval $(call handoff_copy,$(level).v,$(BUILD)/$(level)/final.v)) \
   $(foreach corner,$(HANDOFF_CORNERS),\
     $(eval $(call handoff_copy,$(level)_$(corner).lib,$(BUILD)/$(level)/views/$(level)_$(corner).lib)) \
-    $(eval $(call handoff_copy,$(level)_$(corner).spef,$(call HANDOFF_SPEF_DIR,$(level))/$(corner).spef))))
+    $(eval $(call handoff_copy,$(level)_$(corner).spef,$(call handoff_spef,$(level),$(corner))))))
 
 # CLOCK GATE LIBRARIES
 # The kit's clock gates pass the clock on a conditional arc, which the timer
@@ -133,7 +132,7 @@ handoff_lefs = $(KIT)/lef/asap7_tech_1x_201209.lef \
 SIGNOFF_PROCS := /opt/signoff/sdc.tcl
 
 define handoff_sdc
-$(HANDOFF_WORK)/$(1)_$(2)_$(3).hash: $(BUILD)/$(1)/final.def $(call HANDOFF_SPEF_DIR,$(1))/$(3).spef \
+$(HANDOFF_WORK)/$(1)_$(2)_$(3).hash: $(BUILD)/$(1)/final.def $(call handoff_spef,$(1),$(3)) \
     constraints/$(1)/$(2).sdc flow/handoff/sdc.tcl $(SIGNOFF_PROCS) $(call handoff_libs,$(1),$(3)) \
     $(call handoff_lefs,$(1)) FORCE
 	$$(call content_hash,$$(filter-out FORCE,$$^))
@@ -141,7 +140,7 @@ $(HANDOFF_WORK)/$(1)_$(2)_$(3).hash: $(BUILD)/$(1)/final.def $(call HANDOFF_SPEF
 $(HANDOFF)/$(1)_$(2)_$(3).sdc: $(HANDOFF_WORK)/$(1)_$(2)_$(3).hash
 	@for step in resolve calibrate; do \
 	  HANDOFF_STEP=$$$$step HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_DEF=$(BUILD)/$(1)/final.def \
-	    HANDOFF_SPEF=$(call HANDOFF_SPEF_DIR,$(1))/$(3).spef HANDOFF_SPEF_NAME=$(1)_$(3).spef HANDOFF_SDC=constraints/$(1)/$(2).sdc \
+	    HANDOFF_SPEF=$(call handoff_spef,$(1),$(3)) HANDOFF_SPEF_NAME=$(1)_$(3).spef HANDOFF_SDC=constraints/$(1)/$(2).sdc \
 	    HANDOFF_DRAFT=$(HANDOFF_WORK)/$(1)_$(2)_$(3).draft HANDOFF_SLACK=$(HANDOFF_WORK)/$(1)_$(2)_$(3).slack \
 	    HANDOFF_OUT=$(HANDOFF)/$(1)_$(2)_$(3).sdc FLOW_THREADS=$(HANDOFF_THREADS) \
 	    HANDOFF_LIBS="$(call handoff_libs,$(1),$(3))" HANDOFF_LEFS="$(call handoff_lefs,$(1))" \

@@ -38,14 +38,17 @@ depends on it. Nothing here is committed.
    * - ``pse_top_{SS,TT,FF}.lib``, ``pse_lane_{SS,TT,FF}.lib``
      - Timing views, one corner a run, from the ``func`` constraints without
        the driving cell, on the extracted routed layout
-     - Each level's view run of the corner
+     - Each level's view run of the corner, on the handed SPEF
    * - ``pse_top.v``, ``pse_lane.v``
      - Routed netlists. ``pse_top.v`` instantiates ``pse_lane`` four times.
      - ``build/LEVEL/final.v``
    * - ``pse_top_{SS,TT,FF}.spef``, ``pse_lane_{SS,TT,FF}.spef``
-     - Extracted parasitics of each corner, as the sign-off run extracted
-       them
-     - ``build/signoff/LEVEL/parasitics/`` (``make signoff``)
+     - Extracted parasitics of each corner. The kit has one set of
+       extraction rules, so the three corners hold the same wires.
+     - The final stage's extraction (``build/LEVEL/spef/final.spef``), by
+       OpenROAD's extractor with the kit's rules and cut resistances, the
+       extractor that sign-off runs. Each view run copies it under the
+       corner's name.
    * - ``LEVEL_MODE_CORNER.sdc``
      - Standalone constraints, one file a level, mode (``func``,
        ``shift``) and corner (SS, TT, FF), 12 in all
@@ -265,11 +268,8 @@ Known limits
 
 - The SRAMs have typical timing views only. Timing through them is derated
   by 10% at every corner, and figures that rest on them are estimates.
-- The handed SPEF files are sign-off's extraction, so ``make handoff`` runs
-  after ``make signoff``. The lanes' timing views and the flat timing
-  reports come from the flow's own extraction of the same layouts, which
-  holds 8 to 10% more capacitance, so their setup slack is a few ps below
-  what the handed SPEF gives. The run record Hand-off constraints against
-  sign-off gives the difference.
+- The handed SPEF, the timing views, the flat timing reports and sign-off
+  all read one extraction of each layout. The flow's SPEF equals the one
+  that sign-off extracts for itself but for its date line.
 - The status of every check, and what is not signed off yet, is in the
   README and in ``signoff/pending``.

@@ -56,6 +56,19 @@ define run_stage
 	echo "$(1) $(3) $$(($$(date +%s) - start)) s" | tee -a $(BUILD)/$(1)/logs/times.txt
 endef
 
+# $(call run_extract,LEVEL,DEF,SPEF,STAGE): parasitics of a routed DEF of the
+# level's build folder, by OpenROAD's extractor, which sign-off also runs. The
+# layout tool's own extraction did not agree with it (flow/lib/extract.tcl).
+EXTRACTOR ?= openroad
+define run_extract
+	@mkdir -p $(BUILD)/$(1)/logs
+	@start=$$(date +%s); \
+	if ! LEVEL=$(1) EXTRACT_DEF=$(BUILD)/$(1)/$(2) EXTRACT_SPEF=$(BUILD)/$(1)/$(3) \
+	    $(EXTRACTOR) -no_init -no_splash -exit $(FLOW_LIB)/extract.tcl > $(BUILD)/$(1)/logs/$(4).log 2>&1; then \
+	  tail -25 $(BUILD)/$(1)/logs/$(4).log; exit 1; fi; \
+	echo "$(1) $(4) $$(($$(date +%s) - start)) s" | tee -a $(BUILD)/$(1)/logs/times.txt
+endef
+
 FORCE:
 
 # Constraints of an experiment count among every layout stage's inputs, so
@@ -131,12 +144,27 @@ $(BUILD)/$(1)/9_route.hash: $(BUILD)/$(1)/8_groute.odb $(COMMON_SCRIPTS) $(FLOW_
 $(BUILD)/$(1)/9_route.odb: $(BUILD)/$(1)/9_route.hash
 	$$(call run_stage,$(1),detail_route,9_route)
 
-$(BUILD)/$(1)/final.hash: $(BUILD)/$(1)/9_route.odb $(COMMON_SCRIPTS) $(FLOW_LIB)/final.tcl \
-    flow/$(1)/setup.tcl $($(1)_SDC) $($(1)_BUDGETS) FORCE
+# Repair on the routed layout, timed on the extractor's parasitics
+$(BUILD)/$(1)/10_route_repair.hash: $(BUILD)/$(1)/9_route.odb $(COMMON_SCRIPTS) $(FLOW_LIB)/extract.tcl \
+    $(FLOW_LIB)/route_repair.tcl flow/$(1)/setup.tcl $($(1)_SDC) $($(1)_BUDGETS) $($(1)_FAST_LIBS) \
+    $($(1)_MACRO_LEFS) FORCE
+	$$(call content_hash,$$(filter-out FORCE,$$^))
+
+$(BUILD)/$(1)/10_route_repair.odb: $(BUILD)/$(1)/10_route_repair.hash
+	$$(call run_extract,$(1),9_route.def,9_route.spef,9_extract)
+	$$(call run_stage,$(1),route_repair,10_route_repair)
+
+$(BUILD)/$(1)/final.hash: $(BUILD)/$(1)/10_route_repair.odb $(COMMON_SCRIPTS) $(FLOW_LIB)/final.tcl \
+    $(FLOW_LIB)/extract.tcl $(FLOW_LIB)/final_report.tcl $(FLOW_LIB)/final_report_signoff.tcl flow/$(1)/setup.tcl $($(1)_SDC) $($(1)_BUDGETS) \
+    $($(1)_FAST_LIBS) $($(1)_MACRO_LEFS) FORCE
 	$$(call content_hash,$$(filter-out FORCE,$$^))
 
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.hash
-	$$(call run_stage,$(1),final,10_final)
+	$$(call run_stage,$(1),final,11_final)
+	@mkdir -p $(BUILD)/$(1)/spef
+	$$(call run_extract,$(1),final.def,spef/final.spef,11_extract)
+	$$(call run_stage,$(1),final_report,11_final_report)
+	$$(call run_stage,$(1),final_report_signoff,11_final_report_signoff)
 
 # GDS
 # KLayout streams the final DEF with the cells' own layouts as instances.
@@ -150,7 +178,7 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.hash
 	  -rd gds="$(foreach vt,$($(1)_VT),$(KIT)/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds) $($(1)_MACRO_GDS)" \
 	  > $(BUILD)/$(1)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
 
-$(BUILD)/$(1)/checks.hash: $(BUILD)/$(1)/5_stitch.odb $(COMMON_SCRIPTS) $(FLOW_LIB)/checks.tcl $($(1)_SDC) $($(1)_BUDGETS) FORCE
+$(BUILD)/$(1)/checks.hash: $(BUILD)/$(1)/5_stitch.odb $(COMMON_SCRIPTS) $(FLOW_LIB)/checks.tcl flow/$(1)/setup.tcl $($(1)_SDC) $($(1)_BUDGETS) FORCE
 	$$(call content_hash,$$(filter-out FORCE,$$^))
 
 $(BUILD)/$(1)/checks.pass: $(BUILD)/$(1)/checks.hash
@@ -162,7 +190,8 @@ $(BUILD)/$(1)/2_floorplan.def: $(BUILD)/$(1)/2_floorplan.odb ;
 $(BUILD)/$(1)/5_stitch.v: $(BUILD)/$(1)/5_stitch.odb ;
 $(BUILD)/$(1)/6_repair.def $(BUILD)/$(1)/6_repair.v: $(BUILD)/$(1)/6_repair.odb ;
 $(BUILD)/$(1)/7_clock.def: $(BUILD)/$(1)/7_clock.odb ;
-$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v: $(BUILD)/$(1)/final.odb ;
+$(BUILD)/$(1)/9_route.def: $(BUILD)/$(1)/9_route.odb ;
+$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/spef/final.spef: $(BUILD)/$(1)/final.odb ;
 
 synth-$(1): $(BUILD)/$(1)/1_synth.v
 floorplan-$(1): $(BUILD)/$(1)/2_floorplan.odb
@@ -188,8 +217,8 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
 # The variables are private because make hands a target's own variables to
 # every prerequisite that it rebuilds on the way. A lane rebuilt for its views
 # was otherwise synthesized and placed from the constraints without a driving cell.
-$(BUILD)/pse_lane/views.hash: $(BUILD)/pse_lane/final.odb $(COMMON_SCRIPTS) $(FLOW_LIB)/views.tcl \
-    $(pse_lane_SDC) FORCE
+$(BUILD)/pse_lane/views.hash: $(BUILD)/pse_lane/final.odb $(BUILD)/pse_lane/spef/final.spef $(COMMON_SCRIPTS) \
+    $(FLOW_LIB)/views.tcl flow/pse_lane/setup.tcl $(pse_lane_SDC) FORCE
 	$(call content_hash,$(filter-out FORCE,$^))
 
 define lane_view
@@ -201,7 +230,9 @@ endef
 
 $(foreach corner,SS TT FF,$(eval $(call lane_view,$(corner))))
 
-$(LANE_VIEWS)/pse_lane.lef: $(LANE_VIEWS)/pse_lane_SS.lib
+# The SS view run writes the abstract beside its view, so the LEF is rebuilt
+# whenever that view is. The empty recipe keeps make from looking for another.
+$(LANE_VIEWS)/pse_lane.lef: $(LANE_VIEWS)/pse_lane_SS.lib ;
 
 lane-views: $(LANE_VIEWS)/pse_lane.lef $(LANE_VIEWS)/pse_lane_TT.lib $(LANE_VIEWS)/pse_lane_FF.lib
 views: lane-views
@@ -231,11 +262,16 @@ SIGNOFF_CORES_pse_lane := 8
 SIGNOFF_CORES_pse_top := 8
 SIGNOFF_FLAGS ?=
 
+# The configurations name the level's build folders as variables, which
+# follow BUILD here
+SIGNOFF_VARS_pse_lane = -D out=$(BUILD)/pse_lane
+SIGNOFF_VARS_pse_top = -D out=$(BUILD)/pse_top -D lane=$(BUILD)/pse_lane
+
 # $(call signoff_run,LEVEL): the verdict is the log's last line; OPEN exits 0
 define signoff_run
 	@mkdir -p $(BUILD)/signoff
 	@start=$$(date +%s); \
-	$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_CORES_$(1)) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(1) \
+	$(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_VARS_$(1)) -j $(SIGNOFF_CORES_$(1)) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(1) \
 	  > $(BUILD)/signoff/$(1).log 2>&1; status=$$?; \
 	echo "$(1) signoff $$(($$(date +%s) - start)) s" | tee -a $(BUILD)/$(1)/logs/times.txt; \
 	tail -1 $(BUILD)/signoff/$(1).log; exit $$status

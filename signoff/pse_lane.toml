@@ -1,7 +1,8 @@
 include = "signoff/pse_lane.limits.toml"
 design = "designs/pse_lane.json"
 
-# Every path the flow writes for this level
+# Every path the flow writes for this level. make hands its BUILD folder over
+# by -D out=..., and a run by hand reads build/.
 [vars]
 out = "build/pse_lane"
 

@@ -2,7 +2,8 @@ include = "signoff/pse_top.limits.toml"
 design = "design.json"
 patience = 2                       # flat, the top holds about 115,000 cells and four lanes
 
-# Every path the flow writes for this level and for the lane
+# Every path the flow writes for this level and for the lane. make hands its
+# BUILD folders over by -D out=... -D lane=..., and a run by hand reads build/.
 [vars]
 out = "build/pse_top"
 lane = "build/pse_lane"

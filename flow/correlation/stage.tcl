@@ -11,6 +11,23 @@ file mkdir $out
 set flow(corners) [list $corner]
 load_stage $stage
 
+# PARASITICS
+# The flow's own estimate of wires at each stage (set_estimate_rc), and the
+# estimates are the same at every corner, so the slow run writes them. They
+# come before the constraints, because the port budgets count from the
+# register nearest the mean clock arrival, which the wires decide.
+set_estimate_rc
+set_routing_layers -signal $flow(signal_layers) -clock $flow(clock_layers)
+if {$parasitics in {placement global_routing}} {
+  if {$corner eq "SS"} {
+    estimate_parasitics -$parasitics -spef_file $out/estimate.spef
+  } else {
+    estimate_parasitics -$parasitics
+  }
+} else {
+  read_spef $parasitics
+}
+
 # CONSTRAINTS
 # Sign-off's reading of the functional mode at every stage, so that only the
 # wires and the netlist of the stage differ. Clocks are ideal before the tree.
@@ -24,21 +41,7 @@ read_sdc $flow_root/constraints/$level/func.sdc
 if {$tree_built} {
   set_propagated_clock [all_clocks]
 }
-source $platform/setRC.tcl
-set_routing_layers -signal $flow(signal_layers) -clock $flow(clock_layers)
 run_hook after_constraints
-
-# PARASITICS
-# The estimates are the same at every corner, so the slow run writes them.
-if {$parasitics in {placement global_routing}} {
-  if {$corner eq "SS"} {
-    estimate_parasitics -$parasitics -spef_file $out/estimate.spef
-  } else {
-    estimate_parasitics -$parasitics
-  }
-} else {
-  read_spef $parasitics
-}
 
 proc ps {value} {
   if {$value eq "" || $value eq "INF" || abs($value) > 1e30} {

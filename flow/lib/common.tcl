@@ -111,7 +111,10 @@ proc corner_modes {} {
                 && ![info exists ::env(TIMING_VIEW)]}]
 }
 
-# The level's budgets.tcl reads the corner of the mode from $corner
+# The level's budgets.tcl reads the corner of the mode from $corner. A report
+# in sign-off's reading leaves them out.
+set flow(lane_budgets) 1
+
 proc read_constraints {} {
   global platform flow level_dir flow_root
   set modes [corner_modes]
@@ -120,7 +123,7 @@ proc read_constraints {} {
       set_mode $corner
     }
     read_sdc $flow(sdc)
-    if {[file exists $level_dir/budgets.tcl] && ![info exists ::env(TIMING_VIEW)]} {
+    if {[file exists $level_dir/budgets.tcl] && ![info exists ::env(TIMING_VIEW)] && $flow(lane_budgets)} {
       source $level_dir/budgets.tcl
     }
     if {$modes && [info exists ::clock_tree_built]} {
@@ -130,9 +133,66 @@ proc read_constraints {} {
       break
     }
   }
-  source $platform/setRC.tcl
+  set_estimate_rc
   set_dont_use $flow(dont_use)
   run_hook after_constraints
+}
+
+# The kit's RC settings as a list of {kind name resistance capacitance}, kind
+# being layer, via, signal or clock, in the timer's units (kilohm and pF per um)
+proc kit_rc_settings {} {
+  global platform
+  set channel [open $platform/setRC.tcl]
+  set lines [split [read $channel] \n]
+  close $channel
+  set settings {}
+  foreach line $lines {
+    set words [regexp -all -inline {\S+} [regsub {#.*} $line {}]]
+    if {[lindex $words 0] ni {set_layer_rc set_wire_rc}} {
+      continue
+    }
+    set kind [lindex $words 1]
+    set name ""
+    if {$kind in {-layer -via}} {
+      set name [lindex $words 2]
+    }
+    set values [dict create -resistance 0 -capacitance 0]
+    foreach option {-resistance -capacitance} {
+      set at [lsearch -exact $words $option]
+      if {$at >= 0} {
+        dict set values $option [lindex $words $at+1]
+      }
+    }
+    lappend settings [list [string range $kind 1 end] $name [dict get $values -resistance] [dict get $values -capacitance]]
+  }
+  return $settings
+}
+
+# ESTIMATED WIRES
+# The kit's values, each scaled by the ratio of the extractor's parasitics to
+# that estimate's, measured net by net on the routed layouts (the level's
+# flow(estimate_scale)). Layer values serve the global-route estimate, wire
+# values the placement estimate.
+proc set_estimate_rc {} {
+  global flow
+  foreach setting [kit_rc_settings] {
+    lassign $setting kind name resistance capacitance
+    switch $kind {
+      layer {
+        lassign [dict get $flow(estimate_scale) route] r_scale c_scale
+        set_layer_rc -layer $name -resistance [expr {$resistance * $r_scale}] \
+          -capacitance [expr {max($capacitance * $c_scale, 1e-10)}]
+      }
+      via {
+        set_layer_rc -via $name -resistance $resistance
+      }
+      signal -
+      clock {
+        lassign [dict get $flow(estimate_scale) $kind] r_scale c_scale
+        set_wire_rc -$kind -resistance [expr {$resistance * $r_scale}] -capacitance [expr {$capacitance * $c_scale}]
+      }
+    }
+  }
 }
 
 proc save_stage {stage args} {

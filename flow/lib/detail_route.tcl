@@ -21,4 +21,4 @@ puts "antenna violations $antenna_count"
 # The tool's own repair on extracted parasitics runs here where the hook gives one.
 run_hook after_detail_route
 
-save_stage 9_route
+save_stage 9_route def

@@ -14,6 +14,12 @@ run_hook before_global_route
 # The route must end without overflow: global_route stops with an error otherwise.
 global_route -congestion_report_file $report_dir/8_groute_congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# Port budgets count from the register nearest the mean clock arrival, so the
+# constraints are read again on the routed estimate, as sign-off reads them
+# on its extraction
+read_constraints
+set_propagated_clock [all_clocks]
 report_stage 8_groute_before_repair
 
 # REPAIR ON GLOBAL ROUTES

@@ -27,6 +27,16 @@ set flow(clock_layers) M4-M6
 set flow(pin_layers) {M5 M3}
 set flow(route_adjustment) 0.25         ;# share of each layer's tracks held back at global route
 
+# ESTIMATES
+# Resistance and capacitance factors on the kit's values, from the ratio of
+# the extractor's parasitics to each estimate's on the routed layouts. The
+# placement factors are the lane's for signal nets, because repair splits the
+# top's nets after placement, and both levels' for clock nets.
+set flow(estimate_scale) [dict create \
+  route  {0.940 0.865} \
+  signal {1.148 0.873} \
+  clock  {1.42 0.81}]
+
 # PLACEMENT
 set flow(place_density) 0.62
 
@@ -35,7 +45,10 @@ set flow(scan_chains) 4
 set flow(scan_not_last) {}
 set flow(scan_enable_buffer) BUFx4f_ASAP7_75t_L
 set flow(port_buffer) BUFx4f_ASAP7_75t_L
-set flow(setup_margin) 0
+# Setup slack in ps that every repair keeps at the slow corner. The flow now
+# times as sign-off does, so this is the slack in hand at sign-off, where
+# release 1.0 had 63.5 ps and later releases keep within 5 ps of it.
+set flow(setup_margin) 60
 set flow(hold_margin) 10                 ;# ps kept over hold at the fast corner
 set flow(macro_orients) {R0 MY}
 
