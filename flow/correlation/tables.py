@@ -234,6 +234,12 @@ def main():
             ("global-route estimate 8_groute", work / "stage" / f"{level}_8_groute_SS" / "estimate.spef", "SS"),
         ]
         for source_name, path, corner in flow_files:
+            # The view runs copy final.spef under each corner's name, and are
+            # built by the hand-off, not by make signoff
+            if "_SS.spef" in source_name or "_FF.spef" in source_name:
+                if not path.exists():
+                    print(f"not compared: {path} is not built")
+                    continue
             flow = read_spef(path)
             for row in compare(flow, signoff[corner], clock_nets):
                 parasitic_rows.append([
