@@ -291,9 +291,9 @@ top's side exceeds the budget. The table is written by ``make
 handoff-flat`` and copied here as written.
 
 .. Written by checks/flat_timing.tcl (make handoff-flat) from the flat runs
-   func_SS of 661756c and func_FF of 661756c, on the layout of
-   pse_lane build/pse_lane/final.v of 2026-12-24 18:32:50
-   pse_top build/pse_top/final.v of 2026-12-24 18:37:09
+   func_SS of 25d9447 and func_FF of 25d9447, on the layout of
+   pse_lane build/pse_lane/final.v of 2026-12-25 00:58:17
+   pse_top build/pse_top/final.v of 2026-12-25 01:03:07
 
 .. list-table::
    :header-rows: 1
@@ -308,79 +308,80 @@ handoff-flat`` and copied here as written.
      - Run
    * - ``fill_*``
      - 600 / 0 in
-     - +205.5 / +43.4
-     - +279.6 / +35.9
-     - +270.4 / +32.5
-     - +250.3 / +44.5
-     - ``func_SS`` of 661756c, ``func_FF`` of 661756c
+     - +275.3 / +48.1
+     - +362.2 / +42.3
+     - +276.2 / +42.9
+     - +190.2 / +48.4
+     - ``func_SS`` of 25d9447, ``func_FF`` of 25d9447
    * - ``cfg_*``
      - 600 / 0 in
-     - +280.6 / +44.8
-     - +268.3 / +35.2
-     - +279.5 / +33.3
-     - +258.8 / +49.8
-     - ``func_SS`` of 661756c, ``func_FF`` of 661756c
+     - +286.1 / +58.1
+     - +453.6 / +47.4
+     - +376.9 / +46.8
+     - +375.7 / +49.0
+     - ``func_SS`` of 25d9447, ``func_FF`` of 25d9447
    * - ``rec_credit``
      - 600 / 0 in
-     - +227.5 / +148.3
-     - +457.4 / +54.6
-     - +431.1 / +59.9
-     - +331.5 / +101.4
-     - ``func_SS`` of 661756c, ``func_FF`` of 661756c
+     - +273.1 / +128.6
+     - +364.6 / +92.2
+     - +409.2 / +74.3
+     - +352.4 / +93.4
+     - ``func_SS`` of 25d9447, ``func_FF`` of 25d9447
    * - ``rst_n``
      - 300 / 0 in
-     - +128.7 / +61.6
-     - +85.9 / +77.8
-     - +82.5 / +78.3
-     - +135.6 / +57.0
-     - ``func_SS`` of 661756c, ``func_FF`` of 661756c
+     - +159.3 / +47.6
+     - +163.6 / +52.6
+     - +133.7 / +60.4
+     - +136.8 / +59.4
+     - ``func_SS`` of 25d9447, ``func_FF`` of 25d9447
    * - ``scan_en``, ``test_mode``, ``scan_in``
      - 550 / 0 in
-     - +218.4 / +84.3
-     - +254.3 / +70.1
-     - +279.1 / +69.8
-     - +224.2 / +82.9
-     - ``func_SS`` of 661756c, ``func_FF`` of 661756c
+     - +243.1 / +85.7
+     - +250.1 / +58.1
+     - +290.7 / +65.5
+     - +218.6 / +91.6
+     - ``func_SS`` of 25d9447, ``func_FF`` of 25d9447
    * - ``rec_valid``
      - 600 / 0 out
-     - +170.8 / +137.9
-     - +147.8 / +106.6
-     - +144.3 / +77.5
-     - +155.2 / +102.4
-     - ``func_SS`` of 661756c, ``func_FF`` of 661756c
+     - +219.0 / +126.9
+     - +144.5 / +120.1
+     - +141.8 / +80.0
+     - +183.0 / +109.9
+     - ``func_SS`` of 25d9447, ``func_FF`` of 25d9447
    * - ``rec_data``
      - 600 / 0 out
-     - +122.5 / +113.3
-     - +284.8 / +69.4
-     - +401.0 / +65.0
-     - +280.6 / +81.1
-     - ``func_SS`` of 661756c, ``func_FF`` of 661756c
+     - +177.0 / +114.2
+     - +286.2 / +87.7
+     - +303.4 / +77.9
+     - +304.0 / +77.5
+     - ``func_SS`` of 25d9447, ``func_FF`` of 25d9447
    * - ``slot_*``
      - 600 / 0 out
-     - +422.0 / +74.3
-     - +469.2 / +60.5
-     - +437.8 / +62.6
-     - +282.8 / +125.8
-     - ``func_SS`` of 661756c, ``func_FF`` of 661756c
+     - +386.8 / +100.5
+     - +418.5 / +77.8
+     - +355.3 / +77.2
+     - +280.0 / +133.0
+     - ``func_SS`` of 25d9447, ``func_FF`` of 25d9447
    * - ``evt_*``
      - 600 / 0 out
-     - +118.0 / +171.8
-     - +126.7 / +85.0
-     - +285.8 / +56.2
-     - +135.7 / +125.8
-     - ``func_SS`` of 661756c, ``func_FF`` of 661756c
+     - +161.4 / +128.4
+     - +131.6 / +101.1
+     - +288.9 / +64.7
+     - +154.6 / +112.1
+     - ``func_SS`` of 25d9447, ``func_FF`` of 25d9447
    * - ``scan_out``
      - 600 / 0 out
-     - +440.6 / +48.8
-     - +367.3 / +46.9
-     - +472.7 / +47.0
-     - +445.9 / +47.8
-     - ``func_SS`` of 661756c, ``func_FF`` of 661756c
+     - +394.8 / +72.3
+     - +412.6 / +70.9
+     - +444.7 / +60.5
+     - +453.3 / +67.3
+     - ``func_SS`` of 25d9447, ``func_FF`` of 25d9447
 
-On the layout of release 1.0 every port keeps its budget in every copy.
-The least setup margin is +82.5 ps (``rst_n`` in ``u_lane2``) and the least
-hold margin +32.5 ps (``fill_data[192]`` in ``u_lane2``), both from the
-flat runs of the release run (runs/release-1.0.rst). The station inputs
+On the layout of 25d9447 every port keeps its budget in every copy. The
+least setup margin is +131.6 ps (``evt_skip`` in ``u_lane1``) and the least
+hold margin +42.3 ps (``fill_data[72]`` in ``u_lane1``), both from the flat
+runs of the record run (runs/release-1.1.rst). On release 1.0 they were
++82.5 ps and +32.5 ps. The station inputs
 hold least at FF because each station register stands right under its
 lane's pins.
 

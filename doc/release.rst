@@ -1,5 +1,102 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 is being prepared. Its flow times the layout as sign-off does:
+the flow's extraction equals sign-off's, its timer reads sign-off's worst
+slack within 0.5 ps at both levels, its estimates are scaled to that
+extraction, and a repair stage works on the routed and extracted layout
+(runs/flow-timing-correction.rst). The RTL, the outline, the pin order and
+the constraints are those of release 1.0. The layouts are new, because every
+repair now aims at what sign-off sees and keeps a stated setup margin.
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of 25d9447 gave
+SIGNOFF PASS at both levels with every own check passing
+(runs/release-1.1.rst). The release run with ``--release``, ``make handoff``
+on the release commit and the review runs with ``--seed 3`` have not run,
+so 1.1 is not released yet.
+
+.. list-table:: 1.0 against 1.1 (the record run of 25d9447)
+   :header-rows: 1
+   :widths: 34 16 16 16 16
+
+   * - Figure
+     - Lane 1.0
+     - Lane 1.1
+     - Top 1.0
+     - Top 1.1
+   * - Setup, SS
+     - +63.5 ps
+     - +105.4 ps
+     - +49.2 ps
+     - +100.2 ps
+   * - Hold, FF
+     - +9.2 ps
+     - +10.3 ps
+     - +3.1 ps
+     - +9.8 ps
+   * - Placed cells
+     - 27,177
+     - 27,163
+     - 34,205
+     - 34,960
+   * - Hold buffers
+     - 1,839
+     - 1,658
+     - 4,646
+     - 5,024
+   * - Cell area
+     - 4,765.9 um2
+     - 4,771.3 um2
+     - 4,830.7 um2
+     - 4,955.2 um2
+   * - Workload power, TT (estimate)
+     - 34.53 mW
+     - 34.66 mW
+     - 202.85 mW
+     - 203.26 mW
+
+Flat timing of both levels gives +103.0 ps setup at SS and +10.35 ps hold
+at FF (1.0: +42.3 ps and +9.1 ps). Skew across the hierarchy is 29.2 ps at
+SS and 24.7 ps at FF (1.0: 42.2 ps and 32.8 ps). Every lane port keeps its
+budget in all four copies, with at least +131.6 ps of setup and +42.3 ps of
+hold margin (1.0: +82.5 ps and +32.5 ps).
+
+What changed from 1.0, and why:
+
+- The flow extracts with OpenROAD's extractor, which sign-off runs. The
+  layout tool's own extractor held 8 to 14% more capacitance.
+- The layout tool times inputs of one gate that carry one signal one by
+  one, as sign-off's timer does.
+- Routed wires are timed with the parasitics read before the constraints,
+  because the port budgets count from the register nearest the mean clock
+  arrival.
+- The placement and global-route estimates are scaled by the measured
+  ratios to the extraction.
+- A repair stage after detailed routing repairs hold at FF where the 10 ps
+  margin is missed, then setup at SS, and routes only what changed. Release
+  1.0's top ended at +3.1 ps of hold.
+- The repairs keep 60 ps (lane) and 47 ps (top) of setup slack. With an
+  exact timer, a margin of 0 had left the top at +1.5 ps.
+- The views, the flat timing and the hand-off read the flow's extraction,
+  so the handed SPEF and the handed views agree, and ``make handoff`` needs
+  no sign-off run.
+- The bench holds each lane to the page time that the cursor schedule
+  allows (doc/spec.rst), which takes the lane's review draw with ``--seed
+  2`` to 26 of 30 mutants.
+
+Open in 1.1:
+
+- The release run, ``make handoff`` on the release commit, and the review
+  runs with ``--seed 3``.
+- ``make view-flat`` fails on 7 of 80 lane port groups, 2.0 to 2.6 ps apart
+  (runs/release-1.1.rst).
+- The top's cell area rose by 2.6%, half of it hold buffers.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of ``pse_top`` is commit 661756c. It holds the RTL frozen at
 b18244b, the outline and south-edge pin order recorded at freeze, and the
@@ -12,7 +109,7 @@ handoff`` on a clean checkout of 661756c with an empty build folder. The
 figures below come from that run (runs/release-1.0.rst).
 
 Hand-off files
---------------
+~~~~~~~~~~~~~~
 
 ``make handoff`` writes every file into ``build/handoff/``. The integration
 notes (Hand-off files) say what each holds and how it is read.
@@ -44,7 +141,7 @@ notes (Hand-off files) say what each holds and how it is read.
        the hierarchy and the lane budget margins of all four copies
 
 Figures
--------
+~~~~~~~
 
 Both levels gave SIGNOFF PASS under the release bars, with nothing open,
 and every check of the project's own passed.
@@ -91,7 +188,7 @@ hand-off SDC times its level to sign-off's worst setup and hold slack
 within 0.001 ps.
 
 Known weak points
------------------
+~~~~~~~~~~~~~~~~~
 
 - The top's worst hold at FF is +3.1 ps, from the page data input
   ``pg_data[227]`` to ``u_ingest.word_data_q[227]``. That register's clock
@@ -119,7 +216,7 @@ Known weak points
   budgets were timed per corner, and within the 100 ps allowed.
 
 Sampled or not run
-------------------
+~~~~~~~~~~~~~~~~~~
 
 - DRC runs on windows that sign-off draws: 36 of the lane's 140 and 250 of
   the top's 1,247 in the release run, and as many others in each review run

@@ -32,3 +32,9 @@ date,commit,level,stage reached,WNS,TNS,worst hold,overflow,DRC count,cell area,
 2026-12-24 18:28,661756c layout (working checkout),pse_lane,review FAIL (--release --seed 2),+63.5 ps,0,+9.2 ps (FF),,0 (15820 stock markers; 36 other windows),4766 um2,only mutants failed: 25 of 30 (bar 26) and 18 of 20; see release-1.0.rst and mutant-survivors.rst
 2026-12-24 21:21,661756c (clean checkout),pse_top,review PASS (--release --seed 2),+49.2 ps,0,+3.1 ps (FF),,0 (123673 stock markers; 250 other windows),4831 um2 own cells,mutants 28 of 30 and 18 of 20; see release-1.0.rst
 2026-12-24 21:21,661756c (clean checkout),both,make handoff exit 0,,,,,,,38 min; every hand-off SDC gives sign-off's worst slack within 0.001 ps; see release-1.0.rst
+2026-12-24 23:45,c57da6e + flow (extraction by OpenROAD; routed repair padding every end under 10 ps),pse_lane,sign-off slack and electrical only,+63.5 ps,0,+11.8 ps (FF),,,,routed repair added 562 hold buffers for 2 ends under the margin; see flow-timing-correction.rst
+2026-12-24 23:59,c57da6e + flow (same),pse_top,sign-off slack and electrical only,+59.7 ps,0,+13.4 ps (FF),,,,routed repair added 3242 hold buffers for 1 end under the margin; repair of missed ends only followed
+2026-12-25 00:05,c57da6e + flow (estimates scaled; missed ends only),pse_lane,sign-off slack and electrical only,+60.8 ps,0,+10.6 ps (FF),,,,flow read +56.0 ps: the layout tool timed joint inputs together; see flow-timing-correction.rst
+2026-12-25 00:20,c57da6e + flow (joint inputs timed one by one; setup margin 0),both,final (flow report only),+45.0 ps lane / +1.5 ps top,0,+10.2 ps / +10.2 ps,,0,,exact timing left the top at res_valid +1.5 ps; setup margins of 60 and 47 ps followed
+2026-12-25 00:44,c57da6e + flow (setup margins 60 and 47 ps),both,sign-off slack and electrical only,+105.4 ps lane / +100.2 ps top,0,+10.3 ps / +9.8 ps,,0,4771 um2 / 4955 um2,flow report +105.4 / +100.4 ps; the same layout as 25d9447
+2026-12-25 02:36,25d9447 (clean checkout),both,make signoff --record exit 0 (SIGNOFF PASS both),+105.4 ps lane / +100.2 ps top / +103.0 ps flat,0,+10.3 ps / +9.8 ps / +10.35 ps flat,,0 (16499 and 130726 stock markers),4771 um2 / 4955 um2 own cells,99 min; skew 29.2 ps; see release-1.1.rst

@@ -1,0 +1,185 @@
+Release 1.1 runs
+================
+
+Release 1.1 carries the flow whose timing predicts sign-off's
+(runs/flow-timing-correction.rst). The RTL, the outline, the pin order and
+the constraints are those of release 1.0. The layouts changed: every repair
+now aims at what sign-off sees, with stated setup margins, and a repair
+stage works on the routed and extracted layout.
+
+Record run
+----------
+
+We cloned 25d9447 into an empty folder with an empty build folder and ran
+``make signoff SIGNOFF_FLAGS=--record``. It built both levels from the RTL
+to GDS and ran the sign-off command on each and then the project's own
+checks. The final DEFs (lane ``ba1584c8bf2e``, top ``7c7908f7a94b``, MD5)
+equal the working build's to the byte, built at other times.
+
+Both levels gave SIGNOFF PASS (lane 28 checks passed, top 29, none
+failed or open), and ``record`` wrote 13 and 14 figures to runs/signoff.csv.
+The project's own checks passed in the same run, and ``make`` exited 0
+after 99 minutes (lane sign-off 24.8 min, top 42.2 min, on eight cores).
+Excerpts are in ``runs/signoff/pse_lane-1.1-record.txt`` and
+``runs/signoff/pse_top-1.1-record.txt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 16 16
+
+   * - Figure
+     - Lane 1.0
+     - Lane 1.1
+     - Top 1.0
+     - Top 1.1
+   * - Setup, SS, worst mode
+     - +63.5 ps
+     - +105.4 ps
+     - +49.2 ps
+     - +100.2 ps
+   * - Hold, FF, worst mode
+     - +9.2 ps
+     - +10.3 ps
+     - +3.1 ps
+     - +9.8 ps
+   * - Placed cells
+     - 27,177
+     - 27,163
+     - 34,205
+     - 34,960
+   * - Hold buffers
+     - 1,839
+     - 1,658
+     - 4,646
+     - 5,024
+   * - Cell area
+     - 4,765.9 um2
+     - 4,771.3 um2
+     - 4,830.7 um2
+     - 4,955.2 um2
+   * - Workload power, TT (estimate)
+     - 34.53 mW
+     - 34.66 mW
+     - 202.85 mW
+     - 203.26 mW
+   * - Static IR drop, worse rail (estimate)
+     - 0.33%
+     - 0.33%
+     - 0.96%
+     - 0.97%
+   * - drc windows, judged markers
+     - 36 of 140, 0
+     - 36 of 140, 0
+     - 250 of 1,247, 0
+     - 250 of 1,247, 0
+   * - Mutants, all and control
+     - 29 of 30, 17 of 20
+     - 30 of 30, 17 of 20
+     - 28 of 30, 17 of 20
+     - 28 of 30, 17 of 20
+
+.. list-table:: Flat timing of both levels, and skew
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Run
+     - 1.0
+     - 1.1
+   * - ``func`` SS, WNS
+     - +42.27 ps
+     - +103.04 ps
+   * - ``func`` FF, worst hold
+     - +9.12 ps
+     - +10.35 ps
+   * - ``shift`` SS, WNS
+     - +3458.07 ps
+     - +3637.44 ps
+   * - ``shift`` FF, worst hold
+     - +9.12 ps
+     - +10.35 ps
+   * - Lane budgets, least margin, setup / hold
+     - +82.5 / +32.5 ps
+     - +131.6 / +42.3 ps
+   * - Skew across the hierarchy, SS / FF
+     - 42.2 / 32.8 ps
+     - 29.2 / 24.7 ps
+
+Every lane port keeps its budget in all four copies (Timing constraints,
+Margins in the four copies). The worst hold at sign-off is in ``shift`` at
+FF at the top (+9.77 ps), and in ``func`` it is +9.96 ps. The repair stage
+met the 8 ps floor that this release aims at by 1.8 ps, and setup is 42 to
+51 ps above release 1.0's.
+
+A dry run of ``make handoff`` on the same layout in a working build wrote
+every hand-off file, and each standalone SDC gave sign-off's worst setup and
+hold slack within 0.001 ps (lane ``func`` SS +105.407 ps, top ``func`` SS
++100.168 ps, top ``shift`` FF hold +9.765 ps).
+
+Views against the flat run
+--------------------------
+
+``make view-flat`` compares, at every lane port group of every copy, the
+top timed with the lane's view against the flat run on the lane's SPEF
+(doc/flat_timing.rst). On 1.0 the views came from the layout tool's
+extraction and the handed SPEF from sign-off's, and 37 of the 80 groups
+were more than 2 ps apart (up to 7.5 ps). On the 1.1 layout, with one
+extraction for both, 73 of the 80 agree within 2 ps:
+
+.. list-table:: Flat minus view, in ps, over four copies and ten groups
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Corner
+     - Inputs
+     - Outputs
+     - Over 2 ps
+   * - SS, setup
+     - -1.3 to +0.8 (``scan_in`` +0.8 to +0.9)
+     - +1.2 to +2.2
+     - 3 (``rec_data`` and ``scan_out`` of ``u_lane1``, ``evt_*`` of
+       ``u_lane3``, 2.0 to 2.2)
+   * - FF, hold
+     - +0.4 to +0.6 (``scan_in`` +2.4 to +2.6)
+     - -0.6 to -0.2
+     - 4 (``scan_in`` of every copy)
+
+The check fails on these seven, and they stay a listed miss with two
+causes:
+
+- At SS the top's clock buffer that drives a lane's ``clk`` pin sees the
+  view's pin capacitance as one lump, where the flat run sees the lane's
+  clock net with its resistance. The view's lane clock arrives later, so
+  its outputs read about 1.4 ps late and its inputs about 1 ps early. The
+  view is pessimistic at the outputs, by up to 2.2 ps.
+- The ``scan_in`` paths start at top ports, whose budgets count from the
+  register nearest the mean clock arrival. The view run chooses it among
+  the top's registers and the flat run among both levels' registers, so
+  the two runs count these paths from different clock edges.
+
+Loose ends of release 1.0
+-------------------------
+
+- ``views.hash`` and ``checks.hash`` now list the level's ``setup.tcl``.
+  A comment line added to ``flow/pse_lane/setup.tcl`` reran every lane
+  stage and the three view runs, and removing it gave the same final DEF
+  again.
+- The sign-off configurations name each level's build folder as a
+  variable, which ``make`` sets from ``BUILD``: ``make -n signoff-pse_top
+  BUILD=/tmp/otherbuild`` runs ``signoff run signoff/pse_top.toml -D
+  out=/tmp/otherbuild/pse_top -D lane=/tmp/otherbuild/pse_lane``, and
+  ``make function`` and ``make early`` do the same.
+- The lane's LEF rule has an empty recipe. The SS view run writes the LEF
+  beside its view, and the empty recipe keeps make from searching its
+  built-in rules for another way to make it.
+- The equivalence run took 10 to 13 s alone and at most 26 s beside a full
+  load of every core. Its wall limit is now 900 s
+  (runs/equivalence-wall-time.rst).
+- The hand-off takes the flow's SPEF, which equals sign-off's, so ``make
+  handoff`` no longer needs a sign-off run and no stage reads one.
+
+Still to run
+------------
+
+- ``make signoff SIGNOFF_FLAGS=--release`` and ``make handoff`` on a clean
+  checkout of the release commit.
+- A review run of each level with ``--release --seed 3``.
