@@ -182,8 +182,17 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corn
   $(eval $(call handoff_sdc,$(level),$(mode),$(corner))) \
   $(eval $(call handoff_timing,$(level),$(mode),$(corner))))))
 
-# The flat timing reports and the top's pin order come from checks/flat.mk
-handoff: $(HANDOFF_FILES) $(HANDOFF_REPORTS) handoff-flat handoff-pins
+# The flat timing reports and the top's pin order come from checks/flat.mk.
+# The flat runs choose routed or placed inputs from the files that exist when
+# make reads its makefiles, so the layouts and views are built first and the
+# hand-off's files by a second make.
+HANDOFF_LAYOUTS := gds-pse_lane gds-pse_top lane-views $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS)/pse_top_$(corner).lib)
+
+handoff:
+	$(MAKE) $(HANDOFF_LAYOUTS)
+	$(MAKE) handoff-files
+
+handoff-files: $(HANDOFF_FILES) $(HANDOFF_REPORTS) handoff-flat handoff-pins
 	@cd $(HANDOFF) && ls -l $(notdir $(HANDOFF_FILES)) pse_top_pins.txt
 	@for report in $(HANDOFF_REPORTS); do \
 	  printf '%-22s %s\n' $$(basename $$report .rpt) "$$(sed -n '4,6p' $$report | tr '\n' ' ')"; done
@@ -195,4 +204,4 @@ handoff-timing: $(HANDOFF_REPORTS)
 # PROTOCOL MODELS (outside CI)
 models: model
 
-.PHONY: test function early check-placed models signoff handoff
+.PHONY: test function early check-placed models signoff handoff handoff-files
