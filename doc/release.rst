@@ -4,19 +4,23 @@ Releases
 Release 1.1
 -----------
 
-Release 1.1 is being prepared. Its flow times the layout as sign-off does:
-the flow's extraction equals sign-off's, its timer reads sign-off's worst
-slack within 0.5 ps at both levels, its estimates are scaled to that
-extraction, and a repair stage works on the routed and extracted layout
-(runs/flow-timing-correction.rst). The RTL, the outline, the pin order and
-the constraints are those of release 1.0. The layouts are new, because every
-repair now aims at what sign-off sees and keeps a stated setup margin.
+Release 1.1 of ``pse_top`` is commit b91d2fe. Its flow times the layout as
+sign-off does: the flow's extraction equals sign-off's, its timer reads
+sign-off's worst slack within 0.5 ps at both levels, its estimates are
+scaled to that extraction, and a repair stage works on the routed and
+extracted layout (runs/flow-timing-correction.rst). The RTL, the outline,
+the pin order and the constraints are those of release 1.0. The layouts are
+new, because every repair now aims at what sign-off sees and keeps a stated
+setup margin.
 
-``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of 25d9447 gave
-SIGNOFF PASS at both levels with every own check passing
-(runs/release-1.1.rst). The release run with ``--release``, ``make handoff``
-on the release commit and the review runs with ``--seed 3`` have not run,
-so 1.1 is not released yet.
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of 25d9447
+wrote the record, and ``make signoff SIGNOFF_FLAGS=--release`` on a clean
+checkout of b91d2fe rebuilt the same layouts byte for byte and gave SIGNOFF
+PASS at both levels with nothing open and every own check passing. ``make
+handoff`` on another clean checkout of b91d2fe wrote every hand-off file
+(runs/release-1.1.rst). The hand-off files are those of release 1.0 below,
+except that the SPEF is the flow's extraction, which equals sign-off's. The
+review runs with ``--seed 3`` have not run.
 
 .. list-table:: 1.0 against 1.1 (the record run of 25d9447)
    :header-rows: 1
@@ -89,8 +93,7 @@ What changed from 1.0, and why:
 
 Open in 1.1:
 
-- The release run, ``make handoff`` on the release commit, and the review
-  runs with ``--seed 3``.
+- The review runs with ``--seed 3``.
 - ``make view-flat`` fails on 7 of 80 lane port groups, 2.0 to 2.6 ps apart
   (runs/release-1.1.rst).
 - The top's cell area rose by 2.6%, half of it hold buffers.

@@ -177,9 +177,48 @@ Loose ends of release 1.0
 - The hand-off takes the flow's SPEF, which equals sign-off's, so ``make
   handoff`` no longer needs a sign-off run and no stage reads one.
 
+Release run
+-----------
+
+Release 1.1 is commit b91d2fe, which holds 25d9447's flow and the record
+above; its only later change is the hand-off rule below. We cloned it twice
+into empty folders with empty build folders. One checkout ran ``make signoff
+SIGNOFF_FLAGS=--release``, the other ``make -j2 handoff HANDOFF_THREADS=4``,
+at the same time.
+
+Both levels gave SIGNOFF PASS under the release bars, with nothing open
+(lane 29 checks passed, top 30), and ``record`` passed at both levels (15
+and 16 figures within 2% of the recorded ones). The final DEFs are those of
+the record run to the byte. Sign-off took 20.2 minutes for the lane and 52.6
+for the top, beside the hand-off run. Excerpts are in
+``runs/signoff/pse_lane-1.1.txt`` and ``runs/signoff/pse_top-1.1.txt``.
+The project's own checks passed in the same run, each broken copy failing
+as it must, with the flat timing and skew figures of the record run, and
+``make`` exited 0 after 110 minutes.
+
+The first hand-off attempt, on 06cf672, stopped after the layouts: on a
+clean checkout the flat runs had been set up, when make read its files, for
+placed inputs that did not exist. ``make handoff`` now builds the layouts
+and views first and the hand-off's files in a second make, as ``make
+signoff`` does for its checks. The release run was stopped and both runs
+were started again on b91d2fe.
+
+``make handoff`` exited 0 after 58 minutes. Every hand-off file was
+written, and each of the 12 standalone SDC files times its level to the
+sign-off run's worst setup and hold slack within 0.001 ps:
+
+.. code-block:: text
+
+   pse_lane_func_SS       setup 105.407 hold 36.468 largest port difference 0.001 (cfg_addr[2])
+   pse_lane_func_FF       setup 268.452 hold 10.338 largest port difference 0.001 (cfg_addr[0])
+   pse_top_func_SS        setup 100.168 hold 32.179 largest port difference 0.001 (s_axi_araddr[9])
+   pse_top_func_FF        setup 269.193 hold 9.963 largest port difference 0.001 (s_axi_araddr[6])
+   pse_top_shift_FF       setup 3798.915 hold 9.765 largest port difference 0.001 (pg_data[0])
+
+``make view-flat`` in the hand-off's checkout gave the figures of the
+section above, and failed on the same seven groups.
+
 Still to run
 ------------
 
-- ``make signoff SIGNOFF_FLAGS=--release`` and ``make handoff`` on a clean
-  checkout of the release commit.
 - A review run of each level with ``--release --seed 3``.

@@ -38,3 +38,7 @@ date,commit,level,stage reached,WNS,TNS,worst hold,overflow,DRC count,cell area,
 2026-12-25 00:20,c57da6e + flow (joint inputs timed one by one; setup margin 0),both,final (flow report only),+45.0 ps lane / +1.5 ps top,0,+10.2 ps / +10.2 ps,,0,,exact timing left the top at res_valid +1.5 ps; setup margins of 60 and 47 ps followed
 2026-12-25 00:44,c57da6e + flow (setup margins 60 and 47 ps),both,sign-off slack and electrical only,+105.4 ps lane / +100.2 ps top,0,+10.3 ps / +9.8 ps,,0,4771 um2 / 4955 um2,flow report +105.4 / +100.4 ps; the same layout as 25d9447
 2026-12-25 02:36,25d9447 (clean checkout),both,make signoff --record exit 0 (SIGNOFF PASS both),+105.4 ps lane / +100.2 ps top / +103.0 ps flat,0,+10.3 ps / +9.8 ps / +10.35 ps flat,,0 (16499 and 130726 stock markers),4771 um2 / 4955 um2 own cells,99 min; skew 29.2 ps; see release-1.1.rst
+2026-12-25 02:45,06cf672 (clean checkout),both,make handoff stopped after the layouts,,,,,,,a clean checkout set the flat runs up for placed inputs; make handoff now builds the layouts first; see release-1.1.rst
+2026-12-25 03:44,b91d2fe (clean checkout),both,make handoff exit 0,,,,,,,58 min; every hand-off SDC gives sign-off's worst slack within 0.001 ps; see release-1.1.rst
+2026-12-25 03:54,b91d2fe (clean checkout),both,make view-flat FAIL,,,,,,,73 of 80 lane port groups within 2 ps; 3 SS outputs 2.0-2.2 ps and 4 FF scan_in groups 2.4-2.6 ps apart; see release-1.1.rst
+2026-12-25 04:36,b91d2fe (clean checkout),both,make signoff --release exit 0 (SIGNOFF PASS both),+105.4 ps lane / +100.2 ps top / +103.0 ps flat,0,+10.3 ps / +9.8 ps / +10.35 ps flat,,0 (16499 and 130726 stock markers),4771 um2 / 4955 um2 own cells,release 1.1; record compared 15 and 16 of 15 and 16; same final.def as 25d9447; 110 min beside the hand-off run; see release-1.1.rst

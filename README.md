@@ -9,20 +9,22 @@ commits them between pages. The block is built in ASAP7 for 1.0 GHz at the
 slow corner as a top level `pse_top` with four placed copies of the lane
 partition `pse_lane`: about 114,800 cells at synthesis and 22 SRAMs.
 
-![Routed top level with its four lanes, the layout of 25d9447, the M8 and M9 power mesh not drawn](runs/pse_top.png)
+![Routed top level with its four lanes, release 1.1 (the layout of 25d9447), the M8 and M9 power mesh not drawn](runs/pse_top.png)
 
-**Status: release 1.0 is commit 661756c, signed off. Release 1.1 is being
-prepared and is signed off at 25d9447 but not yet released.** In 1.1 the
-flow's timing predicts sign-off's: its extraction equals sign-off's, its
-timer reads sign-off's worst slack within 0.5 ps at both levels, and a
-repair stage works on the routed and extracted layout
-(runs/flow-timing-correction.rst). `make signoff SIGNOFF_FLAGS=--record` on
-a clean checkout of 25d9447 with an empty build folder rebuilt both levels
-from the RTL to GDS and gave SIGNOFF PASS for the lane and for the top, and
-every check of the project's own passed in the same run (runs/release-1.1.rst).
-The figures below come from that run unless their source says otherwise.
-The release run (`--release` and `make handoff` on the release commit) and
-the review runs with `--seed 3` have not run yet, so 1.1 is not released.
+**Status: release 1.1 is commit b91d2fe, signed off.** In 1.1 the flow's
+timing predicts sign-off's: its extraction equals sign-off's, its timer
+reads sign-off's worst slack within 0.5 ps at both levels, and a repair
+stage works on the routed and extracted layout
+(runs/flow-timing-correction.rst). `make signoff SIGNOFF_FLAGS=--release`
+on a clean checkout of b91d2fe rebuilt both levels from the RTL to GDS and
+gave SIGNOFF PASS for the lane and for the top under the release bars, with
+nothing open, and every check of the project's own passed in the same run.
+`make handoff` on another clean checkout of b91d2fe wrote every hand-off
+file, and the handed files time each level as sign-off did
+(runs/release-1.1.rst, doc/release.rst). The figures below come from the
+record run of 25d9447, whose layouts the release run rebuilt byte for byte,
+unless their source says otherwise. The review runs with `--seed 3` have not
+run yet. Release 1.0 (661756c) still builds from its own commit.
 
 ## Targets and results
 
@@ -84,8 +86,7 @@ Closed:
   level, mode and corner that gives sign-off's worst slack to 0.001 ps
   (runs/handoff-sdc.rst), the flat timing reports with the lane budget
   margins of all four copies (doc/constraints.rst), and the south-edge pin
-  order file. It ran on the 1.1 layout in a working build; it has not run
-  on the release commit.
+  order file.
 - The cursor count: 4 brings the block nearest its estimate
   (runs/cursor-sizing.rst).
 - The project's own checks: page path and merge, X after reset, scan shift
@@ -95,8 +96,7 @@ Closed:
 
 Open: `signoff/pending` is empty.
 
-- Release 1.1: the run with `--release`, `make handoff` on the release
-  commit, and a review run of each level with `--seed 3`.
+- Release 1.1's review run of each level with `--seed 3`.
 - The lane's timing view and the flat run on the lane's SPEF agree within
   2 ps at 73 of the 80 lane port groups. Three output groups at SS read up
   to 2.2 ps apart, where the view gives the lane's clock pin one lumped
