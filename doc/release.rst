@@ -20,7 +20,8 @@ PASS at both levels with nothing open and every own check passing. ``make
 handoff`` on another clean checkout of b91d2fe wrote every hand-off file
 (runs/release-1.1.rst). The hand-off files are those of release 1.0 below,
 except that the SPEF is the flow's extraction, which equals sign-off's. The
-review runs with ``--seed 3`` have not run.
+lane's review run with ``--seed 3`` passed (mutants 27 of 30 and 17 of 20);
+the top's has not run.
 
 .. list-table:: 1.0 against 1.1 (the record run of 25d9447)
    :header-rows: 1
@@ -93,7 +94,7 @@ What changed from 1.0, and why:
 
 Open in 1.1:
 
-- The review runs with ``--seed 3``.
+- The top's review run with ``--seed 3``.
 - ``make view-flat`` fails on 7 of 80 lane port groups, 2.0 to 2.6 ps apart
   (runs/release-1.1.rst).
 - The top's cell area rose by 2.6%, half of it hold buffers.

@@ -218,7 +218,13 @@ sign-off run's worst setup and hold slack within 0.001 ps:
 ``make view-flat`` in the hand-off's checkout gave the figures of the
 section above, and failed on the same seven groups.
 
-Still to run
-------------
+Review runs
+-----------
 
-- A review run of each level with ``--release --seed 3``.
+The lane's review run with ``--release --seed 3`` on the release checkout
+gave SIGNOFF PASS (29 checks passed, record 15 of 15), with drc on 36 other
+windows (no judged marker) and a new mutant draw: 27 of 30 over all modules
+and 17 of 20 in control logic, above the bars of 26 and 14
+(``runs/signoff/pse_lane-1.1-seed3.txt``). Its survivors (lane 1, 3 and 21
+over all modules, 90, 92 and 99 in control) have not been argued yet. The
+top's review run with ``--seed 3`` has not run.

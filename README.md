@@ -7,7 +7,7 @@ and returns a 128-bit record for each match and for each page end to host
 DMA. Software programs the schema and the predicate over AXI4-Lite and
 commits them between pages. The block is built in ASAP7 for 1.0 GHz at the
 slow corner as a top level `pse_top` with four placed copies of the lane
-partition `pse_lane`: about 114,800 cells at synthesis and 22 SRAMs.
+partition `pse_lane`: about 114,700 cells at synthesis and 22 SRAMs.
 
 ![Routed top level with its four lanes, release 1.1 (the layout of 25d9447), the M8 and M9 power mesh not drawn](runs/pse_top.png)
 
@@ -23,8 +23,9 @@ nothing open, and every check of the project's own passed in the same run.
 file, and the handed files time each level as sign-off did
 (runs/release-1.1.rst, doc/release.rst). The figures below come from the
 record run of 25d9447, whose layouts the release run rebuilt byte for byte,
-unless their source says otherwise. The review runs with `--seed 3` have not
-run yet. Release 1.0 (661756c) still builds from its own commit.
+unless their source says otherwise. The lane's review run with `--seed 3`
+passed; the top's has not run yet. Release 1.0 (661756c) still builds from
+its own commit.
 
 ## Targets and results
 
@@ -96,7 +97,9 @@ Closed:
 
 Open: `signoff/pending` is empty.
 
-- Release 1.1's review run of each level with `--seed 3`.
+- Release 1.1's review run of the top with `--seed 3`, and the arguments
+  for the lane's seed-3 survivors (27 of 30 and 17 of 20 caught, above the
+  bars).
 - The lane's timing view and the flat run on the lane's SPEF agree within
   2 ps at 73 of the 80 lane port groups. Three output groups at SS read up
   to 2.2 ps apart, where the view gives the lane's clock pin one lumped
