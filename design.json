@@ -71,7 +71,8 @@
       "+test=random +seed=8 +verilator+rand+reset+2",
       "+test=random +seed=9 +verilator+rand+reset+2",
       "+test=protocol +seed=10",
-      "+test=cursor_rate +seed=11"
+      "+test=cursor_rate +seed=11",
+      "+test=two_window +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

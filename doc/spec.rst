@@ -519,6 +519,44 @@ is granted in the cycle it is asked for.
 Each further step in the same window adds a cycle, and a read that waits for
 its grant adds the wait.
 
+A cursor keeps one window request open at a time, and it empties both window
+buffers when it takes a tuple, so no tuple finds a window of the tuple before.
+A tuple whose steps lie in two windows X and Y moves through the cursor as
+below when both reads are granted in the cycle they are asked for.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Cursor
+   * - 0
+     - Takes the tuple.
+   * - 1
+     - Holds the first step in its sequence register.
+   * - 2
+     - Looks the first step up, misses and reserves a buffer.
+   * - 3
+     - Asks for window X and is granted. Looks the second step up, which
+       misses and waits while the request is open.
+   * - 4
+     - Reserves the other buffer for the second step.
+   * - 5
+     - Asks for window Y and is granted.
+   * - 7
+     - Holds window X and moves the first step to its check.
+   * - 8
+     - Checks the first step.
+   * - 9
+     - Holds window Y and moves the second step to its check.
+   * - 10
+     - Checks the second step, which ends the walk.
+   * - 11
+     - Is idle and takes the next tuple.
+
+The bank arbiter's rotation runs from the walker through cursors 0 to 3 and
+back to the walker.
+
 Between pages the walker runs as below, counted from the cycle in which it
 hands out the last tuple of a page, when the next page is already filled.
 Line pointer ``n`` lies in window ``(n + 6) / 8`` of the page.
@@ -675,6 +713,63 @@ reads during the page. Line pointer 813 lies in window 102.
 The cursor rate run of the testbench sends such pages with the input full,
 so both slots of every lane stay full, and measures every lane from its
 page-end records. Each must be at most 2,075.5 cycles a page.
+
+Two-window page time
+~~~~~~~~~~~~~~~~~~~~
+
+A tuple whose fields lie in two windows costs a cursor two reads. With field A
+a 1-byte fixed field at offset 0 and field B a 1-byte fixed field at offset
+32, field B always lies past the 32-byte window that holds field A, and a
+tuple is well formed from 33 bytes. Only 110 such tuples fit side by side in a
+page. By the count below a lane would need at most 513.5 cycles for that page,
+about the 512 cycles in which the input brings it one, so its slots would not
+stay full. Line pointers may share tuple bytes, and the page for this figure
+starts each tuple one byte after the one before. It holds 808 tuples of 33
+bytes from byte 3,256, where the line-pointer array ends.
+
+Four cursors that take tuples in four consecutive cycles ask for their first
+windows in cycles 3 to 6 (two-window schedule above). Cursor 0 asks for its
+second window in cycle 5, together with cursor 2's first, and the rotation
+grants the first windows in turn and the four second windows in cycles 7 to
+10. Each second read waits two cycles, so a cursor takes 13 cycles a tuple.
+The cursors are idle again in four consecutive cycles and the order repeats,
+four tuples every 13 cycles. It is the slowest order the cursors can settle
+in, and the others take four tuples in 11 or 12 cycles. With both page slots
+kept full, a lane ends such a page at most every:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 76 24
+
+   * - Term
+     - Cycles
+   * - Cursors, 808 x 13 / 4
+     - 2,626
+   * - Fill of the slot that the previous page released, which holds every
+       read
+     - 128
+   * - Restart after the fill, with the walker and four cursors granted one
+       a cycle
+     - 4
+   * - Walker's turn from the last tuple of a page to the first of the next
+     - 10
+   * - Two-window page time
+     - 2,768
+   * - Line-pointer windows 1 to 101, one cycle each
+     - 101
+   * - Limit
+     - 2,869
+
+The fill, the restart and the turn are counted in full, as for one-window
+tuples. A line-pointer read delays the reads waiting behind it by at most a
+cycle, and it can move the cursors from one order into another. With cursors
+2, 3 and 0 in consecutive cycles and cursor 1 three cycles later, for example,
+each cursor loses one cycle to a wait and the four take four tuples every 12
+cycles. Line pointer 807 lies in window 101.
+
+The two-window rate run of the testbench sends such pages with the input
+full and measures every lane from its page-end records. Each must be at most
+2,869 cycles a page.
 
 Latency
 -------

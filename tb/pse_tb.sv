@@ -1226,6 +1226,7 @@ module pse_tb;
       "random":       test_random();
       "protocol":     test_protocol();
       "cursor_rate":  test_cursor_rate();
+      "two_window":   test_two_window();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     if (pages.num() != 0 || open_page != null) fail("pages without a page-end record at the end");

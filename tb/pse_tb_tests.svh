@@ -101,7 +101,39 @@ function automatic void cursor_rate_page(page_builder page, pse_random rng);
   page.finish();
 endfunction
 
-task automatic test_cursor_rate();
+// TWO-WINDOW RATE
+// Field A is the tuple's first byte and field B its byte 32, so every tuple needs two
+// windows. Only 110 tuples that long fit side by side, too few to keep a lane's slots full,
+// so here each tuple starts one byte after the one before and they share all but a byte.
+localparam real TWO_WINDOW_PAGE_LIMIT = 2869.0;   // 2768 and a cycle for each of 101 line-pointer windows
+localparam int  TWO_WINDOW_TUPLES = 808;
+localparam int  TWO_WINDOW_BYTES = 33;
+
+function automatic config_t two_window_config();
+  config_t cfg = empty_config();
+  cfg.prefix = TWO_WINDOW_BYTES;
+  cfg.field_a = field_descriptor(0, 1, 0, 0, 0, OP_EQ);
+  cfg.const_a = 64'h5a;
+  cfg.field_b = field_descriptor(0, 1, 0, 0, TWO_WINDOW_BYTES - 1, OP_LT);
+  cfg.const_b = 64'h80;
+  return cfg;
+endfunction
+
+// 808 tuples from byte 3,256, one in sixteen with field A a match
+function automatic void two_window_page(page_builder page, pse_random rng);
+  int first = PAGE_BYTES - TWO_WINDOW_BYTES - TWO_WINDOW_TUPLES + 1;
+  page.start(rng, 1);
+  for (int address = first; address < PAGE_BYTES; address++)
+    page.bytes[address] = rng.chance(1, 16) ? 8'h5a : 8'(rng.below(256));
+  for (int tuple = 0; tuple < TWO_WINDOW_TUPLES; tuple++)
+    page.add_pointer(first + tuple, TWO_WINDOW_BYTES, LP_NORMAL);
+  page.finish();
+endfunction
+
+// RATE PAGES
+// Pages of the kind chosen keep both slots of every lane full. Each lane is timed between
+// its page-end records until the input runs dry.
+task automatic check_cursor_pages(bit two_windows, real limit);
   localparam int RATE_PAGES = 32;
   bit [31:0] first_seq;
   longint dry_cycle;
@@ -109,12 +141,13 @@ task automatic test_cursor_rate();
   longint last_end [4];
   int ended [4] = '{0, 0, 0, 0};
 
-  configure(cursor_rate_config());
+  configure(two_windows ? two_window_config() : cursor_rate_config());
   dma_mode = DMA_READY;
   first_seq = next_seq;
   while (next_seq - first_seq < RATE_PAGES) begin
     if (pg_queue.size() < 2 * PAGE_WORDS) begin
-      cursor_rate_page(builder, rng);
+      if (two_windows) two_window_page(builder, rng);
+      else cursor_rate_page(builder, rng);
       queue_page();
     end else begin
       @(negedge clk);
@@ -138,9 +171,17 @@ task automatic test_cursor_rate();
     if (ended[lane] < 4) fail($sformatf("lane %0d ended %0d pages while the input was full", lane, ended[lane]));
     lane_cycles = real'(last_end[lane] - first_end[lane]) / real'(ended[lane] - 1);
     $display("lane %0d: %0d pages, %0.1f cycles a page", lane, ended[lane], lane_cycles);
-    if (lane_cycles > CURSOR_PAGE_LIMIT)
-      fail($sformatf("lane %0d took %0.1f cycles a page, more than %0.1f", lane, lane_cycles, CURSOR_PAGE_LIMIT));
+    if (lane_cycles > limit)
+      fail($sformatf("lane %0d took %0.1f cycles a page, more than %0.1f", lane, lane_cycles, limit));
   end
+endtask
+
+task automatic test_cursor_rate();
+  check_cursor_pages(0, CURSOR_PAGE_LIMIT);
+endtask
+
+task automatic test_two_window();
+  check_cursor_pages(1, TWO_WINDOW_PAGE_LIMIT);
 endtask
 
 // DMA BACK-PRESSURE
