@@ -468,3 +468,142 @@ requests meet. In the cursor rate run the readers meet at the end of each
 fill, where every order restarts the four cursors in four consecutive
 cycles, and the predicate evaluator takes the cursors' results in different
 cycles. The run passes with either change. The top's draws were not run again.
+
+Two-window page time
+--------------------
+
+The seed-3 review draw of the lane left two cursor mutants in control logic
+that change only the window buffers. Mutant 90 inverts the state test of one
+buffer in cursor 0's ``evictable``, so that buffer is never reserved and
+cursor 0 works with one window buffer. Mutant 92 inverts the condition under
+which cursor 3 updates ``recent_q``, and so changes which buffer a miss
+replaces, as seed-2 lane mutants 16 and 100 do. Every tuple of the cursor rate
+run needs one window, so none of them shows there.
+
+The specification now gives the schedule of a tuple whose steps lie in two
+windows (Lane memory and reads, Cursor schedule) and derives from it the page
+time of a lane whose cursors read two windows a tuple (Throughput, Two-window
+page time). Field A is byte 0 of the tuple and field B byte 32. Only 110 such
+tuples fit side by side, so the page for the figure holds 808 tuples of 33
+bytes, each starting one byte after the one before. In the slowest order the
+cursors can settle in, every second read waits two cycles and four cursors
+take four tuples every 13 cycles. With the fill, the restart and the walker's
+turn counted in full a lane needs 2,768 cycles a page, and a cycle for each of
+the 101 line-pointer windows sets the limit at 2,869.
+
+The new bench run ``+test=two_window +seed=12`` sends 32 such pages with the
+input full and holds every lane to 2,869 cycles a page. Both design
+descriptions list it. On the unchanged RTL it passes in Verilator and in the
+second simulator with the same figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Lane
+     - Pages measured
+     - Cycles a page
+   * - 0
+     - 6
+     - 2,692.8
+   * - 1
+     - 5
+     - 2,753.0
+   * - 2
+     - 5
+     - 2,772.2
+   * - 3
+     - 5
+     - 2,778.0
+
+The figure assumes the slowest order of the cursors, four tuples every 13
+cycles, and the lanes do not keep to it. A probe of lane 0 on a copy of the
+RTL showed one page in that order and one in the 12-cycle order, lengthened to
+13 by each line-pointer read. The run takes 25 us of simulated time and 2.5 s
+under Verilator in sign-off's bench check of the lane, where the twelve runs
+take 26.9 s together (22.0 s at the top), within the budget of 40 s.
+Sign-off's lock, design and bench checks pass at both levels.
+
+Each mutant was made by hand in lane 0 alone, on copies of the RTL, and the
+new run was repeated on each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Mutant in lane 0
+     - Lane 0, cycles a page
+     - Run
+   * - none
+     - 2,692.8
+     - passes
+   * - 90 in cursor 0, buffer 0
+     - 2,839.2
+     - passes
+   * - 90 in cursor 0, buffer 1
+     - 2,839.2
+     - passes
+   * - 92 in cursor 3
+     - 2,692.8
+     - passes
+   * - seed-2 16 in cursor 2
+     - 2,692.8
+     - passes
+   * - seed-2 100 in cursor 1
+     - 2,692.8
+     - passes
+   * - 13 in cursor 1
+     - 3,431.0
+     - fails
+
+No mutant of the four is caught. Mutant 90 slows lane 0 by 146 cycles a page,
+but the limit lies 176 cycles above the unchanged lane 0. With one buffer
+cursor 0 asks for field B's window only after field A's has arrived and gone
+to its check, so it needs 15 cycles for a tuple instead of 11. The three other
+cursors take the tuples it leaves. The figure counts a cycle for every
+line-pointer window and the restart and the turn in full, and the lanes are
+often in the faster 12-cycle order. Whichever buffer carries the change, the
+figures are the same. The limit stays as derived.
+
+Mutants 92, 16 and 100 leave every figure unchanged. They act only when a
+miss finds both buffers evictable. A cursor empties both buffers when it
+takes a tuple, so a tuple's first miss finds two empty buffers, which are
+alike, and its second miss finds the first buffer still held by field A's
+queued step. The choice needs a third window that misses after the steps of
+the first two have left the queue, for example on the replay path, where the
+queue is flushed before each step.
+
+The run fails on a bad input. Lane mutant 13 of the default draw (cursor 1
+never idle) made by hand in lane 0 gives:
+
+::
+
+   lane 0: 4 pages, 3431.0 cycles a page
+   ERROR lane 0 took 3431.0 cycles a page, more than 2869.0, test two_window (at 25139.0 ns)
+
+Sign-off's mutant check of the lane with the new run in the bench:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Lane draw
+     - Before
+     - After
+   * - seed 3, all modules
+     - 27 of 30
+     - 27 of 30
+   * - seed 3, control
+     - 17 of 20
+     - 17 of 20
+   * - default, all modules
+     - 30 of 30
+     - 30 of 30
+   * - default, control
+     - 17 of 20
+     - 17 of 20
+
+The seed-3 draw keeps lane 1, 3 and 21, and 90, 92 and 99 in control logic,
+and the default draw keeps 91, 103 and 106 in control logic. In the default
+draw sign-off now lists the new run as the one that caught mutant 13. The
+top's draws were not run again.
