@@ -733,9 +733,11 @@ second window in cycle 5, together with cursor 2's first, and the rotation
 grants the first windows in turn and the four second windows in cycles 7 to
 10. Each second read waits two cycles, so a cursor takes 13 cycles a tuple.
 The cursors are idle again in four consecutive cycles and the order repeats,
-four tuples every 13 cycles. It is the slowest order the cursors can settle
-in, and the others take four tuples in 11 or 12 cycles. With both page slots
-kept full, a lane ends such a page at most every:
+four tuples every 13 cycles. Counted by the same schedule from every order
+in which four cursors can start within eight cycles
+(``model/cursor_schedule.py``), the cursors settle at four tuples in 11, 12
+or 13 cycles, so 13 is the slowest. With both page slots kept full, a lane
+ends such a page at most every:
 
 .. list-table::
    :header-rows: 1
