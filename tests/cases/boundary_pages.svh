@@ -1,4 +1,4 @@
-localparam int BOUNDARY_GROUPS = 2;
+localparam int BOUNDARY_GROUPS = 3;
 
 function automatic config_t boundary_config(int group);
   config_t cfg = empty_config();
@@ -11,7 +11,7 @@ function automatic config_t boundary_config(int group);
     cfg.const_a = 64'h0000_0000_0000_0100;
     cfg.field_b = field_descriptor(1, 1, 1, 0, 0, OP_EQ);
     cfg.const_b = 0;
-  end else begin
+  end else if (group == 1) begin
     // Fixed field at byte 28 and variable field 0, either enough
     cfg.prefix = 32'h100 | 36;
     cfg.explen[0] = 2;
@@ -19,6 +19,13 @@ function automatic config_t boundary_config(int group);
     cfg.const_a = 64'sd0;
     cfg.field_b = field_descriptor(1, 1, 0, 0, 0, OP_GE);
     cfg.const_b = 64'h8000;
+  end else begin
+    // Two 8-byte fixed fields, each equal to all ones
+    cfg.prefix = 16;
+    cfg.field_a = field_descriptor(0, 8, 0, 0, 0, OP_EQ);
+    cfg.const_a = '1;
+    cfg.field_b = field_descriptor(0, 8, 0, 0, 8, OP_EQ);
+    cfg.const_b = '1;
   end
   return cfg;
 endfunction
@@ -33,6 +40,14 @@ function automatic bytes_t boundary_tuple(pse_generator source, int total, int f
   while (tuple.size() < total) tuple.push_back(8'(source.rng.next()));
   if (tuple.size() > total) tuple = tuple[0 : total - 1];
   for (int i = 0; i < 8 && 40 + i < total; i++) tuple[40 + i] = value[8 * i +: 8];
+  return tuple;
+endfunction
+
+// Group 2 tuple: field A's value, then field B's, little-endian
+function automatic bytes_t value_pair_tuple(bit [63:0] value_a, bit [63:0] value_b);
+  bytes_t tuple;
+  for (int i = 0; i < 8; i++) tuple.push_back(value_a[8 * i +: 8]);
+  for (int i = 0; i < 8; i++) tuple.push_back(value_b[8 * i +: 8]);
   return tuple;
 endfunction
 
@@ -142,7 +157,7 @@ function automatic bit boundary_page(int group, int index, page_builder page, ou
       end
       default: return 0;
     endcase
-  end else begin
+  end else if (group == 1) begin
     case (index)
       // Tuples that end exactly at byte 4095, with the field in the last 8 bytes
       0: begin
@@ -170,6 +185,22 @@ function automatic bit boundary_page(int group, int index, page_builder page, ou
       end
       default: return 0;
     endcase
+  end else begin
+    // Every bit of both values, set in a matching tuple and cleared alone in a
+    // tuple that must not match, so that a bit lost or stuck on a cursor's way
+    // to the compare changes a record. Pages 1 to 3 start with one to three
+    // more matching tuples, which moves each kind onto other cursors, and
+    // each page is sent four times.
+    if (index > 3) return 0;
+    repeat (index) void'(page.add_tuple(value_pair_tuple('1, '1)));
+    for (int bit_index = 0; bit_index < 64; bit_index++) begin
+      bit [63:0] cleared = ~(64'd1 << bit_index);
+      void'(page.add_tuple(value_pair_tuple('1, '1)));
+      void'(page.add_tuple(value_pair_tuple(cleared, '1)));
+      void'(page.add_tuple(value_pair_tuple('1, cleared)));
+    end
+    page.finish();
+    copies = 4;
   end
   return 1;
 endfunction
