@@ -20,8 +20,9 @@ PASS at both levels with nothing open and every own check passing. ``make
 handoff`` on another clean checkout of b91d2fe wrote every hand-off file
 (runs/release-1.1.rst). The hand-off files are those of release 1.0 below,
 except that the SPEF is the flow's extraction, which equals sign-off's. The
-lane's review run with ``--seed 3`` passed (mutants 27 of 30 and 17 of 20);
-the top's has not run.
+review runs of both levels with ``--release --seed 3`` gave SIGNOFF PASS,
+with mutants 27 of 30 and 17 of 20 at the lane and 27 of 30 and 19 of 20 at
+the top.
 
 .. list-table:: 1.0 against 1.1 (the record run of 25d9447)
    :header-rows: 1
@@ -94,10 +95,15 @@ What changed from 1.0, and why:
 
 Open in 1.1:
 
-- The top's review run with ``--seed 3``.
 - ``make view-flat`` fails on 7 of 80 lane port groups, 2.0 to 2.6 ps apart
   (runs/release-1.1.rst).
 - The top's cell area rose by 2.6%, half of it hold buffers.
+
+Commits after b91d2fe change the testbench, its records and the documents,
+not the design or its layout. The bench gained a run that holds every lane to
+a page time for tuples that need two windows, and a boundary group that sends
+every bit of both compared values through every cursor. With them the top's
+seed-3 draw catches 28 of 30 (runs/mutant-survivors.rst).
 
 Release 1.0
 -----------

@@ -607,3 +607,146 @@ The seed-3 draw keeps lane 1, 3 and 21, and 90, 92 and 99 in control logic,
 and the default draw keeps 91, 103 and 106 in control logic. In the default
 draw sign-off now lists the new run as the one that caught mutant 13. The
 top's draws were not run again.
+
+Review draws, seed 3
+--------------------
+
+The review runs of release 1.1 drew both levels with ``--seed 3`` on the
+release checkout (runs/release-1.1.rst). The lane's draw caught 27 of 30
+over all modules and 17 of 20 in control logic, the top's 27 of 30 and 19 of
+20, all above the bars of 26 and 14. Each set aside one mutant by sign-off's
+rule for RAM pins (lane 11, a bank row register, and top 12, lane 3's bank
+enable in reset) and drew another in its place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 38 52
+
+   * - Mutant
+     - Change
+     - Caught by, or why it survives
+   * - lane 1
+     - bit 1 of the predicate's cursor-select rotation inverted as it is
+       stored
+     - After a grant to cursor 0, cursor 1 loses its turn to cursors 2 and
+       3, and after cursor 1 or 3 it keeps or gains one. A cursor offers a
+       result at most once a walk, so every result is still taken within
+       three granting cycles. Only the order of results that meet changes,
+       the kind of change of lane 103. Timing only.
+   * - lane 3
+     - the clock of configuration word 6's clock gate (high word of
+       ``constant_b``) inverted
+     - The gate then passes the falling edge, so the word is loaded half a
+       cycle early from the same registered data, which holds for the whole
+       cycle. Configuration words arrive only while the lane is empty, and
+       nothing reads the word in that half cycle, so every output of a
+       simulation without delays changes at the same edge. In silicon the
+       change would make a half-cycle path, which is a matter for timing
+       analysis. No port test can show it.
+   * - lane 21
+     - bit 4 of the bank arbiter's rotation stuck at 0
+     - Reader 4 (cursor 3) never counts as following the last winner, so it
+       is granted only when no reader after the last winner asks. A cursor
+       asks at most once a step and holds its tuple while it waits, and the
+       other readers stop asking once their cursors are idle, so every wait
+       ends. Grants change order only where reads meet, the kind of change
+       of lane 106. Timing only.
+   * - lane 90
+     - the test for an empty or full buffer inverted in cursor 0's
+       ``evictable``, for one of its two window buffers
+     - That buffer is never reserved, and cursor 0 works with one window
+       buffer. Every walk ends with the same fields. The two-window run
+       (above) sees lane 0 slow from 2,692.8 to 2,839.2 cycles a page with
+       the change made by hand, inside its limit of 2,869. Timing only.
+   * - lane 92
+     - the condition of cursor 3's ``recent_q`` update inverted
+     - It changes only which of two evictable buffers a miss replaces, as
+       lane 16 and 100 do (above). Timing only.
+   * - lane 99
+     - ``op != TRUE`` dropped from cursor 0's ``field_b_variable``
+     - Cursor 0 then takes field B's header as a field header when field B
+       is a variable field with op TRUE. Such a field is not read, so the
+       commit sets the header count from field A alone (``K`` + 1), and
+       field B's header is walked only when its index is at most field A's.
+       At field A's index the check is field A's own. Below it the field's
+       data ends where the next header starts, and that header must lie in
+       the tuple, so the data fits whenever the tuple is otherwise well
+       formed. The byte count that it writes feeds only field B's compare,
+       which op TRUE ignores. No output changes. This rests on reasoning,
+       not on a proof.
+   * - top 4
+     - bit 40 of field B's value lost on lane 0's cursor 2 in the
+       predicate's select
+     - Caught by the boundary run since group 2 (below).
+   * - top 11
+     - the ingest buffer's ``read_started_q`` stuck at 1
+     - The page bus data register then loads on every cycle rather than
+       only after a read. The lanes take it only with ``bus_valid``, which
+       the distributor's own read pipeline sets, so no output changes. Only
+       the register's activity rises.
+   * - top 29
+     - lane 1 cursor 3's ``recent_q`` always set to buffer 1 on an update
+     - Which buffer a miss replaces, as lane 92. Timing only.
+   * - top 107
+     - lane 3 cursor 3's first step not marked last when field A is fixed
+       and field B is not read
+     - The walk then ends through ``walk_empty`` a cycle or more later, the
+       change of seed-2 lane 12. The cursor rate run caught that one in
+       every lane's cursor 2. Here only lane 3's cursor 3 changes, which
+       takes a tuple only while the other three are busy, and lane 3 stays
+       inside the limit. Timing only.
+
+Top mutant 4 led to group 2 of the boundary run. Field A and field B are
+8-byte fixed fields, each compared EQ with all ones. For every bit a page
+holds a tuple in which both values are all ones and two in which that bit
+alone is cleared in one field, so a bit that is lost or stuck on the way
+from a cursor to the compare changes a record. Pages 1 to 3 start with one to
+three more matching tuples, which moves each kind of tuple onto other
+cursors, and each page is sent four times. The same change made by hand in
+lane 0 alone on a copy of the RTL fails the boundary run:
+
+::
+
+   record 6: received match seq 46 lane 0 lp 24 off 3696 replay 0 value ffffffffffffffff
+   record 6: expected match seq 46 lane 0 lp 18 off 3792 replay 0 value ffffffffffffffff
+   ERROR records of page 46 differ from the model, test boundary (at 10184.5 ns)
+
+Both levels were drawn again with the two bench changes, with ``--only
+mutants`` on the release layout's netlists:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Draw
+     - Review run
+     - With both changes
+   * - top, seed 3, all modules
+     - 27 of 30
+     - 28 of 30
+   * - top, seed 3, control
+     - 19 of 20
+     - 19 of 20
+   * - lane, seed 3, all modules
+     - 27 of 30
+     - 27 of 30
+   * - lane, seed 3, control
+     - 17 of 20
+     - 17 of 20
+   * - top, default, all modules
+     - 28 of 30
+     - 28 of 30
+   * - top, default, control
+     - 17 of 20
+     - 17 of 20
+   * - lane, default, all modules
+     - 30 of 30
+     - 30 of 30
+   * - lane, default, control
+     - 17 of 20
+     - 17 of 20
+
+The top's seed-3 draw keeps 11 and 29, and 107 in control logic. The lane's
+keeps 1, 3 and 21, and 90, 92 and 99 in control logic. The default draws keep
+their survivors (top 1, 29, 101, 102 and 108, lane 91, 103 and 106). All
+twelve bench runs pass in both simulators.

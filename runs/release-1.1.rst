@@ -221,10 +221,22 @@ section above, and failed on the same seven groups.
 Review runs
 -----------
 
-The lane's review run with ``--release --seed 3`` on the release checkout
-gave SIGNOFF PASS (29 checks passed, record 15 of 15), with drc on 36 other
-windows (no judged marker) and a new mutant draw: 27 of 30 over all modules
-and 17 of 20 in control logic, above the bars of 26 and 14
-(``runs/signoff/pse_lane-1.1-seed3.txt``). Its survivors (lane 1, 3 and 21
-over all modules, 90, 92 and 99 in control) have not been argued yet. The
-top's review run with ``--seed 3`` has not run.
+Both levels ran again on the release checkout with ``--release --seed 3``,
+which draws other drc windows and other mutants, one level at a time.
+
+- The lane gave SIGNOFF PASS (29 checks passed, record 15 of 15), with drc
+  on 36 other windows (no judged marker) and mutants 27 of 30 over all
+  modules and 17 of 20 in control logic, against bars of 26 and 14. It took
+  23 minutes (``runs/signoff/pse_lane-1.1-seed3.txt``).
+- The top gave SIGNOFF PASS (30 checks passed, record 16 of 16), with drc on
+  250 other windows (no judged marker; 116,387 markers in rules that stock
+  blocks break too) and mutants 27 of 30 and 19 of 20. It took 53 minutes
+  (``runs/signoff/pse_top-1.1-seed3.txt``).
+
+Every survivor of both draws is argued in runs/mutant-survivors.rst (Review
+draws, seed 3). Top survivor 4, bit 40 of field B lost on one cursor, led to
+a new group of the boundary run that catches it, and the top's seed-3 draw
+is now 28 of 30. Lane survivors 90 and 92 led to a second cursor-limited
+figure, for tuples that need two windows, and a bench run held to it. That
+run passes with either change, so both stay survivors. Both bench changes
+came after the release and change neither the design nor its layout.

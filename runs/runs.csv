@@ -42,4 +42,7 @@ date,commit,level,stage reached,WNS,TNS,worst hold,overflow,DRC count,cell area,
 2026-12-25 03:44,b91d2fe (clean checkout),both,make handoff exit 0,,,,,,,58 min; every hand-off SDC gives sign-off's worst slack within 0.001 ps; see release-1.1.rst
 2026-12-25 03:54,b91d2fe (clean checkout),both,make view-flat FAIL,,,,,,,73 of 80 lane port groups within 2 ps; 3 SS outputs 2.0-2.2 ps and 4 FF scan_in groups 2.4-2.6 ps apart; see release-1.1.rst
 2026-12-25 04:36,b91d2fe (clean checkout),both,make signoff --release exit 0 (SIGNOFF PASS both),+105.4 ps lane / +100.2 ps top / +103.0 ps flat,0,+10.3 ps / +9.8 ps / +10.35 ps flat,,0 (16499 and 130726 stock markers),4771 um2 / 4955 um2 own cells,release 1.1; record compared 15 and 16 of 15 and 16; same final.def as 25d9447; 110 min beside the hand-off run; see release-1.1.rst
-2026-12-25 05:01,b91d2fe (clean checkout),pse_lane,review PASS (--release --seed 3),+105.4 ps,0,+10.3 ps (FF),,0 (16912 stock markers; 36 other windows),4771 um2,mutants 27 of 30 and 17 of 20; survivors not yet argued; see release-1.1.rst
+2026-12-25 05:01,b91d2fe (clean checkout),pse_lane,review PASS (--release --seed 3),+105.4 ps,0,+10.3 ps (FF),,0 (16912 stock markers; 36 other windows),4771 um2,mutants 27 of 30 and 17 of 20; survivors argued in mutant-survivors.rst; see release-1.1.rst
+2026-12-25 06:14,b91d2fe (clean checkout),pse_top,review PASS (--release --seed 3),+100.2 ps,0,+9.8 ps (FF),,0 (116387 stock markers; 250 other windows),4955 um2 own cells,mutants 27 of 30 and 19 of 20; 53 min; see release-1.1.rst
+2026-12-25 06:33,7ecbc98 (working checkout; release layout),both,--only mutants --seed 3,,,,,,,top 28 of 30 and 19 of 20 (boundary group 2 catches top 4); lane 27 of 30 and 17 of 20 (two-window run catches none of 90 and 92); see mutant-survivors.rst
+2026-12-25 06:46,7ecbc98 (working checkout; release layout),both,--only mutants (default draw),,,,,,,top 28 of 30 and 17 of 20; lane 30 of 30 and 17 of 20; survivors unchanged; see mutant-survivors.rst

@@ -23,9 +23,9 @@ nothing open, and every check of the project's own passed in the same run.
 file, and the handed files time each level as sign-off did
 (runs/release-1.1.rst, doc/release.rst). The figures below come from the
 record run of 25d9447, whose layouts the release run rebuilt byte for byte,
-unless their source says otherwise. The lane's review run with `--seed 3`
-passed; the top's has not run yet. Release 1.0 (661756c) still builds from
-its own commit.
+unless their source says otherwise. The review runs of both levels with
+`--seed 3` passed too. Later commits change only the testbench and the
+documents. Release 1.0 (661756c) still builds from its own commit.
 
 ## Targets and results
 
@@ -50,7 +50,7 @@ its own commit.
 | Lane size (estimate) | about 26,000 cells | 23,328 cells, 7,452 flops | synthesis, runs/cursor-sizing.rst |
 | Top's own size (estimate) | about 14,000 cells | 21,386 cells, 6,681 flops | synthesis, runs/cursor-sizing.rst |
 | Coverage | 90% lines and branches | over 99% and 99% | sign-off `coverage` |
-| Mutants caught | 26 of 30, 14 of 20 control | 28 and 17 (top), 30 and 17 (lane); review draw `--seed 2`: 26 and 18 (lane) | sign-off `mutants`, runs/mutant-survivors.rst |
+| Mutants caught | 26 of 30, 14 of 20 control | 28 and 17 (top), 30 and 17 (lane); review draws `--seed 2`: 26 and 18 (lane), `--seed 3`: 28 and 19 (top), 27 and 17 (lane) | sign-off `mutants`, runs/mutant-survivors.rst |
 
 The SRAMs have typical timing views only, derated by 10% at every corner,
 and their power figures (3 mW and 5 mW at 1 GHz) are estimates, so the
@@ -68,10 +68,11 @@ Closed:
 
 - Specification, interface, integration notes, design review table and the
   two protocol models with their findings.
-- The RTL of both levels and the self-checking testbench: eleven runs pass
+- The RTL of both levels and the self-checking testbench: twelve runs pass
   in both simulators. A run that fails prints BENCH FAIL and never BENCH
-  PASS (runs/bench-verdict.rst). The cursor rate run holds each lane to the
-  page time that the cursor schedule allows (doc/spec.rst).
+  PASS (runs/bench-verdict.rst). The cursor rate and two-window runs hold
+  each lane to the page times that the cursor schedule allows
+  (doc/spec.rst).
 - Constraints by level and mode, `signoff --early` passing at both levels,
   and lane port budgets that the top's flow is timed against, with a mode
   for each corner (runs/top-hold-per-corner.rst).
@@ -97,9 +98,6 @@ Closed:
 
 Open: `signoff/pending` is empty.
 
-- Release 1.1's review run of the top with `--seed 3`, and the arguments
-  for the lane's seed-3 survivors (27 of 30 and 17 of 20 caught, above the
-  bars).
 - The lane's timing view and the flat run on the lane's SPEF agree within
   2 ps at 73 of the 80 lane port groups. Three output groups at SS read up
   to 2.2 ps apart, where the view gives the lane's clock pin one lumped
@@ -114,9 +112,11 @@ were sampled or not run):
   250 of 1,247 at the top), and every marker there lies in a rule that
   stock blocks break too.
 - Mutants top 1, 29, 101, 102 and 108 and lane 91, 103 and 106 survive the
-  default draw, within the bars (runs/mutant-survivors.rst). Checkers bound into the
-  arbiters and cursors caught some of them, but sign-off does not allow a
-  bench that reaches inside the design.
+  default draw, and top 11, 29 and 107 and lane 1, 3, 21, 90, 92 and 99 the
+  seed-3 draw, within the bars (runs/mutant-survivors.rst). Most change only
+  timing inside a lane that the specification leaves open. Checkers bound
+  into the arbiters and cursors caught some of them, but sign-off does not
+  allow a bench that reaches inside the design.
 - The repairs keep 60 ps (lane) and 47 ps (top) of setup slack, because the
   flow now times as sign-off does and slack in hand is no longer hidden in
   its pessimism. At the top that cost 2.6% of cell area.
