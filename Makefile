@@ -10,6 +10,7 @@ include checks/checks.mk
 include checks/flat.mk
 include checks/view_flat.mk
 include flow/correlation/correlation.mk
+include flow/accounting/accounting.mk
 
 .DEFAULT_GOAL := test
 
