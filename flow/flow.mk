@@ -10,6 +10,7 @@ FLOW_LEVELS := pse_lane pse_top
 # LEVELS
 pse_lane_TOP := pse_lane
 pse_lane_SDC := constraints/pse_lane/func.sdc
+pse_lane_SHIFT_SDC := constraints/pse_lane/shift.sdc
 pse_lane_SOURCES := rtl/pse_lane.sv
 pse_lane_VT := LVT RVT
 pse_lane_MACRO_LIBS := $(KIT)/lib/NLDM/fakeram_256x64.lib
@@ -20,6 +21,7 @@ pse_lane_MACRO_GDS :=
 LANE_VIEWS := $(BUILD)/pse_lane/views
 pse_top_TOP := pse_top
 pse_top_SDC := constraints/pse_top/func.sdc
+pse_top_SHIFT_SDC := constraints/pse_top/shift.sdc
 pse_top_SOURCES := rtl/pse_top.sv
 pse_top_VT := LVT RVT
 pse_top_MACRO_LIBS := $(KIT)/lib/NLDM/fakeram_256x128.lib $(LANE_VIEWS)/pse_lane_SS.lib
@@ -131,7 +133,7 @@ $(BUILD)/$(1)/7_clock.odb: $(BUILD)/$(1)/7_clock.hash
 	$$(call run_stage,$(1),clock,7_clock)
 
 $(BUILD)/$(1)/8_groute.hash: $(BUILD)/$(1)/7_clock.odb $(COMMON_SCRIPTS) $(FLOW_LIB)/global_route.tcl \
-    flow/$(1)/setup.tcl $($(1)_SDC) $($(1)_BUDGETS) $($(1)_FAST_LIBS) FORCE
+    flow/$(1)/setup.tcl $($(1)_SDC) $($(1)_SHIFT_SDC) $($(1)_BUDGETS) $($(1)_FAST_LIBS) FORCE
 	$$(call content_hash,$$(filter-out FORCE,$$^))
 
 $(BUILD)/$(1)/8_groute.odb: $(BUILD)/$(1)/8_groute.hash
@@ -146,7 +148,7 @@ $(BUILD)/$(1)/9_route.odb: $(BUILD)/$(1)/9_route.hash
 
 # Repair on the routed layout, timed on the extractor's parasitics
 $(BUILD)/$(1)/10_route_repair.hash: $(BUILD)/$(1)/9_route.odb $(COMMON_SCRIPTS) $(FLOW_LIB)/extract.tcl \
-    $(FLOW_LIB)/route_repair.tcl flow/$(1)/setup.tcl $($(1)_SDC) $($(1)_BUDGETS) $($(1)_FAST_LIBS) \
+    $(FLOW_LIB)/route_repair.tcl flow/$(1)/setup.tcl $($(1)_SDC) $($(1)_SHIFT_SDC) $($(1)_BUDGETS) $($(1)_FAST_LIBS) \
     $($(1)_MACRO_LEFS) FORCE
 	$$(call content_hash,$$(filter-out FORCE,$$^))
 

@@ -23,7 +23,7 @@ estimate_parasitics -placement
 
 # REPAIR
 repair_timing -setup -setup_margin $flow(setup_margin)
-repair_timing -hold -hold_margin $flow(hold_margin)
+repair_timing -hold -hold_margin $flow(hold_margin) {*}[repair_options hold]
 detailed_placement
 check_placement -verbose -report_file_name $report_dir/7_clock_placement.rpt
 

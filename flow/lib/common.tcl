@@ -24,6 +24,14 @@ proc run_hook {point} {
   }
 }
 
+# Extra options that the tool's hooks give a repair step, or none
+proc repair_options {step} {
+  if {[info procs hook_options_$step] ne ""} {
+    return [hook_options_$step]
+  }
+  return {}
+}
+
 if {[info exists ::env(FLOW_HOOKS)]} {
   foreach hook_file $::env(FLOW_HOOKS) {
     if {[file exists $hook_file]} {
@@ -69,6 +77,10 @@ proc read_kit {} {
       set_mode $corner
       define_scene $corner -mode $corner -liberty [corner_libs $corner]
     }
+    foreach corner [shift_corners] {
+      set_mode ${corner}_shift
+      define_scene ${corner}_shift -mode ${corner}_shift -liberty [corner_libs $corner]
+    }
     return
   }
   define_corners {*}$flow(corners)
@@ -105,6 +117,17 @@ proc load_stage {stage} {
   read_db $build_dir/$stage.odb
 }
 
+# Corners at which a stage also times scan shift, in a mode of its own. Stages
+# that repair hold set flow(shift_hold), so that shift paths, which sign-off
+# times at FF, get the same margin as functional ones.
+proc shift_corners {} {
+  global flow
+  if {![corner_modes] || ![info exists flow(shift_hold)] || !$flow(shift_hold)} {
+    return {}
+  }
+  return [lsearch -all -inline $flow(corners) FF]
+}
+
 proc corner_modes {} {
   global flow
   return [expr {[llength $flow(corners)] > 1 && [info exists flow(corner_modes)] && $flow(corner_modes)
@@ -131,6 +154,13 @@ proc read_constraints {} {
     }
     if {!$modes} {
       break
+    }
+  }
+  foreach corner [shift_corners] {
+    set_mode ${corner}_shift
+    read_sdc $flow(shift_sdc)
+    if {[info exists ::clock_tree_built]} {
+      set_propagated_clock [all_clocks]
     }
   }
   set_estimate_rc

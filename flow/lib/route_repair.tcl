@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] common.tcl]
 # its own as sign-off times them
 set flow(corners) {SS FF}
 set flow(corner_modes) 1
+set flow(shift_hold) 1
 load_stage 9_route
 set_routing_layers -signal $flow(signal_layers) -clock $flow(clock_layers)
 
@@ -24,11 +25,10 @@ report_stage 10_route_repair_before
 # REPAIR
 # Cells that the repair adds or sizes are legalized in place, and only the
 # nets that they touch are routed again. Hold is repaired only where it misses
-# the margin: by default the repair also pads ends that meet it, which took
-# 3,242 buffers at the top for one end under the margin.
+# the margin.
 global_route -start_incremental
-repair_timing -hold -hold_margin $flow(hold_margin) -hold_missed_only -skip_cell_moves -skip_placing_again
-repair_timing -setup -setup_margin $flow(setup_margin) -skip_cell_moves -skip_placing_again
+repair_timing -hold -hold_margin $flow(hold_margin) {*}[repair_options route_hold]
+repair_timing -setup -setup_margin $flow(routed_setup_margin) {*}[repair_options route_setup]
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/10_route_repair_congestion.rpt
 check_placement -verbose -report_file_name $report_dir/10_route_repair_placement.rpt

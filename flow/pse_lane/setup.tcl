@@ -11,6 +11,8 @@ set flow(macro_libs) [dict create \
 
 # CONSTRAINTS
 set flow(sdc) $flow_root/constraints/pse_lane/func.sdc
+set flow(shift_sdc) $flow_root/constraints/pse_lane/shift.sdc
+set flow(corner_modes) 1                 ;# each corner and scan shift in a mode of its own
 set flow(dont_use) {DFFHQx4_* DFFLQ* *x1p*_ASAP7_* *xp*_ASAP7_*}
 
 # FLOORPLAN
@@ -45,11 +47,15 @@ set flow(scan_chains) 4
 set flow(scan_not_last) {}
 set flow(scan_enable_buffer) BUFx4f_ASAP7_75t_L
 set flow(port_buffer) BUFx4f_ASAP7_75t_L
-# Setup slack in ps that every repair keeps at the slow corner. The flow now
-# times as sign-off does, so this is the slack in hand at sign-off, where
-# release 1.0 had 63.5 ps and later releases keep within 5 ps of it.
-set flow(setup_margin) 60
-set flow(hold_margin) 10                 ;# ps kept over hold at the fast corner
+# MARGINS
+# Slack in ps that the repairs keep beyond the specification's uncertainty,
+# each from the flow's measured error against sign-off (flow/README.rst):
+# placement and the tree read single setup ends up to 26 ps better than
+# sign-off, global route and the routed layout within 5 ps, and every stage
+# reads hold within 1.3 ps of sign-off on average.
+set flow(setup_margin) 26                ;# placement and clock tree
+set flow(routed_setup_margin) 5          ;# global route and routed layout
+set flow(hold_margin) 2
 set flow(macro_orients) {R0 MY}
 
 # FILL

@@ -6,6 +6,10 @@
 # the copy's clk pin plus the mean clock tree path of the view of $corner.
 # With several corners each has a mode of its own, so that the slow corner's
 # hold repair does not pad paths for the fast corner's shorter tree path.
+# The lane counts the hold uncertainty on its inputs itself, so the output
+# delay of a lane input gives it back: the top then delivers each input no
+# sooner than the lane's budget after its mean clock arrival, and a path
+# across the boundary carries the uncertainty once, as in flat timing.
 
 # Budgets from the lane SDC, read in a scratch interpreter
 set scan [interp create]
@@ -64,7 +68,7 @@ foreach lane [get_cells -filter "ref_name == pse_lane" *] {
     } elseif {$side eq "max"} {
       set_output_delay {*}$reference -max [expr {$period - $setup_uncertainty - $mean - $budget}] $pins
     } else {
-      set_output_delay {*}$reference -min [expr {-$mean - $budget}] $pins
+      set_output_delay {*}$reference -min [expr {$hold_uncertainty - $mean - $budget}] $pins
     }
   }
 }
