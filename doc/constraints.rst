@@ -258,10 +258,57 @@ Every lane port then closes in one period with at least 55 ps to spare on
 each side. The reset is the one input that fans out before a register, so it
 gets the short budget and the lane keeps two thirds of the cycle for its
 tree. The test inputs are the tightest pair, but they are static in every
-mode that sign-off times at 1 GHz. Minimum delays are 0, inputs are driven
-by ``BUFx4_ASAP7_75t_L`` and outputs carry 10 fF, a short wire to the top's
+mode that sign-off times at 1 GHz. Inputs are driven by
+``BUFx4_ASAP7_75t_L`` and outputs carry 10 fF, a short wire to the top's
 first repeater. ``signoff/pse_lane.toml`` holds the lane's SDC to these
 budgets.
+
+Minimum delays
+~~~~~~~~~~~~~~
+
+The minimum delays say how early a port may change, counted from the lane's
+mean clock arrival, as the maximum budgets are. A path across the boundary
+carries the 8 ps hold uncertainty once, on the lane's side for inputs and on
+the top's side for outputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - Pins
+     - Minimum
+     - Reason
+   * - ``fill_``, ``cfg_``, ``rec_credit``
+     - 20 ps in
+     - Each is driven by a top register (the station's page word and
+       configuration registers, the merge's credit register), whose
+       clock-to-output at FF is 35 ps or more, so a register clocked with
+       the lanes changes its input at least 35 ps after the lane's mean
+       clock arrival. The top's tree may clock a register up to its 30 ps
+       skew bound earlier, so the minimum does not rest on the tree: the
+       top's repair holds every copy's inputs to it, and flat timing
+       checks it.
+   * - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``
+     - 0 in
+     - The reset fans out to every register before it reaches one, and the
+       test inputs come from the top's pins.
+   * - ``rec_valid``, ``rec_data``, ``slot_``, ``evt_``, ``scan_out``
+     - -30 ps out
+     - Each leaves a lane register (clock-to-output 35 ps or more at FF) and
+       its port buffer, so the lane holds every output to change at least
+       38 ps after its mean clock arrival (30 ps and its own uncertainty).
+
+The top is held to the input minimums: its flow gives each lane input an
+output delay that asks for the data no sooner than the input's minimum after
+the copy's mean clock arrival at that corner (20 ps for ``fill_``, ``cfg_``
+and ``rec_credit``, 0 for the others), without a second 8 ps, and each lane
+output an input delay of 38 ps after it (``flow/pse_top/budgets.tcl``). With minimums of 0
+the same 8 ps was paid on both sides of every input, and the top's registers
+behind the outputs were timed as if the lane could change them at its
+clock, 47 ps earlier than its view shows at FF. Release 1.1 carried 1,084
+hold buffers on the lanes' page and configuration inputs at the top, 569
+more on the same inputs inside the lane, and 684 at the merge's FIFO
+behind the record outputs.
 
 The estimate for ``rec_valid`` leaves out the merge's write decode, which
 takes the valid to the enables of 504 FIFO flops. Timed against the lane's
@@ -275,7 +322,12 @@ the lane drive them, and the top must make its side fit.
 
 In shift mode every lane port has 4.0 ns in and out against ``clk``. That
 is the top's 3.0 ns outside and 1.0 ns for the top's wire, and it leaves the
-lane 6 ns.
+lane 6 ns. In shift only ``scan_in`` and ``scan_out`` carry data across
+the boundary, but the kit's scan flops check hold at D whatever the scan
+enable holds, so the paths from the top's registers to the lane's input
+registers, and from the lane's output registers to the top's, are timed in
+shift too. They keep the minimums of ``func``, which hold for the same
+registers.
 
 Margins in the four copies
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -284,7 +336,7 @@ The lane's ``func.sdc`` is the one budget set that must hold in all four
 placed copies, so we check it in each of them with the flat timing of both
 levels (Flat timing, clock skew and threshold mix, Port budgets). A setup
 margin is the budget less what the top's side uses of it at SS. A hold
-margin is how far the top's side stays above the minimum of 0 at FF. Both
+margin is how far the top's side stays above the minimum at FF. Both
 come from ``func``. Each cell gives the least setup and the least hold
 margin over the row's ports, in ps, and a negative value means that the
 top's side exceeds the budget. The table is written by ``make
@@ -441,7 +493,13 @@ Flow and sign-off
 Sign-off sets ``SIGNOFF_MODE``, and only then do the SDC files hold
 ``scan_en`` and ``test_mode`` by case analysis. The flow reads ``func.sdc``
 without it, so that scan paths and clock gates with a test enable are
-timed and repaired at 1 GHz, which also closes shift.
+timed and repaired at 1 GHz. The stages that repair hold on routes also
+read ``shift.sdc`` at FF, for the port budgets of shift, again with both
+test controls free. The layout tool passes no edge through a clock gate
+whose test enable is held at 1. With the case analysis, the registers
+behind the gates lost their clock, the ports' reference register was drawn
+from the others, and the top's page inputs read 300 ps of hold miss that
+sign-off does not see.
 
 Two more cases are handled in the SDC files:
 

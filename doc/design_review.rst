@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it. A second
-review of the plan later added the cases R2-1 to R2-5. Each row gives the
+review of the plan later added the cases R2-1 to R2-5, and a review of the
+lane's new hold budgets (Constraints, Minimum delays), given only the
+requirements and the constraints note, added R3-1 to R3-3. Each row gives the
 failing case, its severity, the fix now in the specification, and the test or
 run that covers it. A row is closed only when that test or run exists and
 passes. The state of each is kept in the README.
@@ -147,6 +149,35 @@ Findings
      - Numbering restarts at 0 at a core reset. Every page with an accepted
        word gets one number and one page-end record with a status.
      - Bench runs ``reset`` and ``framing``.
+   * - R3-1
+     - The 20 ps input minimum rested on a skew bound of the top's tree,
+       which no target sets. A station register clocked 100 ps
+       early, which the 100 ps skew target allows, changes the input 65 ps
+       before the lane's mean clock arrival, 85 ps short of the minimum.
+     - medium
+     - The top's repair times every copy's inputs against the minimum at
+       each corner (``flow/pse_top/budgets.tcl``), and flat timing fails
+       when any copy's input arrives under it.
+     - ``make flat-timing``, port budget table of every copy at SS and FF in
+       both modes.
+   * - R3-2
+     - The margins table in the constraints note came from layouts timed
+       against minimums of 0, so the new minimums were not shown to hold
+       in the four copies.
+     - low
+     - The table is written again on the layout of the new budgets.
+     - ``make handoff-flat`` on the release's record run.
+   * - R3-3
+     - The shift paragraph gave the functional data paths as crossing the
+       boundary in shift, where only ``scan_in`` and ``scan_out`` carry data,
+       and the note did not say which minimum the top keeps for the reset
+       and test inputs.
+     - low
+     - The note says that the kit's scan flops check hold at D in shift,
+       which is why those paths are timed there, and gives the top's
+       minimum for each group of pins.
+     - Sign-off's hold in ``shift`` at both levels, and the flat run in
+       ``shift``.
 
 Notes that are not faults of the plan
 -------------------------------------

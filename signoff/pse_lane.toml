@@ -43,7 +43,7 @@ reason = "scan flip-flops are swapped in after the floorplan and chained by loca
 [[timing.port]]
 name = ["fill_*", "cfg_*", "rec_credit"]
 modes = ["func"]
-input_ns = [0.0, 0.6]
+input_ns = [0.02, 0.6]                   # each from a top register, no sooner than 20 ps after the mean arrival
 driver = "BUFx4_ASAP7_75t_L"
 
 [[timing.port]]
@@ -61,7 +61,7 @@ driver = "BUFx4_ASAP7_75t_L"
 [[timing.port]]
 name = ["rec_valid", "rec_data", "slot_*", "evt_*", "scan_out"]
 modes = ["func"]
-output_ns = [0.0, 0.6]
+output_ns = [-0.03, 0.6]                 # each from a lane register, held to change 30 ps after the mean arrival
 load_ff = 10
 
 [[timing.port]]
@@ -70,9 +70,24 @@ modes = ["func"]
 driver = "BUFx4_ASAP7_75t_L"
 
 [[timing.port]]
-name = ["*"]
+name = ["fill_*", "cfg_*", "rec_credit"]
+modes = ["shift"]
+input_ns = [0.02, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["rst_n", "scan_en", "test_mode", "scan_in"]
 modes = ["shift"]
 input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["clk"]
+modes = ["shift"]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["rec_valid", "rec_data", "slot_*", "evt_*", "scan_out"]
+modes = ["shift"]
+output_ns = [-0.03, 4.0]
 load_ff = 10

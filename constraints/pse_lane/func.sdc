@@ -35,10 +35,14 @@ if {[catch {source /opt/signoff/sdc.tcl}]} {
 }
 set core [at_mean_arrival clk]
 
-# Page words and configuration from the lane's station, credits from the merge
+# Page words and configuration from the lane's station, credits from the merge.
+# Each comes straight from a top register, whose clock-to-output at FF is
+# 35 ps or more, so the inputs change no sooner than 20 ps after the lane's
+# mean clock arrival. The top is held to that, and the lane needs no hold
+# buffers for an input that could change at its clock.
 set data_inputs [get_ports {fill_* cfg_* rec_credit}]
 set_input_delay {*}$core -max 600 $data_inputs
-set_input_delay {*}$core -min 0 $data_inputs
+set_input_delay {*}$core -min 20 $data_inputs
 
 # Reset from the station register, which fans out to every register of the lane
 set_input_delay {*}$core -max 300 [get_ports rst_n]
@@ -49,7 +53,9 @@ set test_inputs [get_ports {scan_en test_mode scan_in*}]
 set_input_delay {*}$core -max 550 $test_inputs
 set_input_delay {*}$core -min 0 $test_inputs
 
-# Records, slot release, counter events and scan chain ends
+# Records, slot release, counter events and scan chain ends. Each leaves a
+# lane register, so it changes 30 ps or more after the mean clock arrival,
+# and the top's registers behind it are timed with that.
 set outputs [get_ports {rec_valid rec_data* slot_* evt_* scan_out*}]
 set_output_delay {*}$core -max 600 $outputs
-set_output_delay {*}$core -min 0 $outputs
+set_output_delay {*}$core -min -30 $outputs

@@ -1,8 +1,16 @@
 # CLOCK
 # Every clock gate is open in shift, so the AXI registers run on clk itself.
 create_clock -name clk -period 10000 [get_ports clk]
-set_clock_uncertainty -setup 30 [get_clocks clk]
-set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# The flow times shift in one session with func, and the port procedures rank
+# the registers of clk over every corner of both modes. The AXI registers are
+# on clk only in shift, so the flow names their clock apart, with the same
+# edges, and one of them cannot be chosen as the reference of the func ports.
+if {![info exists ::SIGNOFF_MODE]} {
+  create_generated_clock -name axi_clk -source [get_ports clk] -divide_by 1 [get_pins u_clock_divider.u_gate.u_icg/GCLK]
+}
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
 
 # DERATES
 set_timing_derate -early 0.95
@@ -15,8 +23,14 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 # TEST CONTROLS
 # Scan shift: every flip-flop takes its scan input, every clock gate is open and both reset
 # synchronizers are bypassed
-set_case_analysis 1 [get_ports scan_en]
-set_case_analysis 1 [get_ports test_mode]
+# The flow reads this file with both free: the layout tool passes no edge
+# through a clock gate whose test enable is held at 1, so the registers behind
+# the gates would go untimed and the ports' reference register would be drawn
+# from the rest.
+if {[info exists ::SIGNOFF_MODE]} {
+  set_case_analysis 1 [get_ports scan_en]
+  set_case_analysis 1 [get_ports test_mode]
+}
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
