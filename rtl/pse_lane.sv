@@ -331,6 +331,7 @@ module pse_lane #(
   pse_result_packer #(.ENTRIES(ENTRIES), .TAG_WIDTH(TAG_WIDTH)) u_result_packer (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .page_filled       (page_filled),
     .page_slot         (page_slot),
     .page_seq          (page_seq),

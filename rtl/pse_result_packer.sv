@@ -5,6 +5,7 @@ module pse_result_packer #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 page_filled,
   input  logic                 page_slot,
   input  logic [31:0]          page_seq,
@@ -101,19 +102,57 @@ module pse_result_packer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (allocate) begin
-      entry_page_end_q[tail_q] <= allocate_page_end;
-      entry_slot_q[tail_q]     <= allocate_slot;
-      entry_number_q[tail_q]   <= allocate_number;
-      entry_offset_q[tail_q]   <= allocate_offset;
+  // Each entry's fields run on clock gates of their own, one for those set at
+  // allocation and one for the result, because an entry is written twice a
+  // tuple and its flops drew 1.2 mW on the workload ungated
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    logic        allocate_clk;
+    logic        done_clk;
+    logic        page_end_q;
+    logic        slot_q;
+    logic [9:0]  number_q;
+    logic [11:0] offset_q;
+    logic        match_q;
+    logic        replayed_q;
+    logic        malformed_q;
+    logic [63:0] value_q;
+
+    pse_clock_gate u_allocate_gate (
+      .clk         (clk),
+      .enable      (allocate && (tail_q == TAG_WIDTH'(e))),
+      .test_enable (scan_en),
+      .gated_clk   (allocate_clk)
+    );
+
+    pse_clock_gate u_done_gate (
+      .clk         (clk),
+      .enable      (done_valid && (done_tag == TAG_WIDTH'(e))),
+      .test_enable (scan_en),
+      .gated_clk   (done_clk)
+    );
+
+    always_ff @(posedge allocate_clk) begin
+      page_end_q <= allocate_page_end;
+      slot_q     <= allocate_slot;
+      number_q   <= allocate_number;
+      offset_q   <= allocate_offset;
     end
-    if (done_valid) begin
-      entry_match_q[done_tag]     <= done_match;
-      entry_replayed_q[done_tag]  <= done_replayed;
-      entry_malformed_q[done_tag] <= done_malformed;
-      entry_value_q[done_tag]     <= done_value;
+
+    always_ff @(posedge done_clk) begin
+      match_q     <= done_match;
+      replayed_q  <= done_replayed;
+      malformed_q <= done_malformed;
+      value_q     <= done_value;
     end
+
+    assign entry_page_end_q[e]  = page_end_q;
+    assign entry_slot_q[e]      = slot_q;
+    assign entry_number_q[e]    = number_q;
+    assign entry_offset_q[e]    = offset_q;
+    assign entry_match_q[e]     = match_q;
+    assign entry_replayed_q[e]  = replayed_q;
+    assign entry_malformed_q[e] = malformed_q;
+    assign entry_value_q[e]     = value_q;
   end
 
   always_ff @(posedge clk) begin
