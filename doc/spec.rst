@@ -826,8 +826,11 @@ stage inverts and a chain's polarity follows its length and the inverters on
 its path. The top has 16 chains, each a lane chain followed by a
 share of the top's flops, so chains are about equal. Reset synchronizers are
 bypassed by ``test_mode``. Functional clock gates take ``scan_en`` on their
-test enable, and the AXI clock gate takes ``test_mode``. No chain ends on a
-synchronizer's first stage.
+test enable, and the AXI clock gate takes ``test_mode``. Registers that load
+seldom run on gated clocks, among them the line-pointer and cursor windows
+and each reorder entry of the result packer, whose allocation fields and
+result fields have a gate each. No chain ends on a synchronizer's first
+stage.
 
 Floorplan
 ---------

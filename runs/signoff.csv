@@ -1,28 +1,28 @@
 name,figure,value
 pse_lane,bench_page_cycles,142.6
-pse_lane,cell_area_um2,4771.31
+pse_lane,cell_area_um2,4519.01
 pse_lane,core_area_um2,8246.59
 pse_lane,die_area_um2,12784.5
 pse_lane,excepted_endpoints,0
 pse_lane,exceptions,4
-pse_lane,hold_slack_ns,0.010338
+pse_lane,hold_slack_ns,0.000733
 pse_lane,period_ns,1
-pse_lane,power_mw,34.6596
-pse_lane,setup_slack_ns,0.105407
-pse_lane,synth_cells,23328
-pse_lane,timed_endpoints,30734
-pse_lane,wire_length_um,188938
+pse_lane,power_mw,33.6044
+pse_lane,setup_slack_ns,0.01796
+pse_lane,synth_cells,22069
+pse_lane,timed_endpoints,30766
+pse_lane,wire_length_um,183256
 pse_top,bench_page_cycles,142.6
-pse_top,cell_area_um2,4955.19
+pse_top,cell_area_um2,4209.89
 pse_top,core_area_um2,59910.5
 pse_top,die_area_um2,119230
 pse_top,excepted_endpoints,2306
 pse_top,exceptions,8
-pse_top,hold_slack_ns,0.009765
+pse_top,hold_slack_ns,0.002023
 pse_top,max_delays_ns,8
 pse_top,period_ns,1
-pse_top,power_mw,203.259
-pse_top,setup_slack_ns,0.100167
-pse_top,synth_cells,21386
+pse_top,power_mw,197.468
+pse_top,setup_slack_ns,0.070741
+pse_top,synth_cells,21370
 pse_top,timed_endpoints,31505
-pse_top,wire_length_um,422303
+pse_top,wire_length_um,401238
