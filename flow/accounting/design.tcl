@@ -205,10 +205,12 @@ proc limit_violators {file} {
 
 set before [limit_violators $out/limits_with_buffers.tsv]
 set names [lmap inst [repair_buffers] {$inst getName}]
-if {[llength $names] == 0} {
-  error "no design-repair buffers in $level"
+
+# A level without design-repair buffers has nothing to take out; the second
+# reading is then the first. An empty list would strip every buffer.
+if {[llength $names] > 0} {
+  remove_buffers [get_cells $names]
 }
-remove_buffers [get_cells $names]
 set left [llength [repair_buffers]]
 estimate_parasitics -placement
 set after [limit_violators $out/limits_without_buffers.tsv]
