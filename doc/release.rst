@@ -1,6 +1,201 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 gives back the area and power that release 1.1 still carried
+from the pessimism of 1.0, each at its cause (runs/accounting-1.1.rst,
+runs/area-power-recovery.rst). The outline, the pin order and every target
+of the specification are unchanged. What changed, and why:
+
+- The layout tool no longer buffers nets into and over the lanes against
+  switching neighbours, which no limit asks for: 4,264 buffers of the 1.1
+  top.
+- Hold repair pads only ends that miss the margin. By default the tool also
+  padded ends that met it, which put most of the 1.1 top's hold buffers on
+  paths that met hold without them.
+- The lane's data inputs have a minimum delay of 20 ps and its outputs of
+  30 ps, from the registers that drive them, and a path across the
+  boundary carries the hold uncertainty once (doc/constraints.rst, Minimum
+  delays; design review R3-1 to R3-3).
+- The repairs keep margins derived from the measured error of each stage
+  against sign-off: setup 26 ps at placement and the tree, 5 ps on routes,
+  hold 2 ps (flow/README.rst, Repair margins). A power recovery pass at
+  global route gives the rest of the slack back.
+- Scan shift at FF is timed by the repairs on routes, beside ``func``.
+- The lane's reorder entries run on 16 clock gates, the one RTL change.
+  The bench passes unchanged, equivalence holds, and the lane's mutants stay
+  at 30 of 30 and 17 of 20.
+- The layout tool's own options of the routed repair come through hooks in
+  ``tools/``, so the flow keeps to OpenROAD's commands.
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of 44ec973 with
+an empty build folder gave SIGNOFF PASS at both levels, and the project's
+own checks passed in the same run (runs/release-1.2.rst).
+
+.. list-table:: 1.1 against 1.2 (record runs of 25d9447 and 44ec973; runs/accounting/)
+   :header-rows: 1
+   :widths: 34 16 16 16 16
+
+   * - Figure
+     - Lane 1.1
+     - Lane 1.2
+     - Top 1.1
+     - Top 1.2
+   * - Setup, SS, worst mode
+     - +105.4 ps
+     - +18.0 ps
+     - +100.2 ps
+     - +70.7 ps
+   * - Hold, worst corner and mode
+     - +10.3 ps
+     - +0.7 ps (SS)
+     - +9.8 ps
+     - +2.0 ps (FF)
+   * - Placed cells
+     - 27,163
+     - 24,279
+     - 34,960
+     - 27,005
+   * - Hold buffers
+     - 1,658
+     - 218
+     - 5,024
+     - 1,615
+   * - Design-repair buffers
+     - 2
+     - 0
+     - 4,434
+     - 205
+   * - Setup-repair buffers and rebuilt logic
+     - 1,514
+     - 1,197
+     - 3,386
+     - 3,187
+   * - Clock tree buffers, clock gates
+     - 398, 25
+     - 403, 41
+     - 364, 17
+     - 385, 17
+   * - Scan enable tree
+     - 166
+     - 182
+     - 272
+     - 586
+   * - Cell area
+     - 4,771.3 um2
+     - 4,519.0 um2 (-5.3%)
+     - 4,955.2 um2
+     - 4,209.9 um2 (-15.0%)
+   * - LVT share of cells (no SLVT)
+     - 12.1%
+     - 9.5%
+     - 10.6%
+     - 4.7%
+   * - Power, clock network
+     - 2.95 mW
+     - 2.88 mW
+     - 3.69 mW
+     - 3.44 mW
+   * - Power, registers
+     - 6.36 mW
+     - 5.59 mW
+     - 8.31 mW
+     - 8.37 mW
+   * - Power, combinational
+     - 1.97 mW
+     - 1.76 mW
+     - 5.47 mW
+     - 4.09 mW
+   * - Power, SRAMs (estimate)
+     - 23.38 mW
+     - 23.38 mW
+     - 47.15 mW
+     - 47.15 mW
+   * - Power, the four lanes
+     -
+     -
+     - 138.64 mW
+     - 134.42 mW
+   * - Workload power, TT (estimate)
+     - 34.66 mW
+     - 33.60 mW (-3.1%)
+     - 203.26 mW
+     - 197.47 mW (-2.85%)
+   * - Static IR drop, worse rail (estimate)
+     - 0.33%
+     - 0.36%
+     - 0.97%
+     - 0.94%
+
+Flat timing of both levels gives +18.0 ps setup at SS and +2.0 ps hold at
+FF, in both modes. Every lane port keeps its new budget in all four copies,
+with at least +136.6 ps of setup and +22.0 ps of hold margin over the new
+minimums. Skew across the hierarchy is 35.0 ps at SS and 35.1 ps at FF
+(1.1: 29.2 ps and 24.7 ps), within the 100 ps target.
+
+Targets of the job, against 1.1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Target
+     - Bar
+     - 1.2
+   * - Top cell area
+     - 6% under 4,955.2 um2
+     - 15.0% under, met
+   * - Lane cell area
+     - 3% under 4,771.3 um2
+     - 5.3% under, met
+   * - Block workload power, TT
+     - 2% under 203.26 mW
+     - 2.85% under (197.47 mW), met
+   * - Hold buffers
+     - at most 2,500 at the top, 800 in the lane
+     - 1,615 and 218, met
+   * - ``make view-flat``
+     - all 80 groups within 2 ps, or each cause stated
+     - 47 of 80; open, causes below
+
+Left from reading 1.1, and what each costs the repairs of 1.2:
+
+- The placement stage after the tree still reads single lane setup ends up
+  to 26 ps better than sign-off. It is not corrected; the tree stage keeps
+  26 ps of setup for it, and the power recovery at global route gives the
+  slack above 5 ps back (in the lane it sized 289 cells down and moved 510
+  to RVT, with the setup repair of the same stage).
+- The top's clock nets still read 11% high at global route. It is not
+  corrected; the repair on the routed layout, which reads the extraction,
+  added 33 hold buffers at the top and none in the lane.
+- The layout tool still counts an output budget from its reference
+  register's early arrival, which reads ``res_valid`` 26.5 ps worse than
+  sign-off. It is not corrected; the top's worst setup end is elsewhere,
+  and the routed repair found no setup end under its margin at either
+  level.
+
+Open in 1.2:
+
+- ``make view-flat`` agrees within 2 ps at 47 of the 80 lane port groups
+  (1.1: 73). The lane's outputs at SS read 2.2 to 3.9 ps later flat than by
+  the lane's view, and the ``scan_in`` groups at FF 3.8 to 4.8 ps, with
+  ``fill_``, ``cfg_``, ``rec_credit``, ``rst_n`` and ``rec_valid`` of one
+  copy at FF 2.1 to 2.4 ps. The view lumps the lane's clock pin load, which
+  feeds 60 um of wire to the lane's root buffer, and the flat run counts
+  the top's port budgets from a register of either level. Both causes are
+  those of 1.1; why the gaps grew from 2.2 and 2.6 ps to 3.9 and 4.8 ps on
+  the new lane was not traced. Moving the root buffer to the pin changes
+  the lane's layout and was not tried. The figures come from ``make
+  view-flat`` on the layouts of the record run (the same final DEFs, built
+  in the working folder).
+- The release run with ``--release``, ``make handoff`` on the release
+  commit and the review runs with ``--seed 4`` are not yet run.
+- The merge's FIFO entries (2.3 mW of the 1.1 top) stay ungated: a first
+  attempt was lost to the flow's port reference (runs/area-power-recovery.rst)
+  and was not repeated.
+
 Release 1.1
 -----------
 

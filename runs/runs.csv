@@ -46,3 +46,13 @@ date,commit,level,stage reached,WNS,TNS,worst hold,overflow,DRC count,cell area,
 2026-12-25 06:14,b91d2fe (clean checkout),pse_top,review PASS (--release --seed 3),+100.2 ps,0,+9.8 ps (FF),,0 (116387 stock markers; 250 other windows),4955 um2 own cells,mutants 27 of 30 and 19 of 20; 53 min; see release-1.1.rst
 2026-12-25 06:33,7ecbc98 (working checkout; release layout),both,--only mutants --seed 3,,,,,,,top 28 of 30 and 19 of 20 (boundary group 2 catches top 4); lane 27 of 30 and 17 of 20 (two-window run catches none of 90 and 92); see mutant-survivors.rst
 2026-12-25 06:46,7ecbc98 (working checkout; release layout),both,--only mutants (default draw),,,,,,,top 28 of 30 and 17 of 20; lane 30 of 30 and 17 of 20; survivors unchanged; see mutant-survivors.rst
+2026-12-25 08:08,7a17213 + flow (run A),pse_lane,final report,+21.8 ps,0,+7.4 ps (FF),,0,4732 um2,lane budgets 20/-30; margins 26/5/2; power recovery; shift at FF; tree skew 10 ps; 1312 hold buffers; see area-power-recovery.rst
+2026-12-25 08:30,7a17213 + flow (run B),both,final report,+25.8 / +19.5 ps,0,+2.9 / +2.5 ps,,0,4640 / 4203 um2,hold repair pads missed ends only; sign-off slack passes; top electrical fails (res_ready port buffer); lane 34.87 mW; see area-power-recovery.rst
+2026-12-25 08:50,7a17213 + flow (run C),both,final report,+23.5 / +50.9 ps,0,+2.1 / +2.5 ps,,0,4612 / 4198 um2,tree skew back to 30 ps; 139 and 1690 hold buffers
+2026-12-25 09:03,7a17213 + flow (run D),both,final report,+24.9 / +18.1 ps,0,+2.3 / +2.2 ps,,0,4650 / 4225 um2,port buffers fixed (dont_touch); lane +15 um2
+2026-12-25 09:16,7a17213 + flow (run E),both,final,,,,,,4613 / 4306 um2,port buffers kept by the tool; top 2681 hold buffers
+2026-12-25 09:25,7a17213 + flow + RTL (run F),both,final report,+17.9 / -119.6 ps,,+2.1 / +1.8 ps,,,4519 / 4268 um2,clock gates in result packer and merge; top ports counted from an AXI register chosen in the flow's shift scene; 6149 top hold buffers
+2026-12-25 09:40,7a17213 + flow + RTL (run G),pse_top,final report,-157.4 ps,,+2.1 ps,,,4727 um2,merge gates out; shift read with test controls free; same fault
+2026-12-25 09:52,7a17213 + flow + RTL (run H),both,final report,+17.9 / +70.7 ps,0,+2.1 / +2.1 ps,,0,4519 / 4210 um2,AXI registers on their own clock in the flow's shift; sign-off slack clocks electrical power sdc pass; top 63.05 mW own
+2026-12-25 10:17,44ec973 (clean checkout),pse_lane,record PASS (--record),+18.0 ps,0,+0.7 ps (SS),,0 (36 other windows),4519 um2,33.60 mW; mutants 30 of 30 and 17 of 20; see release-1.2.rst
+2026-12-25 11:36,44ec973 (clean checkout),pse_top,record PASS (--record),+70.7 ps,0,+2.0 ps (FF),,0 (250 other windows),4210 um2 own cells,197.47 mW; mutants 28 of 30 and 17 of 20; 1615 hold buffers; see release-1.2.rst

@@ -1,0 +1,165 @@
+Release 1.2 runs
+================
+
+Release 1.2 gives back the area and power that release 1.1 carried from the
+pessimism of 1.0 (runs/accounting-1.1.rst, runs/area-power-recovery.rst).
+The outline, the pin order and every target of the specification are those
+of 1.1. The lane's hold budgets, the repair margins, the layout tool's hold
+and neighbour settings and the clock gates of the lane's reorder entries
+are new.
+
+Record run
+----------
+
+We cloned 44ec973 into an empty folder with an empty build folder and ran
+``make signoff SIGNOFF_FLAGS=--record``. It built both levels from the RTL
+to GDS and ran the sign-off command on each and then the project's own
+checks. The final DEFs equal those of the working build to the byte, built
+at other times.
+
+Both levels gave SIGNOFF PASS (lane 28 checks passed, top 29, none failed
+or open), and ``record`` wrote 13 and 14 figures to runs/signoff.csv. The
+lane's sign-off took 23.8 min and the top's 68.3 min on eight cores, beside
+other jobs. Excerpts are in ``runs/signoff/pse_lane-1.2-record.txt`` and
+``runs/signoff/pse_top-1.2-record.txt``. The project's own checks passed in
+the same run: page path and merge, X after reset, scan shift through all
+chains, flat timing in both modes at SS and FF (+18.0 ps setup, +2.0 ps
+hold, every lane port of the four copies within its new budget by at least
++136.6 ps of setup and +22.0 ps of hold), skew across the hierarchy 35.0 ps
+at SS and 35.1 ps at FF (1.1: 29.2 and 24.7 ps), no SLVT, and the floorplan
+and scan targets. ``make`` exited 0 after 130 minutes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 16 16
+
+   * - Figure
+     - Lane 1.1
+     - Lane 1.2
+     - Top 1.1
+     - Top 1.2
+   * - Setup, SS, worst mode
+     - +105.4 ps
+     - +18.0 ps
+     - +100.2 ps
+     - +70.7 ps
+   * - Hold, worst corner and mode
+     - +10.3 ps
+     - +0.7 ps (SS)
+     - +9.8 ps
+     - +2.0 ps (FF)
+   * - Cell area
+     - 4,771.3 um2
+     - 4,519.0 um2
+     - 4,955.2 um2
+     - 4,209.9 um2
+   * - Cells at synthesis
+     - 23,328
+     - 22,069
+     - 21,386
+     - 21,370
+   * - Workload power, TT (estimate)
+     - 34.66 mW
+     - 33.60 mW
+     - 203.26 mW
+     - 197.47 mW
+   * - Static IR drop, worse rail (estimate)
+     - 0.33%
+     - 0.36%
+     - 0.97%
+     - 0.94%
+   * - Mutants, all and control
+     - 30 of 30, 17 of 20
+     - 30 of 30, 17 of 20
+     - 28 of 30, 17 of 20
+     - 28 of 30, 17 of 20
+
+The mutant survivors of the default draw are those of 1.1 (top 1, 29, 101,
+102 and 108, lane 91, 103 and 106; runs/mutant-survivors.rst). The top's
+drc ran on the same 250 of 1,247 windows and judged no marker.
+
+The lane's worst hold is at SS and TT, from ``cfg_data[29]`` to its input
+register, with the lane's own 20 ps input minimum. The flow repairs hold in
+every scene to 2 ps, and sign-off read 1.3 ps less on that path, inside the
+error that the margin was derived from (flow/README.rst, Repair margins).
+In the four placed copies the same inputs arrive at least 22.0 ps later than
+their minimum at FF (flat timing).
+
+Cells and power by kind
+-----------------------
+
+``make accounting`` on the record run's layouts and sign-off output wrote
+``runs/accounting/1.2/``. The cells, area and power of each kind stand
+against 1.1 in doc/release.rst. The hold buffers by the pins that they
+protect, for every group that had more than 100 in either release:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Group
+     - 1.1
+     - 1.2
+     - Cause of the change
+   * - Lane, registers behind ``fill_``
+     - 601
+     - 102
+     - input minimum 20 ps
+   * - Lane, scan paths (SI)
+     - 850
+     - 12
+     - padding of met ends
+   * - Lane, SRAM inputs
+     - 127
+     - 104
+     -
+   * - Top, lane inputs ``fill_`` and ``cfg_``
+     - 1,624
+     - 14
+     - uncertainty once, padding
+   * - Top, registers behind lane ``rec_``
+     - 735
+     - 66
+     - output minimum 30 ps
+   * - Top, ``u_merge`` and ``u_config`` register to register
+     - 1,235
+     - 0
+     - padding of met ends
+   * - Top, scan paths (SI)
+     - 368
+     - 158
+     - padding of met ends
+   * - Top, registers behind ``pg_``
+     - 669
+     - 757
+     - unchanged cause
+   * - Top, registers behind ``s_axi_``
+     - 181
+     - 181
+     - unchanged cause
+   * - Top, SRAM inputs
+     - 152
+     - 425
+     - not traced
+
+Two groups stay over 200 at the top. The page inputs have the
+specification's minimum of 0 against the mean clock arrival, and the ingest
+registers that take them stand at the south edge, clocked about 20 ps after
+the mean at FF (the record's ``u_ingest.word_data_q[5]`` at 222 ps against
+a reference register at 200 ps), so each of 256 data bits and the framing
+inputs needs about 35 ps of delay: two buffers each. Clocking those
+registers earlier at the port would be the fix at the cause, and was not
+tried. The SRAM inputs need the macros' hold time of about 50 ps at every
+corner. Their group grew from 152 to 425, 322 of them added at global
+route, and 373 lie on paths that the flow reads with more than 20 ps of
+hold slack; why the repair padded them was not traced.
+
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of d8684d3,
+which holds the record, and ``make handoff`` on another clean checkout of
+the same commit were started after the record run. Their results are not
+in this record yet, and the review runs with ``--seed 4`` have not been
+run.
