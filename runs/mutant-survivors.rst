@@ -750,3 +750,14 @@ The top's seed-3 draw keeps 11 and 29, and 107 in control logic. The lane's
 keeps 1, 3 and 21, and 90, 92 and 99 in control logic. The default draws keep
 their survivors (top 1, 29, 101, 102 and 108, lane 91, 103 and 106). All
 twelve bench runs pass in both simulators.
+
+Release 1.2 record run
+----------------------
+
+The record run of 44ec973, with the result packer's reorder entries on clock
+gates, drew the same default mutants at both levels and caught the same
+number: top 28 of 30 and 17 of 20, lane 30 of 30 and 17 of 20. The
+survivors are those of 1.1 (top 1, 29, 101, 102 and 108, lane 91, 103 and
+106), and the arguments above stand. Top 29, the reset of ``evt_replay``,
+now sits at line 232 of ``rtl/pse_result_packer.sv``, which the gates moved.
+The review draw with ``--seed 4`` has not been run.
