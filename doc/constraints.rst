@@ -343,9 +343,9 @@ top's side exceeds the budget. The table is written by ``make
 handoff-flat`` and copied here as written.
 
 .. Written by checks/flat_timing.tcl (make handoff-flat) from the flat runs
-   func_SS of 25d9447 and func_FF of 25d9447, on the layout of
-   pse_lane build/pse_lane/final.v of 2026-12-25 00:58:17
-   pse_top build/pse_top/final.v of 2026-12-25 01:03:07
+   func_SS of d8684d3 and func_FF of d8684d3, on the layout of
+   pse_lane build/pse_lane/final.v of 2026-12-25 11:43:57
+   pse_top build/pse_top/final.v of 2026-12-25 11:49:32
 
 .. list-table::
    :header-rows: 1
@@ -359,83 +359,81 @@ handoff-flat`` and copied here as written.
      - ``u_lane3``
      - Run
    * - ``fill_*``
-     - 600 / 0 in
-     - +275.3 / +48.1
-     - +362.2 / +42.3
-     - +276.2 / +42.9
-     - +190.2 / +48.4
-     - ``func_SS`` of 25d9447, ``func_FF`` of 25d9447
+     - 600 / 20 in
+     - +266.4 / +25.9
+     - +398.2 / +30.8
+     - +414.7 / +22.0
+     - +284.4 / +23.9
+     - ``func_SS`` of d8684d3, ``func_FF`` of d8684d3
    * - ``cfg_*``
-     - 600 / 0 in
-     - +286.1 / +58.1
-     - +453.6 / +47.4
-     - +376.9 / +46.8
-     - +375.7 / +49.0
-     - ``func_SS`` of 25d9447, ``func_FF`` of 25d9447
+     - 600 / 20 in
+     - +435.1 / +23.2
+     - +460.2 / +35.2
+     - +463.2 / +22.7
+     - +404.5 / +25.1
+     - ``func_SS`` of d8684d3, ``func_FF`` of d8684d3
    * - ``rec_credit``
-     - 600 / 0 in
-     - +273.1 / +128.6
-     - +364.6 / +92.2
-     - +409.2 / +74.3
-     - +352.4 / +93.4
-     - ``func_SS`` of 25d9447, ``func_FF`` of 25d9447
+     - 600 / 20 in
+     - +373.2 / +69.3
+     - +348.1 / +88.0
+     - +426.0 / +44.3
+     - +422.4 / +39.1
+     - ``func_SS`` of d8684d3, ``func_FF`` of d8684d3
    * - ``rst_n``
      - 300 / 0 in
-     - +159.3 / +47.6
-     - +163.6 / +52.6
-     - +133.7 / +60.4
-     - +136.8 / +59.4
-     - ``func_SS`` of 25d9447, ``func_FF`` of 25d9447
+     - +163.3 / +50.1
+     - +162.9 / +58.9
+     - +169.8 / +45.8
+     - +153.1 / +46.0
+     - ``func_SS`` of d8684d3, ``func_FF`` of d8684d3
    * - ``scan_en``, ``test_mode``, ``scan_in``
      - 550 / 0 in
-     - +243.1 / +85.7
-     - +250.1 / +58.1
-     - +290.7 / +65.5
-     - +218.6 / +91.6
-     - ``func_SS`` of 25d9447, ``func_FF`` of 25d9447
+     - +214.4 / +84.3
+     - +265.9 / +79.2
+     - +277.2 / +56.1
+     - +232.5 / +87.1
+     - ``func_SS`` of d8684d3, ``func_FF`` of d8684d3
    * - ``rec_valid``
-     - 600 / 0 out
-     - +219.0 / +126.9
-     - +144.5 / +120.1
-     - +141.8 / +80.0
-     - +183.0 / +109.9
-     - ``func_SS`` of 25d9447, ``func_FF`` of 25d9447
+     - 600 / -30 out
+     - +211.6 / +147.5
+     - +227.7 / +105.9
+     - +217.5 / +77.1
+     - +230.6 / +154.8
+     - ``func_SS`` of d8684d3, ``func_FF`` of d8684d3
    * - ``rec_data``
-     - 600 / 0 out
-     - +177.0 / +114.2
-     - +286.2 / +87.7
-     - +303.4 / +77.9
-     - +304.0 / +77.5
-     - ``func_SS`` of 25d9447, ``func_FF`` of 25d9447
+     - 600 / -30 out
+     - +136.6 / +140.9
+     - +379.0 / +88.9
+     - +508.9 / +53.5
+     - +378.5 / +96.7
+     - ``func_SS`` of d8684d3, ``func_FF`` of d8684d3
    * - ``slot_*``
-     - 600 / 0 out
-     - +386.8 / +100.5
-     - +418.5 / +77.8
-     - +355.3 / +77.2
-     - +280.0 / +133.0
-     - ``func_SS`` of 25d9447, ``func_FF`` of 25d9447
+     - 600 / -30 out
+     - +477.7 / +82.1
+     - +509.6 / +54.7
+     - +482.2 / +68.8
+     - +370.5 / +131.8
+     - ``func_SS`` of d8684d3, ``func_FF`` of d8684d3
    * - ``evt_*``
-     - 600 / 0 out
-     - +161.4 / +128.4
-     - +131.6 / +101.1
-     - +288.9 / +64.7
-     - +154.6 / +112.1
-     - ``func_SS`` of 25d9447, ``func_FF`` of 25d9447
+     - 600 / -30 out
+     - +164.3 / +103.7
+     - +174.9 / +112.4
+     - +312.7 / +67.5
+     - +172.5 / +148.2
+     - ``func_SS`` of d8684d3, ``func_FF`` of d8684d3
    * - ``scan_out``
-     - 600 / 0 out
-     - +394.8 / +72.3
-     - +412.6 / +70.9
-     - +444.7 / +60.5
-     - +453.3 / +67.3
-     - ``func_SS`` of 25d9447, ``func_FF`` of 25d9447
+     - 600 / -30 out
+     - +484.3 / +51.2
+     - +464.2 / +54.9
+     - +533.8 / +58.4
+     - +526.3 / +64.7
+     - ``func_SS`` of d8684d3, ``func_FF`` of d8684d3
 
-On the layout of 25d9447 every port keeps its budget in every copy. The
-least setup margin is +131.6 ps (``evt_skip`` in ``u_lane1``) and the least
-hold margin +42.3 ps (``fill_data[72]`` in ``u_lane1``), both from the flat
-runs of the record run (runs/release-1.1.rst). On release 1.0 they were
-+82.5 ps and +32.5 ps. The station inputs
-hold least at FF because each station register stands right under its
-lane's pins.
+On the layout of release 1.2 (d8684d3) every port keeps its budget in every
+copy. The least setup margin is +136.6 ps (``rec_data`` in ``u_lane0``) and
+the least hold margin +22.0 ps (``fill_data`` in ``u_lane2``), over the new
+minimums, both from the flat runs of the hand-off (runs/release-1.2.rst).
+On release 1.1 they were +131.6 ps and +42.3 ps over minimums of 0.
 
 Exceptions
 ----------

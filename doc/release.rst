@@ -30,9 +30,14 @@ of the specification are unchanged. What changed, and why:
 - The layout tool's own options of the routed repair come through hooks in
   ``tools/``, so the flow keeps to OpenROAD's commands.
 
-``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of 44ec973 with
-an empty build folder gave SIGNOFF PASS at both levels, and the project's
-own checks passed in the same run (runs/release-1.2.rst).
+Release 1.2 is commit d8684d3. ``make signoff SIGNOFF_FLAGS=--record`` on
+a clean checkout of 44ec973 with an empty build folder gave SIGNOFF PASS at
+both levels, and the project's own checks passed in the same run. ``make
+signoff SIGNOFF_FLAGS=--release`` on a clean checkout of d8684d3 rebuilt the
+same layouts byte for byte and gave SIGNOFF PASS at both levels with
+nothing open, and every check of the project's own passed in the same run, and ``make handoff`` on another clean checkout
+of d8684d3 wrote every hand-off file (runs/release-1.2.rst). The hand-off
+files are those of 1.1.
 
 .. list-table:: 1.1 against 1.2 (record runs of 25d9447 and 44ec973; runs/accounting/)
    :header-rows: 1
@@ -190,8 +195,7 @@ Open in 1.2:
   the lane's layout and was not tried. The figures come from ``make
   view-flat`` on the layouts of the record run (the same final DEFs, built
   in the working folder).
-- The release run with ``--release``, ``make handoff`` on the release
-  commit and the review runs with ``--seed 4`` are not yet run.
+- The review runs with ``--release --seed 4`` are not yet run.
 - The merge's FIFO entries (2.3 mW of the 1.1 top) stay ungated: a first
   attempt was lost to the flow's port reference (runs/area-power-recovery.rst)
   and was not repeated.

@@ -158,8 +158,25 @@ hold slack; why the repair padded them was not traced.
 Release run
 -----------
 
-``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of d8684d3,
-which holds the record, and ``make handoff`` on another clean checkout of
-the same commit were started after the record run. Their results are not
-in this record yet, and the review runs with ``--seed 4`` have not been
-run.
+Release 1.2 is commit d8684d3, which holds the record. We cloned it into
+an empty folder with an empty build folder and ran ``make signoff
+SIGNOFF_FLAGS=--release``. It rebuilt both levels, and the final DEFs equal
+the record run's to the byte (lane ``de9f1062a715``, top ``a2f3bb4d9ad1``,
+MD5). Both levels gave SIGNOFF PASS under the release bars, with nothing
+open (lane 29 checks passed, top 30, ``record`` 15 of 15 and 16 of 16
+figures within 2% of the record). The lane's sign-off took 21.7 min and the
+top's 56.2 min. Excerpts are in ``runs/signoff/pse_lane-1.2.txt`` and
+``runs/signoff/pse_top-1.2.txt``. The project's own checks passed in the
+same run with the record run's figures (flat timing +18.0 ps setup and
++2.0 ps hold, skew 35.0 and 35.1 ps, no SLVT), and ``make`` exited 0 after
+109 minutes.
+
+``make handoff`` ran on another clean checkout of d8684d3 at the same
+time. It exited 0 after 99 minutes and wrote every hand-off file of both
+levels. Each standalone SDC gives sign-off's worst slack within 0.001 ps at
+every level, mode and corner (``pse_lane_func_SS`` setup 17.960 ps, hold
+0.733 ps; ``pse_top_func_FF`` hold 2.023 ps), the flat runs in the hand-off
+pass in both modes at SS and FF, and its lane budget table is the one in
+doc/constraints.rst.
+
+The review runs with ``--release --seed 4`` have not been run.

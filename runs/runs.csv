@@ -56,3 +56,6 @@ date,commit,level,stage reached,WNS,TNS,worst hold,overflow,DRC count,cell area,
 2026-12-25 09:52,7a17213 + flow + RTL (run H),both,final report,+17.9 / +70.7 ps,0,+2.1 / +2.1 ps,,0,4519 / 4210 um2,AXI registers on their own clock in the flow's shift; sign-off slack clocks electrical power sdc pass; top 63.05 mW own
 2026-12-25 10:17,44ec973 (clean checkout),pse_lane,record PASS (--record),+18.0 ps,0,+0.7 ps (SS),,0 (36 other windows),4519 um2,33.60 mW; mutants 30 of 30 and 17 of 20; see release-1.2.rst
 2026-12-25 11:36,44ec973 (clean checkout),pse_top,record PASS (--record),+70.7 ps,0,+2.0 ps (FF),,0 (250 other windows),4210 um2 own cells,197.47 mW; mutants 28 of 30 and 17 of 20; 1615 hold buffers; see release-1.2.rst
+2026-12-25 12:22,d8684d3 (clean checkout),pse_lane,release PASS (--release),+18.0 ps,0,+0.7 ps (SS),,0 (36 other windows),4519 um2,record 15 of 15; same final DEF as the record run; see release-1.2.rst
+2026-12-25 13:16,d8684d3 (clean checkout),pse_top,release PASS (--release),+70.7 ps,0,+2.0 ps (FF),,0 (250 other windows),4210 um2 own cells,record 16 of 16; 197.47 mW; own checks pass; make exited 0 in 109 min; see release-1.2.rst
+2026-12-25 13:20,d8684d3 (clean checkout),both,make handoff,,,,,,,exit 0 in 99 min; every SDC within 0.001 ps of sign-off's slack; see release-1.2.rst

@@ -9,22 +9,23 @@ commits them between pages. The block is built in ASAP7 for 1.0 GHz at the
 slow corner as a top level `pse_top` with four placed copies of the lane
 partition `pse_lane`: about 109,700 cells at synthesis and 22 SRAMs.
 
-![Routed top level with its four lanes, release 1.2 candidate (the layout of 44ec973), the M8 and M9 power mesh not drawn](runs/pse_top.png)
+![Routed top level with its four lanes, release 1.2 (the layout of 44ec973 and d8684d3), the M8 and M9 power mesh not drawn](runs/pse_top.png)
 
-**Status: release 1.2 candidate 44ec973, signed off in its record run.**
-Release 1.2 gives back the area and power that 1.1 still carried from the
-pessimism of 1.0, each at its cause: hold buffers at the top fell from 5,024
-to 1,615 and in the lane from 1,658 to 218, the top's own cell area by
-15.0% and the lane's by 5.3%, and the workload power by 2.85%
-(runs/area-power-recovery.rst, doc/release.rst). `make signoff
-SIGNOFF_FLAGS=--record` on a clean checkout of 44ec973 with an empty build
-folder rebuilt both levels from the RTL to GDS, gave SIGNOFF PASS for the
-lane and for the top, and every check of the project's own passed in the
-same run (runs/release-1.2.rst). The figures below come from that run
-unless their source says otherwise. The release run with `--release`, the
-hand-off on the release commit and the review runs with `--seed 4` are
-open. Release 1.1 (b91d2fe) and 1.0 (661756c) still build from their own
-commits.
+**Status: release 1.2 is commit d8684d3, signed off.** Release 1.2 gives
+back the area and power that 1.1 still carried from the pessimism of 1.0,
+each at its cause: hold buffers at the top fell from 5,024 to 1,615 and in
+the lane from 1,658 to 218, the top's own cell area by 15.0% and the lane's
+by 5.3%, and the workload power by 2.85% (runs/area-power-recovery.rst,
+doc/release.rst). `make signoff SIGNOFF_FLAGS=--record` on a clean checkout
+of 44ec973 wrote the record, and `make signoff SIGNOFF_FLAGS=--release` on a
+clean checkout of d8684d3 rebuilt the same layouts byte for byte and gave
+SIGNOFF PASS for the lane and for the top under the release bars, with
+nothing open, and every check of the project's own passed in the same run. `make handoff` on another clean checkout of
+d8684d3 wrote every hand-off file, each SDC within 0.001 ps of sign-off's
+slack (runs/release-1.2.rst). The figures below come from the record run
+unless their source says otherwise. The review runs with `--seed 4` are
+open. Later commits change only documents and run records. Releases 1.1
+(b91d2fe) and 1.0 (661756c) still build from their own commits.
 
 ## Targets and results
 
@@ -110,9 +111,8 @@ Closed:
 
 Open: `signoff/pending` is empty.
 
-- Release 1.2 is not yet released: the run with `--release`, `make
-  handoff` on the release commit and the review runs with `--seed 4` are
-  open (runs/release-1.2.rst).
+- The review runs of release 1.2 with `--release --seed 4` have not been
+  run, so its seed-4 mutant survivors are not yet argued.
 - The lane's timing view and the flat run on the lane's SPEF agree within
   2 ps at 47 of the 80 lane port groups (1.1: 73). The lane's outputs at SS
   read 2.2 to 3.9 ps later flat than by the view, where the view gives the
