@@ -760,4 +760,131 @@ number: top 28 of 30 and 17 of 20, lane 30 of 30 and 17 of 20. The
 survivors are those of 1.1 (top 1, 29, 101, 102 and 108, lane 91, 103 and
 106), and the arguments above stand. Top 29, the reset of ``evt_replay``,
 now sits at line 232 of ``rtl/pse_result_packer.sv``, which the gates moved.
-The review draw with ``--seed 4`` has not been run.
+
+Review draws, seed 4
+--------------------
+
+The review runs of release 1.2 drew both levels with ``--seed 4`` on the
+release checkout (runs/release-1.2.rst). The lane's draw caught 26 of 30
+over all modules and 19 of 20 in control logic, the top's 28 of 30 and 19
+of 20, against bars of 26 and 14. Sign-off set aside 7 lane and 19 top
+mutants by its rule for RAM pins and scan mode and drew others in their
+place, and proved three top mutants equivalent (21, 30 and 90).
+
+We ran each survivor again with sign-off's own mutant build (its
+``+signoff_mutant`` switch) through the rate runs, and on copies of the
+bench and the RTL with probes or a single change. The copies stay outside
+the project, because the bench is locked for this release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 38 52
+
+   * - Mutant
+     - Change
+     - Why it survives
+   * - lane 4
+     - field B's op read as 5 where the compare tests for 4 (less or
+       equal)
+     - Field B's less-or-equal compare always fails. No run of the bench
+       compares field B that way: random configurations draw each field's
+       op from 1 to 6, and a probe that lists every page's ops found op 4
+       on field B in none of the 12 runs. With field B forced to op 4 in a
+       copy of the bench, the random run with seed 8 fails on its first
+       page with the change and passes without it. A miss of the bench
+       (below).
+   * - lane 18
+     - cursor 0's step outside the tuple waits for a free buffer before it
+       enters the queue
+     - The change of seed-2 lane 107 in another cursor. It reads nothing
+       either way. The workload, cursor rate and two-window runs give the
+       same figures with and without it. Timing only.
+   * - lane 22
+     - cursor 3's field B step not marked last when both fields are fixed
+     - With both fields fixed no header is read (``K + 1`` is 0), so the
+       step after field B is invalid and the walk ends through
+       ``walk_empty`` once the cursor's pipeline is empty, as seed-2 lane
+       12. Records are unchanged in all 12 runs. The two-window run is the
+       only timed one with both fields fixed, and its lanes end a page every
+       2,553.6 to 2,678.8 cycles against 2,692.8 to 2,778.0 without the
+       change, inside the limit of 2,869. Why the lanes come out faster was
+       not traced.
+   * - lane 26
+     - bit 9 of slot 0's skipped count in the result packer also loaded
+       when slot 1's page-end entry is allocated
+     - Slot 0's page-end record then carries bit 9 of slot 1's count. That
+       needs a slot-0 page-end record that is still waiting when the walker
+       has finished the page in slot 1, and counts that differ in bit 9
+       (512 or more skipped line pointers on one side). The boundary and
+       protocol runs have pages with up to 763 skipped pointers, but their
+       records leave before the next walk ends. A copy of the bench catches
+       it (below). A miss of the bench.
+   * - lane 98
+     - cursor 3's ``sequence_end_q`` loaded in every cycle
+     - It differs from the RTL only while the step in the sequence register
+       neither moves on nor is replaced. The bits enter only the in-tuple
+       test of a fixed step, and a valid fixed step never waits there,
+       which the proof for seed-2 lane 17 and top 100 shows (Proofs). No
+       new proof was run for this change. The rate runs give the same
+       figures.
+   * - top 25
+     - bit 11 of lane 3 cursor 1's step address read as 1 in its window hit
+       test
+     - A step in the lower 2 KB of the page misses a buffer that holds its
+       window and reads the window again, which costs only time (the rate
+       runs move by less than a cycle a page). A wrong hit needs a buffer
+       that holds the window 2,048 bytes above the step, from the same
+       tuple, and only a replay walks back down a tuple. A probe in every
+       cursor found that case in none of the 12 runs, whose random tuples
+       are at most 600 bytes long. A miss of the bench.
+   * - top 29
+     - the test for an empty or full buffer inverted in lane 1 cursor 2's
+       ``evictable``, for one of its two buffers
+     - That buffer is never reserved, as seed-3 lane 90. The two-window
+       run's lane 1 ends a page every 2,761.5 cycles against 2,753.0,
+       inside 2,869. Timing only.
+   * - top 105
+     - lane 3 cursor 1 may evict a buffer whose window is still on its way
+     - It acts only on a miss after a flush has left a granted read
+       without a step, and the miss then takes the buffer used less
+       recently, which is the other one unless that one also waits for a
+       window. A probe found the first case 8 times in the 12 runs, in
+       other cursors, each time with the other buffer free. With the same
+       change made by hand in both buffers of every cursor, all 12 runs
+       pass and no miss takes a buffer whose window is on its way. If one
+       did, the late window would mark the buffer full with the old data.
+       A miss of the bench.
+
+The copy of the bench for lane 26 sends 24 workload pages, then pages of
+10 and of 600 unused line pointers with three tuples each, alternating on
+every lane, with ``res_ready`` high in 1% of cycles. The result buffer
+fills, each lane waits for credit, and a page-end record stays in the lane
+while the next page is walked. With the change in sign-off's build:
+
+::
+
+   record 1: received end seq 46 lane 0 status 0 tuples 3 matched 1 skipped 88 bad 0 replays 0 malformed 0
+   record 1: expected end seq 46 lane 0 status 0 tuples 3 matched 1 skipped 600 bad 0 replays 0 malformed 0
+   ERROR records of page 46 differ from the model, test skipmix (at 100027.5 ns)
+
+Without the change the same run passes. For lane 4, the copy with field B
+at op 4 gives:
+
+::
+
+   record 0: received end seq 0 lane 0 status 0 tuples 56 matched 0 skipped 12 bad 2 replays 0 malformed 0
+   record 0: expected match seq 0 lane 0 lp 4 off 3756 replay 0 value 0000000023000001
+   ERROR records of page 0 differ from the model, test random (at 1809.5 ns)
+
+The seed-4 draws thus show four places the bench does not reach. They
+stay open until the bench may change again:
+
+- no run compares field B with less-or-equal (lane 4);
+- no page-end record waits in a lane through the walk of the next page
+  with a skipped count that differs in bit 9 (lane 26);
+- no tuple is long enough for a replay to come back 2 KB below a window
+  that a buffer still holds (top 25);
+- no miss after a flush finds both buffers waiting for windows (top 105).
+
+The first two fail with the cases above. The other two need directed pages
+that have not been written.
