@@ -195,7 +195,14 @@ Open in 1.2:
   the lane's layout and was not tried. The figures come from ``make
   view-flat`` on the layouts of the record run (the same final DEFs, built
   in the working folder).
-- The review runs with ``--release --seed 4`` are not yet run.
+- The review runs with ``--release --seed 4`` pass at both levels (lane
+  mutants 26 of 30 and 19 of 20, top 28 of 30 and 19 of 20), and their
+  survivors show four places that the bench does not reach: field B
+  compared with less-or-equal, a page-end record that waits through the
+  next page's walk with a skipped count that differs in bit 9, a replay
+  that comes back 2 KB below a window still held, and a miss that finds
+  both window buffers waiting after a flush (runs/mutant-survivors.rst).
+  The bench is locked for this release, so no case was added.
 - The merge's FIFO entries (2.3 mW of the 1.1 top) stay ungated: a first
   attempt was lost to the flow's port reference (runs/area-power-recovery.rst)
   and was not repeated.

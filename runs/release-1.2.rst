@@ -179,4 +179,31 @@ every level, mode and corner (``pse_lane_func_SS`` setup 17.960 ps, hold
 pass in both modes at SS and FF, and its lane budget table is the one in
 doc/constraints.rst.
 
-The review runs with ``--release --seed 4`` have not been run.
+Review runs
+-----------
+
+Both levels ran again on the release checkout with ``--release --seed 4``,
+which draws other drc windows and other mutants, one level at a time on 12
+cores.
+
+- The lane gave SIGNOFF PASS (29 checks passed, record 15 of 15), with drc
+  on 36 other windows (no judged marker; 15,477 markers in rules that stock
+  blocks break too) and mutants 26 of 30 over all modules and 19 of 20 in
+  control logic, against bars of 26 and 14. It took 16.5 minutes
+  (``runs/signoff/pse_lane-1.2-seed4.txt``).
+- The top gave SIGNOFF PASS (30 checks passed, record 16 of 16), with drc on
+  250 other windows (no judged marker; 135,509 markers in rules that stock
+  blocks break too) and mutants 28 of 30 and 19 of 20, three more proved
+  equivalent. It took 43.7 minutes (``runs/signoff/pse_top-1.2-seed4.txt``).
+
+Every survivor of both draws is argued in runs/mutant-survivors.rst (Review
+draws, seed 4). Lane 18, 22 and 98 and top 29 change only timing or act
+on nothing that is used. Lane 4 and 26 and top 25 and 105 show four places
+that the bench does not reach: field B compared with less-or-equal, a
+page-end record that waits through the next page's walk with a skipped
+count that differs in bit 9, a replay that comes back 2 KB below a window
+still held, and a miss that finds both window buffers waiting after a
+flush. Copies of the bench with field B at less-or-equal, and with
+skip-heavy pages behind a slow result port, catch lane 4 and lane 26. The
+bench is locked for this release, so neither case landed, and the four
+places stay open.

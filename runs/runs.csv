@@ -12,7 +12,7 @@ date,commit,level,stage reached,WNS,TNS,worst hold,overflow,DRC count,cell area,
 2026-12-24 00:27,6646da8 + flow,pse_top,sign-off (ended in drc),passed,0,passed,7 edges,V6.S.1-2-3 and M6.W.2 in PDN stacks (drc unfinished),,structure and ir failed; drc ended with 122 of 250 windows; see top-signoff-1.rst
 2026-12-24 01:44,6646da8 + flow,pse_top,GDS,+63.3 ps,0,,8 edges,0,,M5 to M8 stacks limited to four rows of cuts at 80 nm; no sign-off run yet
 2026-12-24 02:37,a25d6a0,pse_lane,sign-off PASS,+63.5 ps,0,+9.2 ps (FF),1 edge,0 (16156 stock),4766 um2,third whole run; bench reset windows exact; see lane-signoff-3.rst
-2026-12-24 02:45,a25d6a0 + mesh,pse_top,GDS,+42.9 ps,0,,31 edges,0 (M6 to M9 rules),,mesh rebuilt: M9 split into 2 um straps, M8 and M7 at 5.4 um; IR 0.89% VDD (power,ir run) and 0.96% VSS (hand run); see top-ir-mesh.rst
+2026-12-24 02:45,a25d6a0 + mesh,pse_top,GDS,+42.9 ps,0,,31 edges,0 (M6 to M9 rules),,mesh rebuilt: M9 split into 2 um straps and M8 and M7 at 5.4 um; IR 0.89% VDD (power and ir run) and 0.96% VSS (hand run); see top-ir-mesh.rst
 2026-12-24 03:40,17496f7,flat,flat timing and skew,+43.3 ps,0,+7.8 ps (FF),,,,rebuilt mesh; skew 30.7 ps; rec_valid budget -4.5 ps in u_lane0 and u_lane3; see flat-budgets.rst
 2026-12-24 04:00,17496f7 + buffer gain (scratch),flat,flat timing func,+65.2 ps,0,+9.2 ps (FF),,,,repair_design -buffer_gain 4 at the top; rec_valid budget -24.0 ps in u_lane2; not taken; see flat-budgets.rst
 2026-12-24 04:05,17496f7 + max fanout 24 (scratch),flat,flat timing func,+65.2 ps,0,+9.2 ps (FF),,,,set_max_fanout 24 at the top's repair; rec_valid budgets met but scan_out hold budget -10.9 ps; not taken; see flat-budgets.rst
@@ -59,3 +59,5 @@ date,commit,level,stage reached,WNS,TNS,worst hold,overflow,DRC count,cell area,
 2026-12-25 12:22,d8684d3 (clean checkout),pse_lane,release PASS (--release),+18.0 ps,0,+0.7 ps (SS),,0 (36 other windows),4519 um2,record 15 of 15; same final DEF as the record run; see release-1.2.rst
 2026-12-25 13:16,d8684d3 (clean checkout),pse_top,release PASS (--release),+70.7 ps,0,+2.0 ps (FF),,0 (250 other windows),4210 um2 own cells,record 16 of 16; 197.47 mW; own checks pass; make exited 0 in 109 min; see release-1.2.rst
 2026-12-25 13:20,d8684d3 (clean checkout),both,make handoff,,,,,,,exit 0 in 99 min; every SDC within 0.001 ps of sign-off's slack; see release-1.2.rst
+2026-12-25 14:20,d8684d3 (clean checkout),pse_lane,review PASS (--release --seed 4),+18.0 ps,0,+0.7 ps (SS),,0 (15477 stock markers; 36 other windows),4519 um2,mutants 26 of 30 and 19 of 20; 16.5 min on 12 cores; survivors argued in mutant-survivors.rst; see release-1.2.rst
+2026-12-25 15:04,d8684d3 (clean checkout),pse_top,review PASS (--release --seed 4),+70.7 ps,0,+2.0 ps (FF),,0 (135509 stock markers; 250 other windows),4210 um2 own cells,mutants 28 of 30 and 19 of 20 (3 proved equivalent); 43.7 min on 12 cores; see release-1.2.rst

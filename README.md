@@ -23,8 +23,9 @@ SIGNOFF PASS for the lane and for the top under the release bars, with
 nothing open, and every check of the project's own passed in the same run. `make handoff` on another clean checkout of
 d8684d3 wrote every hand-off file, each SDC within 0.001 ps of sign-off's
 slack (runs/release-1.2.rst). The figures below come from the record run
-unless their source says otherwise. The review runs with `--seed 4` are
-open. Later commits change only documents and run records. Releases 1.1
+unless their source says otherwise. The review runs with `--release
+--seed 4` on the release checkout also gave SIGNOFF PASS at both levels.
+Later commits change only documents and run records. Releases 1.1
 (b91d2fe) and 1.0 (661756c) still build from their own commits.
 
 ## Targets and results
@@ -50,7 +51,7 @@ open. Later commits change only documents and run records. Releases 1.1
 | Lane size (estimate) | about 26,000 cells | 22,069 cells, 7,452 flops (23,328) | synthesis |
 | Top's own size (estimate) | about 14,000 cells | 21,370 cells, 6,681 flops (21,386) | synthesis |
 | Coverage | 90% lines and branches | over 99% and 99% | sign-off `coverage` |
-| Mutants caught | 26 of 30, 14 of 20 control | 28 and 17 (top), 30 and 17 (lane); review draws `--seed 2`: 26 and 18 (lane), `--seed 3`: 28 and 19 (top), 27 and 17 (lane) | sign-off `mutants`, runs/mutant-survivors.rst |
+| Mutants caught | 26 of 30, 14 of 20 control | 28 and 17 (top), 30 and 17 (lane); review draws `--seed 2`: 26 and 18 (lane), `--seed 3`: 28 and 19 (top), 27 and 17 (lane), `--seed 4`: 28 and 19 (top), 26 and 19 (lane) | sign-off `mutants`, runs/mutant-survivors.rst |
 | Release 1.2: top cell area | at least 6% under 4,955.2 um2 | 4,209.9 um2, 15.0% under | sign-off `placement`, runs/accounting/1.2/ |
 | Release 1.2: lane cell area | at least 3% under 4,771.3 um2 | 4,519.0 um2, 5.3% under | sign-off `placement`, runs/accounting/1.2/ |
 | Release 1.2: workload power, TT | at least 2% under 203.26 mW | 197.47 mW, 2.85% under | sign-off `power` |
@@ -111,8 +112,14 @@ Closed:
 
 Open: `signoff/pending` is empty.
 
-- The review runs of release 1.2 with `--release --seed 4` have not been
-  run, so its seed-4 mutant survivors are not yet argued.
+- The seed-4 mutant draws show four places that the bench does not reach:
+  field B compared with less-or-equal, a page-end record that waits
+  through the next page's walk with a skipped count that differs in bit 9,
+  a replay that comes back 2 KB below a window that a buffer still holds,
+  and a miss that finds both window buffers waiting after a flush. Copies
+  of the bench with cases for the first two catch their mutants. The bench
+  is locked for this release, so the cases did not land
+  (runs/mutant-survivors.rst).
 - The lane's timing view and the flat run on the lane's SPEF agree within
   2 ps at 47 of the 80 lane port groups (1.1: 73). The lane's outputs at SS
   read 2.2 to 3.9 ps later flat than by the view, where the view gives the
@@ -132,8 +139,9 @@ were sampled or not run):
   250 of 1,247 at the top), and every marker there lies in a rule that
   stock blocks break too.
 - Mutants top 1, 29, 101, 102 and 108 and lane 91, 103 and 106 survive the
-  default draw, and top 11, 29 and 107 and lane 1, 3, 21, 90, 92 and 99 the
-  seed-3 draw, within the bars (runs/mutant-survivors.rst). Most change only
+  default draw, top 11, 29 and 107 and lane 1, 3, 21, 90, 92 and 99 the
+  seed-3 draw, and top 25, 29 and 105 and lane 4, 18, 22, 26 and 98 the
+  seed-4 draw, within the bars (runs/mutant-survivors.rst). Most change only
   timing inside a lane that the specification leaves open. Checkers bound
   into the arbiters and cursors caught some of them, but sign-off does not
   allow a bench that reaches inside the design.
