@@ -84,4 +84,20 @@ accounting: $(ACCOUNTING_RUNS) flow/accounting/tables.py
 	  --out $(ACCOUNTING_OUT) --label "$(ACCOUNTING_LABEL)" --signoff-label "$(ACCOUNTING_SIGNOFF_LABEL)" --stages "$(ACCOUNTING_STAGES)" \
 	  --hold-runs "$(ACCOUNTING_HOLD_RUNS)"
 
-.PHONY: accounting accounting-runs
+# SRAM INPUT HOLD
+# The top's SRAM input ends at FF as the repair at global route reads them,
+# against the same ends on the final extraction.
+$(ACCOUNTING_WORK)/pse_top/sram_hold_%.tsv: flow/accounting/sram_hold.tcl $(FLOW_LIB)/common.tcl $(PNR_HOOKS)
+	@$(call accounting_inputs,$(BUILD)/pse_top/7_clock.odb $(BUILD)/pse_top/final.odb $(BUILD)/pse_top/spef/final.spef)
+	@mkdir -p $(@D)
+	@ACCOUNTING_READING=$* ACCOUNTING_OUT=$@.new $(call pnr_step,pse_top,$<,$(@:.tsv=.log)) \
+	  || { tail -20 $(@:.tsv=.log); exit 1; }
+	@mv $@.new $@
+	@tail -1 $(@:.tsv=.log)
+
+accounting-sram-hold: $(ACCOUNTING_WORK)/pse_top/sram_hold_groute.tsv $(ACCOUNTING_WORK)/pse_top/sram_hold_final.tsv flow/accounting/sram_hold.py
+	@mkdir -p $(ACCOUNTING_OUT)
+	python3 flow/accounting/sram_hold.py --groute $(word 1,$^) --final $(word 2,$^) \
+	  --label "$(ACCOUNTING_LABEL)" --out $(ACCOUNTING_OUT)/sram_hold.csv
+
+.PHONY: accounting accounting-runs accounting-sram-hold
