@@ -140,7 +140,7 @@ protect, for every group that had more than 100 in either release:
    * - Top, SRAM inputs
      - 152
      - 425
-     - not traced
+     - one buffer step, see below
 
 Two groups stay over 200 at the top. The page inputs have the
 specification's minimum of 0 against the mean clock arrival, and the ingest
@@ -150,9 +150,39 @@ a reference register at 200 ps), so each of 256 data bits and the framing
 inputs needs about 35 ps of delay: two buffers each. Clocking those
 registers earlier at the port would be the fix at the cause, and was not
 tried. The SRAM inputs need the macros' hold time of about 50 ps at every
-corner. Their group grew from 152 to 425, 322 of them added at global
-route, and 373 lie on paths that the flow reads with more than 20 ps of
-hold slack; why the repair padded them was not traced.
+corner, and their clock pins arrive after the registers that feed them.
+Their group grew from 152 to 425, 322 of them added at global route, and
+373 lie on paths with more than 20 ps of hold slack after routing.
+
+``make accounting-sram-hold`` times the top's SRAM input ends at FF as the
+repair at global route reads them (the clock-stage database, routed
+globally, on the estimate) and on the final database with its extraction
+(runs/accounting/1.2/sram_hold.csv, from the record run of 44ec973). Of
+828 ends, 203 (202 of them write-data pins) are under the 2 ps margin at
+global route, by 3.2 ps at the median and 13.0 ps at most, and the timer
+charges them 11 to 32 ps of clock skew (24 ps at the median, after the
+common-path credit). The 527 ends with 5 ps or more read the same slack
+after routing (0.2 ps apart at the median), so the estimate is not the
+cause. The ends under the margin came out 33.5 ps better on average. A
+buffer that the repair puts on such a pin drives the wire to the SRAM,
+about 7 fF, and adds 37 to 40 ps at FF:
+
+::
+
+      Cap   Slew  Delay   Time   Description
+      1.2   15.7   37.6  218.2 v u_result_buffer.write_data_q[90]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+      1.5    7.2   16.1  234.3 v hold8558/Y (BUFx2_ASAP7_75t_R)
+     14.2   33.8    9.7  244.0 ^ _22867_/Y (INVx3_ASAP7_75t_R)
+      7.2   27.0   40.3  284.3 ^ hold9267/Y (BUFx2_ASAP7_75t_R)
+            20.7    2.1  286.4 ^ u_result_buffer.u_bank0.u_ram/wd_in[90] (fakeram_256x128)
+                          25.5   slack (MET)
+
+The same end reads -5.4 ps at global route before the repair.
+
+So the SRAM group is set by the step of one buffer on a loaded wire, not
+by a misread slack. A smaller step (a delay at the register's side of the
+wire, or clocking the SRAMs earlier against their registers) would cover
+the same misses with fewer cells. Neither was tried for this release.
 
 
 Release run

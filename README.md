@@ -130,7 +130,9 @@ Open: `signoff/pending` is empty.
 - At the top, 757 hold buffers stay behind the page inputs, whose minimum
   of 0 the specification sets against the mean clock arrival while the
   ingest registers at the south edge are clocked about 20 ps after it, and
-  425 at the SRAMs' inputs (runs/release-1.2.rst).
+  425 at the SRAMs' inputs, whose clock arrives up to 32 ps after their
+  registers' and where one buffer on the wire to the pin adds about 38 ps
+  against a median need of 3 ps (runs/release-1.2.rst).
 
 Known weak points (doc/release.rst lists them all, with the checks that
 were sampled or not run):
@@ -166,6 +168,7 @@ the protocol models, and the four tools named in
 | `make handoff` | Every hand-off file of both levels (GDS, LEF, Liberty of three corners, routed netlists, SPEF, standalone SDC of each mode and corner), their timing reports, the flat reports and the pin order, in `build/handoff/` (doc/integration.rst) |
 | `make view-flat` | The lane's view against the flat run at every lane port group of every copy (doc/flat_timing.rst) |
 | `make accounting` | Cells and area by kind and stage, hold and design-repair buffers by cause, and workload power by kind, of a routed build and its sign-off run (`SIGNOFF_OUT`, `ACCOUNTING_NAME`), into runs/accounting/ |
+| `make accounting-sram-hold` | Hold at the top's SRAM inputs at FF as global route reads it against the routed extraction, for a routed build (`ACCOUNTING_NAME`), into runs/accounting/ |
 | `make correlation` | Each flow stage's parasitics and slack against sign-off's, on a build that sign-off has judged (runs/flow-signoff-correlation.rst) |
 | `make handoff-flat`, `make handoff-pins` | Flat timing reports with the lane budget table, and the south-edge pin order file |
 | `make sizing` | The lane at 3, 4 and 5 cursors and the top's units, synthesized one by one |
