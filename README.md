@@ -25,8 +25,9 @@ d8684d3 wrote every hand-off file, each SDC within 0.001 ps of sign-off's
 slack (runs/release-1.2.rst). The figures below come from the record run
 unless their source says otherwise. The review runs with `--release
 --seed 4` on the release checkout also gave SIGNOFF PASS at both levels.
-Later commits change only documents and run records. Releases 1.1
-(b91d2fe) and 1.0 (661756c) still build from their own commits.
+Later commits change only documents, run records and the accounting
+scripts. Releases 1.1 (b91d2fe) and 1.0 (661756c) still build from their
+own commits.
 
 ## Targets and results
 
