@@ -7,6 +7,11 @@ it and from the page and record formats in the specification. Every time is
 in cycles of ``clk`` unless it says otherwise, and every multi-byte field is
 little endian.
 
+The note describes both revisions of the specification. Revision 1 is
+release 1.2. Seen from the ports and registers, revision 2 differs in two
+places only: ``ID`` reads a new value (`Register map`_), and a match record
+carries the two field results in bits 63:62 (the specification, Records).
+
 Top ports
 ---------
 
@@ -169,7 +174,7 @@ answer ``SLVERR`` with no effect while the core is in reset.
      - ``ID``
      - RO
      - AXI
-     - 0x5053_4501.
+     - [7:0] revision, [31:8] 0x505345 (table below).
    * - 0x004
      - ``STATUS``
      - RO
@@ -237,6 +242,22 @@ answer ``SLVERR`` with no effect while the core is in reset.
      - core
      - [15:0] bits 47:32 of counter i as of the last ``COUNT_LO`` read of
        any counter.
+
+``ID`` by revision:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Revision
+     - Release
+     - ``ID``
+   * - 1
+     - 1.2
+     - 0x5053_4501
+   * - 2
+     - 1.3
+     - 0x5053_4502
 
 Reset values of the read-write registers are 0. Bits that a register does
 not define read 0 and ignore writes. Every other address answers ``SLVERR``

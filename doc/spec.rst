@@ -9,6 +9,13 @@ It is built in ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V, 100 C) as a
 top level ``pse_top`` with four placed copies of one lane partition
 ``pse_lane``. Ports and registers are in the interface note.
 
+This specification covers two revisions. Revision 1 is release 1.2.
+Revision 2 adds each field's result to the match record and reads 2 in the
+revision byte of ``ID``. It is made as a functional ECO on the routed
+layouts of release 1.2 (ECO plan for revision 2) and will be release 1.3.
+Everything else, including ports, pin order, clocks, modes, port budgets,
+outline, floorplan, SRAMs and every target, is the same in both revisions.
+
 Data flow
 ---------
 
@@ -197,6 +204,10 @@ own clock. Their flops agree exactly with the flat netlist's. The rest row
 is the flat count less the units. It holds the top's own commit-idle logic
 and one flop, and the net effect of optimizing across the unit boundaries.
 
+These are the sizes of revision 1. Revision 2 adds 16 flops and a few
+dozen cells to each lane, and a few cells to the top, in its ECO rather than
+by synthesis.
+
 The top is mostly registers. ASAP7's flops with a scan twin have only an
 inverted output and registers keep their polarity, so about one inverter
 comes with each flop (6,334 at the top). The merge's sixteen 128-bit FIFO
@@ -371,10 +382,33 @@ Match record:
      - ``lp_off`` bits 11:0, the tuple's byte offset in the page (an empty
        tuple at 4,096 shows 0)
    * - [63:62]
-     - 0
+     - Field results in revision 2, 0 in revision 1 (below)
    * - [127:64]
      - Value of field A, extended as for the compare, or 0 when field A's
        op is TRUE or FALSE
+
+Bits 63:62 of a match record by revision:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 60
+
+   * - Bit
+     - Revision 1 (release 1.2)
+     - Revision 2
+   * - [62]
+     - 0
+     - Field A's result
+   * - [63]
+     - 0
+     - Field B's result
+
+A field's result is ``value op constant`` as the evaluator decided it for
+the tuple, from the replayed values when the tuple was replayed. Op TRUE
+gives 1 and FALSE 0. With ``combine`` = 0 both bits of a match record are
+1. With ``combine`` = 1 at least one is, and the host can tell which field
+matched without reading the tuple again. A malformed tuple gives no record
+in either revision.
 
 Page-end record:
 
@@ -410,6 +444,8 @@ Page-end record:
      - 0
 
 A page with status 1 or 2 has no tuple evaluated and all its counts are 0.
+The page-end record is the same in both revisions. Its bits 63:62 are
+bits 9:8 of the match count, not field results.
 
 Framing and page numbers
 ------------------------
@@ -831,6 +867,12 @@ seldom run on gated clocks, among them the line-pointer and cursor windows
 and each reorder entry of the result packer, whose allocation fields and
 result fields have a gate each. No chain ends on a synchronizer's first
 stage.
+
+In revision 2 each reorder entry keeps its two field results in scan flops
+on its result gate, 16 a lane. Lane chain 2 takes them beside the entries,
+so it is 16 stages longer than the lane's other chains, and top chains 2,
+6, 10 and 14, which run through it, are 16 stages longer than in revision 1.
+Sixteen inverting stages leave a chain's polarity as it was.
 
 Floorplan
 ---------
