@@ -5,7 +5,8 @@ The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it. A second
 review of the plan later added the cases R2-1 to R2-5, and a review of the
 lane's new hold budgets (Constraints, Minimum delays), given only the
-requirements and the constraints note, added R3-1 to R3-3. Each row gives the
+requirements and the constraints note, added R3-1 to R3-3. A review of the
+ECO plan for revision 2 added E-1 to E-3 (`Revision 2`_). Each row gives the
 failing case, its severity, the fix now in the specification, and the test or
 run that covers it. A row is closed only when that test or run exists and
 passes. The state of each is kept in the README.
@@ -200,3 +201,57 @@ drained during a pause), the parity banking of both buffers, merge and DMA
 load at 78%, and scan chain lengths. Not checked by the review: static IR
 drop and its split, clock insertion and skew figures, and hold at the lane
 boundary.
+
+Revision 2
+----------
+
+These findings come from the review of the ECO plan for revision 2, and
+each fix is now in the plan. Findings from later readings of the plan are
+added to this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 8 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E-1
+     - With ``combine`` = 1 and field A alone true, each new entry flop
+       needs the evaluator's result for field A. The plan took it by name
+       from the routed netlist, but synthesis keeps register names only, and
+       the field results are inner nodes of the cone that ends at
+       ``done_match``. Rebuilding them from ``extend_a_q``, ``extend_b_q``
+       and the configuration takes two 64-bit compares and the op decode,
+       about 450 cells against the target of 200.
+     - high
+     - The results are found by function, as nets in the fan-in of the
+       match flops whose support is one field's inputs alone, each proved
+       against the patched RTL. An op decode rebuilt from the equal and less-than
+       nets (about 20 cells) is the fallback.
+     - The equivalence proof of the lane's ECO netlist against the patched
+       RTL, and the directed run with each field alone true.
+   * - E-2
+     - The plan left the 16 new flops of each lane outside scan, 64 flops
+       in the block, where the requirements ask for full scan. The floorplan
+       and scan check counts SDFH cells and the shift simulation counts
+       chain members against the chain report, so neither would see them.
+     - high
+     - The new flops are SDFH flops stitched into a lane chain.
+     - The shift simulation through every chain of the ECO'd netlists of
+       both levels.
+   * - E-3
+     - With 16 flops added to the lane chain that holds the reorder entries
+       (chain 2), the shift simulation reads the base stage's chain report
+       and database by default. It then passes on the base netlist without
+       shifting a new flop, or, given the ECO'd netlist, traces 1,879 flops
+       against the 1,863 reported (16 more than reported in top chains 2,
+       6, 10 and 14) and fails. The chain spread
+       check reads the base report too.
+     - medium
+     - The ECO stage writes the chain report of its edited netlist, and the
+       scan checks run on the ECO'd final netlists of both levels with it.
+     - The shift simulation and the floorplan and scan check in ``make
+       signoff`` on the ECO'd design.
