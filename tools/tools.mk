@@ -77,3 +77,32 @@ sim_run = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) $(4)
 sim_random_run = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) --two-state=random:$(3) $(4)
 # A netlist with the kit's cell models, without their timing blocks
 sim_netlist_run = $(SIM_TOOL) sim -nospecify -f $(1) --top $(2) --seed $(3) $(4)
+
+# ECO LOGIC
+# $(call synthesize_logic,MODULE,NETLIST,SOURCE): a small block of new logic
+# for a netlist edit, mapped for area to the layout's cells
+ECO_LOGIC_SCRIPT := $(TOOLS_DIR)/eco_logic.tcl
+synthesize_logic = mkdir -p $(dir $(2)) && $(SYNTH_TOOL) $(ECO_LOGIC_SCRIPT) $(1) $(abspath $(2)) $(3)
+
+# EQUIVALENCE OF REVISION 2
+# Each ECO'd layout's netlist against revision 2's RTL, with the hints of
+# revision 2's own synthesis
+define eco_equivalence
+$(BUILD)/$(1)/equivalence/ref.v: $(BUILD)/$(1)/1_synth.v
+	@mkdir -p $$(dir $$@)
+	$(SYNTH_TOOL) ref --top $($(1)_TOP) $$(call eq_libs,$(1)) --remove-port scan_out \
+	  -o $$@ $(foreach box,$($(1)_BLACKBOXES),--blackbox $(box)) $($(1)_SOURCES) -y $(ECO_SOURCE_DIR)/rtl \
+	  > $$(dir $$@)ref.log 2>&1
+
+$(BUILD)/$(1)/equivalence/pass: $(BUILD)/$(1)/equivalence/ref.v $(BUILD)/$(1)/final.v
+	python3 $(TOOLS_DIR)/eqcheck/prepare.py --job $$(call EQ_DIR,$(1))/job --top $($(1)_TOP) \
+	  --ref $$< --netlist $(BUILD)/$(1)/final.v --stages $(BUILD)/$(1)/synth/stages \
+	  $$(call eq_libs,$(1)) --clock clk --const scan_en=0 --remove-port scan_out \
+	  --threads $(FLOW_THREADS) --wall $(EQ_WALL)
+	cd $$(call EQ_DIR,$(1))/job && $(EQ_TOOL) --config job.yaml > run.log 2>&1; \
+	  status=$$$$?; tail -3 run.log; test $$$$status -eq 0
+	touch $$@
+
+equivalence-$(1): $(BUILD)/$(1)/equivalence/pass
+.PHONY: equivalence-$(1)
+endef
