@@ -3,6 +3,7 @@ SIGNOFF ?= signoff
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/eco.mk
 include flow/sizing.mk
 include tb/bench.mk
 include model/murphi/model.mk

@@ -1,0 +1,1 @@
+source $flow_root/flow/pse_top/budgets.tcl
