@@ -65,8 +65,17 @@ $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.hash
 	echo "$(1) 1_synth $$$$(($$$$(date +%s) - start)) s" | tee -a $(BUILD)/$(1)/logs/times.txt
 	cp $(BUILD)/$(1)/synth/netlist.v $$@
 
+# START
+# The ECO applies to release 1.2's layout alone: the start's final DEF must be
+# the one that release 1.2 built, byte for byte (flow/eco/start.sha256)
+$(BUILD)/$(1)/start.pass: $(BUILD)/$($(1)_BASE)/final.def flow/eco/start.sha256
+	@mkdir -p $(BUILD)/$(1)
+	@grep ' $($(1)_BASE)/final.def$$$$' flow/eco/start.sha256 | (cd $(BUILD) && sha256sum --check --strict) \
+	  || { echo "$(BUILD)/$($(1)_BASE)/final.def is not release 1.2's start"; exit 1; }
+	touch $$@
+
 # NETLIST EDIT
-$(BUILD)/$(1)/eco_edit.hash: $(BUILD)/$($(1)_BASE)/final.v $(BUILD)/$($(1)_BASE)/reports/5_scan_chains.rpt \
+$(BUILD)/$(1)/eco_edit.hash: $(BUILD)/$(1)/start.pass $(BUILD)/$($(1)_BASE)/final.v $(BUILD)/$($(1)_BASE)/reports/5_scan_chains.rpt \
     flow/eco/$(1:_eco=)_edit.py $(ECO_EDIT_SCRIPTS) $(foreach logic,$($(1)_LOGIC),$(BUILD)/eco_logic/$(logic).v) FORCE
 	$$(call content_hash,$$(filter-out FORCE,$$^))
 
@@ -153,9 +162,8 @@ $(LANE_ECO_VIEWS)/pse_lane.lef: $(LANE_ECO_VIEWS)/pse_lane_SS.lib ;
 
 lane-eco-views: $(LANE_ECO_VIEWS)/pse_lane.lef $(LANE_ECO_VIEWS)/pse_lane_TT.lib $(LANE_ECO_VIEWS)/pse_lane_FF.lib
 
-# The top's revision 2 times its lanes by revision 2's views
-$(BUILD)/pse_top_eco/9_route.hash: lane-eco-views
-$(BUILD)/pse_top_eco/1_synth.hash: lane-eco-views
+# The top's revision 2 times its lanes by revision 2's views, which its
+# stages list among their inputs, and sign-off reads every corner's
 signoff-pse_top_eco: lane-eco-views
 
 # SIGN-OFF OF REVISION 2
@@ -173,3 +181,13 @@ signoff-eco-levels: eco
 .PHONY: eco lane-eco-views signoff-eco-levels
 
 $(foreach level,$(ECO_LEVELS),$(eval $(call eco_equivalence,$(level))))
+
+# PICTURE
+# The lane's revision 2 with its new cells marked, under 200 KB
+ECO_MARKS := eco_cell_.* .*result_a_q.* .*result_b_q.*
+
+runs/pse_lane_eco.png: $(BUILD)/pse_lane_eco/final.gds $(FLOW_LIB)/picture_eco.py
+	$(KLAYOUT) -zz -r $(FLOW_LIB)/picture_eco.py -rd def_file=$(BUILD)/pse_lane_eco/final.def \
+	  -rd gds=$(BUILD)/pse_lane_eco/final.gds -rd out=$@ -rd width_px=700 -rd height_px=970 -rd marks="$(ECO_MARKS)" \
+	  -rd lefs="$(foreach vt,$(pse_lane_VT),$(KIT)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) $(pse_lane_MACRO_LEFS)" \
+	  > $(BUILD)/pse_lane_eco/logs/picture.log 2>&1
