@@ -1,3 +1,7 @@
+`include "tests/cases/compare_cases.svh"
+`include "tests/cases/page_end_cases.svh"
+`include "tests/cases/window_cases.svh"
+
 // WORKLOAD
 // Sustained traffic through refresh pauses. The figure is taken over whole refresh periods
 // after a warm-up of three. Pages ended in the window can outnumber pages taken in it by
@@ -257,6 +261,7 @@ task automatic test_boundary();
     drain();
   end
   check_rotation(8);
+  play_compare_cases();
   check_counters();
   check_idle_status();
 endtask
@@ -268,6 +273,7 @@ task automatic test_replay();
     play_pages(1, group);
     drain();
   end
+  play_window_cases();
   check_counters();
 endtask
 
@@ -815,6 +821,7 @@ task automatic test_protocol();
     dma_mode = DMA_READY;
     drain(200000);
   end
+  play_page_end_cases();
   check_counters();
 endtask
 
