@@ -68,3 +68,35 @@ bench-cursors3: $(BENCH_SOURCES) $(BENCH_INCLUDES)
 	  [ $$status -eq 0 ] && $(call bench_verdict,$(CURSORS3_DIR)/run.log)
 
 .PHONY: bench bench-verilator bench-simulator bench-cursors3
+
+# MUTANT CATCHES
+# Each patch in tests/mutants/ makes one survivor of the seed-4 draws in a copy of rtl/
+# (top 25 and 105 in cursor 1 of lane 3 alone, as drawn). The run named beside it must
+# fail on a check of the bench with the patch, and pass without it.
+MUTANT_DIR := $(BENCH_DIR)/mutants
+MUTANT_RUNS := lane-4:boundary lane-26:protocol top-25:replay top-105:replay
+
+bench-mutants: $(BENCH_DIR)/sources.f $(BENCH_DIR)/plusargs.txt
+	@test -n '$(value sim_random_run)' || { echo "sim_random_run is not defined by tools/tools.mk"; exit 1; }
+	@missed=0; \
+	for pair in $(MUTANT_RUNS); do \
+	  name=$${pair%%:*}; run=$${pair#*:}; dir=$(MUTANT_DIR)/$$name; \
+	  plusargs=$$(grep -m 1 -e "^+test=$$run\( \|$$\)" $(BENCH_DIR)/plusargs.txt); \
+	  test -n "$$plusargs" || { echo "no run test=$$run in design.json"; exit 1; }; \
+	  rm -rf $$dir && mkdir -p $$dir && cp -r rtl $$dir/rtl; \
+	  patch -s -p1 -d $$dir < tests/mutants/$$name.patch || { echo "tests/mutants/$$name.patch does not apply"; exit 1; }; \
+	  sed "s#^rtl/#$$dir/rtl/#" $(BENCH_DIR)/sources.f > $$dir/sources.f; \
+	  $(call sim_random_run,$(BENCH_DIR)/sources.f,pse_tb,1,$$plusargs +period_ns=1) > $$dir/unchanged.log 2>&1; \
+	  $(call bench_verdict,$$dir/unchanged.log) || { echo "$$plusargs fails without the mutant ($$dir/unchanged.log)"; exit 1; }; \
+	  $(call sim_random_run,$$dir/sources.f,pse_tb,1,$$plusargs +period_ns=1) > $$dir/run.log 2>&1; \
+	  if grep -q 'BENCH FAIL' $$dir/run.log; then \
+	    echo "caught  $$name by $$plusargs: $$(grep -m 1 '^ERROR' $$dir/run.log)"; \
+	  elif $(call bench_verdict,$$dir/run.log); then \
+	    missed=$$((missed + 1)); echo "MISSED  $$name: $$plusargs passes with it"; \
+	  else \
+	    echo "$$name: the run gave no verdict ($$dir/run.log)"; tail -n 3 $$dir/run.log; exit 1; \
+	  fi; \
+	done; \
+	[ $$missed -eq 0 ]
+
+.PHONY: bench-mutants
