@@ -90,14 +90,14 @@ synthesize_logic = mkdir -p $(dir $(2)) && $(SYNTH_TOOL) $(ECO_LOGIC_SCRIPT) $(1
 define eco_equivalence
 $(BUILD)/$(1)/equivalence/ref.v: $(BUILD)/$(1)/1_synth.v
 	@mkdir -p $$(dir $$@)
-	$(SYNTH_TOOL) ref --top $($(1)_TOP) $$(call eq_libs,$(1)) --remove-port scan_out \
+	$(SYNTH_TOOL) ref --top $($(1)_TOP) $(foreach lib,$(call level_libs,$(1),SS),--lib $(abspath $(lib))) --remove-port scan_out \
 	  -o $$@ $(foreach box,$($(1)_BLACKBOXES),--blackbox $(box)) $($(1)_SOURCES) -y $(ECO_SOURCE_DIR)/rtl \
 	  > $$(dir $$@)ref.log 2>&1
 
 $(BUILD)/$(1)/equivalence/pass: $(BUILD)/$(1)/equivalence/ref.v $(BUILD)/$(1)/final.v
 	python3 $(TOOLS_DIR)/eqcheck/prepare.py --job $$(call EQ_DIR,$(1))/job --top $($(1)_TOP) \
 	  --ref $$< --netlist $(BUILD)/$(1)/final.v --stages $(BUILD)/$(1)/synth/stages \
-	  $$(call eq_libs,$(1)) --clock clk --const scan_en=0 --remove-port scan_out \
+	  $(foreach lib,$(call level_libs,$(1),SS),--lib $(abspath $(lib))) --clock clk --const scan_en=0 --remove-port scan_out \
 	  --threads $(FLOW_THREADS) --wall $(EQ_WALL)
 	cd $$(call EQ_DIR,$(1))/job && $(EQ_TOOL) --config job.yaml > run.log 2>&1; \
 	  status=$$$$?; tail -3 run.log; test $$$$status -eq 0
@@ -106,3 +106,21 @@ $(BUILD)/$(1)/equivalence/pass: $(BUILD)/$(1)/equivalence/ref.v $(BUILD)/$(1)/fi
 equivalence-$(1): $(BUILD)/$(1)/equivalence/pass
 .PHONY: equivalence-$(1)
 endef
+
+# The lane's ECO netlist with entry 0's field A and field B flops trading
+# their data nets must fail the proof
+ECO_EQ_BAD := $(BUILD)/pse_lane_eco/equivalence_bad
+ECO_EQ_SWAP := '\u_result_packer.g_entry[0].result_a_q$$_DFF_P_' '\u_result_packer.g_entry[0].result_b_q$$_DFF_P_'
+
+equivalence-eco-bad: $(BUILD)/pse_lane_eco/equivalence/ref.v $(BUILD)/pse_lane_eco/final.v
+	@rm -rf $(ECO_EQ_BAD) && mkdir -p $(ECO_EQ_BAD)
+	python3 flow/eco/swap_data.py $(BUILD)/pse_lane_eco/final.v $(ECO_EQ_SWAP) -o $(ECO_EQ_BAD)/final.v
+	python3 $(TOOLS_DIR)/eqcheck/prepare.py --job $(abspath $(ECO_EQ_BAD))/job --top pse_lane \
+	  --ref $< --netlist $(ECO_EQ_BAD)/final.v --stages $(BUILD)/pse_lane_eco/synth/stages \
+	  $(foreach lib,$(call level_libs,pse_lane_eco,SS),--lib $(abspath $(lib))) --clock clk --const scan_en=0 \
+	  --remove-port scan_out --threads $(FLOW_THREADS) --wall $(EQ_WALL)
+	@cd $(ECO_EQ_BAD)/job && $(EQ_TOOL) --config job.yaml > run.log 2>&1; status=$$?; tail -1 run.log | cut -c1-200; \
+	  if [ $$status -eq 0 ]; then echo "the proof passed a netlist with swapped field results"; exit 1; fi; \
+	  echo "the proof failed on the swapped field results, as it must"
+
+.PHONY: equivalence-eco-bad

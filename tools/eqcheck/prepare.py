@@ -8,8 +8,17 @@ def strip_ports(text, ports):
     for port in ports:
         text = re.sub(r"(\(|,)\s*\b%s\b\s*(?=[,)])" % port,
                       lambda match: "" if match.group(1) == "," else "(", text)
+        width = re.search(r"^\s*output\s+(\[[^\]]*\]\s*)?%s\s*;\s*$" % port, text, flags=re.M)
         text = re.sub(r"^\s*output\s+(\[[^\]]*\]\s*)?%s\s*;\s*$" % port, "", text, flags=re.M)
         text = re.sub(r"^\s*assign\s+%s(\[\d+\])?\s*=.*;\s*$" % port, "", text, flags=re.M)
+
+        # A routed netlist drives the port from a cell: that pin keeps a wire
+        # of its own, which nothing reads
+        pins = r"(\.\w+\(\s*)%s(\s*(\[\d+\])?\s*\))" % port
+        if width and re.search(pins, text):
+            text = re.sub(pins, r"\g<1>%s_removed\g<2>" % port, text)
+            text = re.sub(r"^(\s*output\s)", "  wire %s%s_removed;\n\\1" % (width.group(1) or "", port), text,
+                          count=1, flags=re.M)
     return re.sub(r"\(\s*,", "(", text)
 
 
