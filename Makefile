@@ -12,6 +12,7 @@ include checks/flat.mk
 include checks/view_flat.mk
 include flow/correlation/correlation.mk
 include flow/accounting/accounting.mk
+include eco/eco.mk
 
 .DEFAULT_GOAL := test
 
