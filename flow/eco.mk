@@ -172,7 +172,7 @@ SIGNOFF_CORES_pse_top_eco := 8
 SIGNOFF_VARS_pse_lane_eco = -D out=$(BUILD)/pse_lane_eco -D base=$(BUILD)/pse_lane
 SIGNOFF_VARS_pse_top_eco = -D out=$(BUILD)/pse_top_eco -D lane=$(BUILD)/pse_lane_eco -D base=$(BUILD)/pse_top
 
-eco: eco-pse_lane_eco eco-pse_top_eco lane-eco-views
+eco: eco-pse_lane_eco eco-pse_top_eco lane-eco-views top-eco-views
 
 signoff-eco-levels: eco
 	@$(MAKE) signoff-pse_lane_eco; lane=$$?; $(MAKE) signoff-pse_top_eco; top=$$?; \
@@ -191,3 +191,30 @@ runs/pse_lane_eco.png: $(BUILD)/pse_lane_eco/final.gds $(FLOW_LIB)/picture_eco.p
 	  -rd gds=$(BUILD)/pse_lane_eco/final.gds -rd out=$@ -rd width_px=700 -rd height_px=970 -rd marks="$(ECO_MARKS)" \
 	  -rd lefs="$(foreach vt,$(pse_lane_VT),$(KIT)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) $(pse_lane_MACRO_LEFS)" \
 	  > $(BUILD)/pse_lane_eco/logs/picture.log 2>&1
+
+# TOP VIEWS OF REVISION 2
+# As the top's own views: one run a corner, on the routed top with the lane's
+# revision 2 views, each also writing the corner's SPEF
+TOP_ECO_VIEWS := $(BUILD)/pse_top_eco/views
+
+$(BUILD)/pse_top_eco/views.hash: $(BUILD)/pse_top_eco/final.odb $(BUILD)/pse_top_eco/spef/final.spef $(COMMON_SCRIPTS) \
+    $(FLOW_LIB)/views.tcl flow/pse_top_eco/setup.tcl flow/pse_top/setup.tcl $(pse_top_SDC) $(LANE_ECO_VIEWS)/pse_lane.lef \
+    $(foreach corner,SS TT FF,$(LANE_ECO_VIEWS)/pse_lane_$(corner).lib) FORCE
+	$(call content_hash,$(filter-out FORCE,$^))
+
+define top_eco_view
+$(TOP_ECO_VIEWS)/pse_top_$(1).lib: private export VIEW_CORNER = $(1)
+$(TOP_ECO_VIEWS)/pse_top_$(1).lib: private export TIMING_VIEW = 1
+$(TOP_ECO_VIEWS)/pse_top_$(1).lib: $(BUILD)/pse_top_eco/views.hash
+	$$(call run_stage,pse_top_eco,views,views_$(1))
+endef
+
+$(foreach corner,SS TT FF,$(eval $(call top_eco_view,$(corner))))
+
+$(TOP_ECO_VIEWS)/pse_top.lef: $(TOP_ECO_VIEWS)/pse_top_SS.lib ;
+$(BUILD)/pse_top_eco/spef/pse_top_%.spef: $(TOP_ECO_VIEWS)/pse_top_%.lib ;
+$(BUILD)/pse_lane_eco/spef/pse_lane_%.spef: $(LANE_ECO_VIEWS)/pse_lane_%.lib ;
+
+top-eco-views: $(foreach corner,SS TT FF,$(TOP_ECO_VIEWS)/pse_top_$(corner).lib)
+
+.PHONY: top-eco-views
