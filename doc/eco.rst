@@ -8,6 +8,10 @@ Records, and the interface note, Register map). Nothing else changes. Ports,
 pin order, clocks, modes, port budgets, outline, floorplan and SRAMs stay as
 they are, and every target of the specification stands.
 
+The ECO stage is built. The figures below come from its first runs at both
+levels, the ECO stage on the 1.2 record layouts, and sign-off of revision 2
+has not run yet.
+
 The change in the RTL
 ---------------------
 
@@ -30,100 +34,154 @@ Starting point
 --------------
 
 Each level starts from its final DEF of release 1.2, rebuilt from the
-unchanged scripts. The rebuild must match the release's DEF byte for byte,
-by the checksums in the release 1.2 run record (Release 1.2 runs, Release
-run). A rebuild that differs is no valid start, because the frozen figures
-below are counted against the release's DEF.
+unchanged scripts. The frozen figures are counted against that DEF, so a
+rebuild that differs is no valid start. Before the edit, the stage checks
+each start DEF against its SHA-256 checksum in ``flow/eco/start.sha256`` and
+stops on any difference. The checksums are those of release 1.2, whose
+record run on 44ec973 and release run on d8684d3 built the same DEFs
+(Release 1.2 runs, Release run). The check was seen to stop the edit on a
+DEF with a changed checksum.
+
+A byte-for-byte rebuild also needs the same tool versions and thread counts.
+The layout steps run at 4 threads, and the tool versions are among the
+inputs of every stage. A new version therefore rebuilds the start, and the
+start check then decides whether it is still release 1.2's.
 
 Lane netlist edit
 -----------------
 
-Finding the field results
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Finding nets by function
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-Synthesis keeps register names only, so ``result_a`` and ``result_b`` have
-no name in the routed netlist. They are inner nodes of the cone that ends at
-the D pins of the 8 entry match flops, which all hang on one net,
-``done_match``. We find them by function:
+Synthesis keeps register names only, so the nets that the edit needs have no
+name in the routed netlist. The edit finds each of them by function. It
+simulates the start netlist with the Liberty functions of its cells on 2,048
+vectors, and compares each candidate net, and its complement, with the
+function that the net must carry. The candidates are the nets in the cone of
+the flops concerned whose support lies within that function's inputs. The
+edit stops when a needed net is not found.
 
-1. Trace the fan-in of ``done_match`` back to register outputs and ports.
-2. Keep each net whose support is field A's inputs alone (``extend_a_q``,
-   ``constant_a``, field A's op and signed bits), and likewise for field B.
-3. Screen each candidate by simulating its cone against the compare
-   function of the specification (Value and compare), taking the net or its
-   complement.
-4. Prove the choice by the equivalence check of the whole ECO netlist
-   against the patched RTL.
+Random 64-bit operands almost never equal the constant, so they would leave
+equal, less-or-equal and greater-or-equal untried at the boundary. Each
+vector therefore starts the field's operand from its constant and, with
+equal chances, keeps it, flips one bit, adds or subtracts one, or replaces
+it with a random value.
 
-The screen must be seen to reject a net that is close but wrong, such as the
-equal net when it looks for the result.
+What the search found in the 1.2 lane:
 
-In the 1.2 lane one net carries field A's result inverted. One inverter
-restores the polarity, since registers keep their polarity in our netlists,
-and it drives the eight new D pins, so the compare's path to ``done_match``
-sees one added load.
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
 
-No single net carries field B's result, because synthesis merged B's op
-decode with the combine logic. We therefore rebuild B's op decode from the
-compare's equal and less-than nets, found the same way, and B's op bits.
-This takes a handful of cells and no more than about 20. The less-than net
-already includes the signed bit. Rebuilding both 64-bit compares with their
-op decode would take about 450 cells, and we would turn to it only if both
-searches failed.
+   * - Net sought
+     - Found
+   * - ``done_match``, the data net of the 8 entry match flops
+     - one net, with a cone of 823 nets
+   * - Field A's result
+     - one of 13 candidates, inverted
+   * - Field B's result
+     - none of 14 candidates
+   * - Field B's equal and less-than terms
+     - one net each
+   * - Head select of each entry, for a match record
+     - one net each, active low
+   * - Record send
+     - one net
+   * - Record register's next state, bits 62 and 63
+     - its D nets, as their function requires
+
+Field results
+~~~~~~~~~~~~~
+
+Field A's result is on one net, inverted. One inverter restores the
+polarity, since registers keep their polarity in our netlists, and it drives
+the eight new D pins, so the compare's path to ``done_match`` sees one added
+load.
+
+No net carries field B's result, because synthesis merged B's op decode with
+the combine logic. B's equal and less-than nets were among the 14 candidates
+and neither passed as the result, so the screen was seen to reject nets that
+are close but wrong. The edit rebuilds B's op decode from those two nets and
+the QN outputs of B's op registers (``flow/eco/field_decode.v``). The
+less-than net already includes the signed bit. Rebuilding both 64-bit
+compares with their op decode would take about 450 cells and was not needed.
 
 New flops
 ~~~~~~~~~
 
-Each entry gets two flops, 16 in all, clocked from the same gated clock net
-as the entry's match flop and fed from the two results.
+Each entry gets two flops, 16 in all, fed from the two results. They carry
+the names of revision 2's registers, ``u_result_packer.g_entry[e].result_a_q``
+and ``result_b_q``, so that the equivalence proof pairs them by name. Each
+takes the master, the clock net and the scan enable net of its entry's match
+flop, so it is clocked behind the entry's result clock gate. That master is
+an SDFH scan flop, which has a QN output only. The new flops store the true
+result, and the logic that reads them takes QN.
 
 Record bits
 ~~~~~~~~~~~
 
-The record register's next-state logic for bits 62 and 63 stays as it is
-(``send``, ``head_page_end`` and ``matches_q[9:8]``). We add a term for a
-match record: the head entry's result bit, selected by the same head select
-nets that the neighbouring record bits use, and taken when
-``head_page_end`` is low.
+The record register's next-state logic for bits 62 and 63 is kept. When a
+record is sent it gives the page-end count bit of a page-end record and zero on
+a match record, and otherwise it holds. The edit checks that function before
+using the nets. The record select logic (``flow/eco/record_select.v``) ORs
+the head entry's result into that next state. The term is selected by the
+head select nets, which are active when the head is the entry and holds no
+page end, and it is qualified by the record send, so it cannot set a bit
+while the register holds.
 
 Size
 ~~~~
 
-The new cells before repair, per lane:
+Each block of new logic is mapped by synthesis for area, in RVT and with the
+layout's excluded cells left out. The new cells in the lane, as planned and
+as built:
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 56 24 20
 
    * - Part
-     - Cells (estimate)
+     - Plan
+     - Built
    * - Entry flops, two for each of 8 entries
+     - 16
      - 16
    * - Field A's result, the inverter on the found net
      - 1
+     - 1
    * - Field B's op decode from the equal and less-than nets
      - 8 to 20
-   * - Head select of two bits and the match-record term
+     - 9
+   * - Record select logic (head selects found, not built)
      - 12 to 16
+     - 10
    * - Buffers on the new nets and the scan enable
      - 2 to 8
+     - none
    * - Total
      - about 40 to 60
+     - 36
 
 Scan
 ----
 
-The requirements ask for full scan, so the 16 new flops are SDFH scan flops
-with ``SE`` on ``scan_en``. They are stitched into the lane chain that holds
-the reorder entries, next to them. In the 1.2 lane that is chain 2, where
-the 8 entry match flops are stages 1,453 to 1,460 from ``scan_in[2]``. The
-ECO lengthens lane chain 2 by 16 stages, and with it top chains 2, 6, 10 and
-14 that run through it. The equivalence proof holds ``scan_en`` at 0, so the new links of the
-chain are checked by the shift simulation alone.
+The requirements ask for full scan, so the new flops are scan flops with
+``SE`` on their match flop's scan enable net. They are stitched into the
+lane chain that holds the reorder entries. In the 1.2 lane that is chain 2,
+where the 8 entry match flops are stages 1,453 to 1,460 from ``scan_in[2]``,
+and the 16 new flops are placed in the chain just ahead of entry 0's match
+flop. The ECO lengthens lane chain 2 by 16 stages, and with it top chains 2,
+6, 10 and 14 that run through it. The equivalence proof holds ``scan_en`` at
+0, so the new links of the chain are checked by the shift simulation alone.
 
-The ECO stage writes the chain report of its edited netlist. The shift
-simulation and the floorplan and scan check run on the ECO'd final netlists
-of both levels with that report, not with the base stage's.
+The lane's chain report for revision 2 is the start's, with chain 2 at 1,879
+flops and 7,509 scan enables in place of 7,493. The edit writes it from the
+stitching it intends and does not trace it from the netlist it built,
+because a report traced from the result would let the shift simulation
+compare the netlist with itself. The top's report is the start's own, since
+no top flop changes. The shift simulation and the floorplan and scan check
+must run on the ECO'd final netlists of both levels with these reports, not
+with the base stage's.
 
 The chains stay balanced. The floorplan and scan check bounds the spread of
 chain lengths (longest less shortest, over the mean) at 2%.
@@ -148,32 +206,84 @@ Top netlist edit
 
 Only ``ID`` bits 1:0 change, from 01 to 10. Synthesis folded ``ID`` into the
 logic of the AXI read multiplexer, so no tie cell or constant net carries
-it. The edit is made in that logic with the fewest new cells, about six. It
-is not metal only, because the top has no spare cells.
+it. The edit finds, by the same simulation with a quarter of the reads at
+``ID``'s address, the net that decodes that address (inverted) and the net
+that says a read is answered. It then checks that the read data register's
+next state gives revision 1's bits 1:0 on a read of ``ID``. The new logic
+(``flow/eco/id_revision.v``, 4 cells) clears bit 0 and sets bit 1 of that
+next state on such a read. The edit is not metal only, because the top has
+no spare cells.
 
 The top's ECO reads the lane's ECO'd LEF and its Liberty views of three
-corners.
+corners, which its stages list among their inputs.
 
 ECO stage
 ---------
 
-Each level has an ECO stage, a script that runs on the 1.2 routed database:
+``make eco`` runs the stage at both levels, the lane first. Each level
+starts from the routed database of its start:
 
-1. Edit the netlist as above.
-2. Legalize the new cells in free sites beside their fan-in and fan-out,
-   with every start cell fixed.
-3. Route the touched nets only, by incremental global and detailed
-   routing.
-4. Extract.
-5. Time at SS and FF in ``func`` and ``shift``, with the flow's margins on
-   routes (Physical flow, Repair margins).
-6. Repair, confined to the new cells and the touched nets.
-7. Fill.
-8. Write the GDS and the views. For the lane these are its LEF and its
+1. Check the start DEF against its checksum.
+2. Map the new logic by synthesis, find the nets and write the edit.
+3. Take out the fill and apply the edit.
+4. Place each new cell at the mean of the pins it joins, and legalize the
+   new cells with every start cell locked.
+5. Mark every start cell and every net that the edit left alone as
+   do-not-touch.
+6. Remove the wires of the touched nets and route them by incremental
+   global and detailed routing.
+7. Extract and run the flow's own routed repair (``flow/lib/route_repair.tcl``,
+   unchanged). It times SS and FF, hold in ``shift`` as well, with the
+   flow's margins on routes (Physical flow, Repair margins), and routes what
+   it changes. The marks confine it to the new cells and the touched nets.
+8. Restore the start's placement status and clear the marks. Each fill cell
+   of the start is put back where no new cell stands, and the remaining
+   gaps take new fill.
+9. Extract, write the final reports as the flow's final stage writes them,
+   and write the GDS and the views. For the lane these are its LEF and its
    Liberty of three corners, which the top reads.
 
-The router reroutes some untouched neighbours as it goes, so the net target
-below leaves room over the nets that the edit itself touches.
+``make runs/pse_lane_eco.png`` draws the ECO'd lane with its new cells
+marked.
+
+The ECO stage on the 1.2 record layouts gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 22 22
+
+   * - Figure
+     - Lane
+     - Top
+   * - Cells added by the edit
+     - 36
+     - 4
+   * - Nets touched by the edit
+     - 63
+     - 8
+   * - Violations after the detailed route
+     - 0
+     - 0
+   * - Changes made by the routed repair
+     - none
+     - none
+   * - Start fill cells under new cells, not put back
+     - 287
+     - 11
+   * - Start fill cells put back
+     - 130,056
+     - 1,503,399
+   * - Time from the start to GDS
+     - about 4 min
+     - about 2 min
+
+In the lane, the worst setup slack on a new flop is +14.3 ps at SS, from
+``extend_b_q`` to ``result_b_q`` through the rebuilt decode, above the 5 ps
+routed margin. The one end under a repair margin is an old one,
+``u_config.data_q[29]``, with 1.8 ps of hold at SS against the 2 ps margin.
+It is the lane's worst hold end in release 1.2 as well (Release 1.2 runs,
+Record run), and the repair leaves it alone because the edit does not touch
+it.
 
 Frozen figures and targets
 --------------------------
@@ -196,32 +306,48 @@ final DEF of its level:
      - none
 
 ``placement`` holds every start cell where it stood, so no start cell may
-move or go away.
+move or go away. Sign-off does not count fill as start cells, so the start
+fill under new cells, which is not put back, is not counted as removed.
 
-The goals on the frozen figures:
+The goals on the frozen figures, and what sign-off's frozen check
+(``--only frozen``) read on the ECO stage on the 1.2 record layouts, with
+every kept item unchanged:
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 28 18 18 18 18
 
    * - Figure
+     - Lane goal
      - Lane
+     - Top goal
      - Top
    * - Cells added
      - 200 at most
+     - 36
      - 20 at most
+     - 4
    * - Nets rerouted
      - 300 at most
+     - 72
      - 20 at most
-   * - Start cells moved or removed
+     - 8
+   * - Start cells moved, removed or resized
      - none
      - none
+     - none
+     - none
+
+The router can reroute neighbours of the touched nets, so the net goals
+leave room over the nets that the edit itself touches. In the lane,
+sign-off counts 9 more rerouted nets than the edit touched. We have not
+traced which nets they are.
 
 Every target of the specification stands: 1.0 GHz at SS with its clock
 uncertainty and 5% derates, hold in every corner, both modes, the IR drop
 shares, the Vt mix, skew, the page path and merge, and throughput.
 
-``make signoff`` builds the base layouts, applies both ECOs and signs off
+``make signoff`` is to build the base layouts, apply both ECOs and sign off
 ``pse_lane_eco`` and ``pse_top_eco``. It then runs the project's own checks
 on the ECO'd design:
 
@@ -233,24 +359,54 @@ on the ECO'd design:
 - the lane's view against the flat run.
 
 The last was open in release 1.2, with 47 of the 80 lane port groups within
-2 ps, and the ECO does nothing for its causes.
+2 ps. The ECO does nothing for its causes, so it stays listed as open with
+that figure.
 
 Verification
 ------------
 
-- The revision-2 bench. Its scoreboard expects the two bits in every match
+- The revision 2 bench. Its scoreboard expects the two bits in every match
   record. A directed run covers AND and OR with each field alone true and
-  with both true, ops TRUE and FALSE, replayed tuples and malformed tuples.
+  with both true, operands equal to the constant, ops TRUE and FALSE,
+  replayed tuples and malformed tuples.
 - The bench must be seen to fail on the unpatched RTL and on a mutant of
   the new logic made by hand.
-- The equivalence proof of each level's ECO netlist against the patched
-  RTL.
+- The equivalence proof of each level's ECO netlist against revision 2's
+  RTL, with the hints of revision 2's own synthesis. ``make
+  equivalence-eco-bad`` gives the lane's proof a copy of the netlist in
+  which entry 0's field A and field B flops trade data nets, and the proof
+  must fail on it.
 - The scan shift simulation and the floorplan and scan check on the ECO'd
-  netlists with the ECO stage's chain report.
+  netlists with the ECO stage's chain reports.
 
 Runs
 ----
 
-None has run yet. The runs planned are the bench on the patched RTL, the
-unpatched RTL and the hand-made mutant, the ECO stage of each level with
-its equivalence proof, and ``make signoff``.
+These runs are done, on the ECO stage on the 1.2 record layouts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Run
+     - Result
+   * - Start check on a DEF with a changed checksum
+     - stopped the edit
+   * - ``make eco``, both levels
+     - built to GDS and views, figures in `ECO stage`_
+   * - Sign-off's frozen check, both levels
+     - passed, figures in `Frozen figures and targets`_
+   * - ``make equivalence-pse_lane_eco``
+     - equivalent, 12 s
+   * - ``make equivalence-pse_top_eco``
+     - equivalent, 13 s
+   * - ``make equivalence-eco-bad``
+     - the proof failed, as it must
+
+These are still to come:
+
+- the bench on the patched RTL, the unpatched RTL and the hand-made mutant,
+- the whole sign-off of ``pse_lane_eco`` and ``pse_top_eco``,
+- the project's own checks on the ECO'd design, listed above,
+- the release runs of revision 2, a record run and a release run on clean
+  checkouts.
