@@ -2,14 +2,15 @@ Design review
 =============
 
 The plan was reviewed before any design work by reviewers who had only the
-requirements and the plan, and who worked concrete cases through it. A second
-review of the plan later added the cases R2-1 to R2-5, and a review of the
-lane's new hold budgets (Constraints, Minimum delays), given only the
+requirements and the plan, and who worked concrete cases through it. A
+second review of the plan later added the cases R2-1 to R2-5, and a review
+of the lane's new hold budgets (Constraints, Minimum delays), given only the
 requirements and the constraints note, added R3-1 to R3-3. A review of the
-ECO plan for revision 2 added E-1 to E-3 (`Revision 2`_). Each row gives the
-failing case, its severity, the fix now in the specification, and the test or
-run that covers it. A row is closed only when that test or run exists and
-passes. The state of each is kept in the README.
+ECO plan for revision 2 added E-1 to E-3, and a second reading of that plan
+beside the ECO stage as built added R-1 to R-11 (`Revision 2`_). Each row
+gives the failing case, its severity, the fix now in the specification, and
+the test or run that covers it. A row is closed only when that test or run
+exists and passes. The state of each is kept in the README.
 
 Findings
 --------
@@ -205,9 +206,11 @@ boundary.
 Revision 2
 ----------
 
-These findings come from the review of the ECO plan for revision 2, and
-each fix is now in the plan. Findings from later readings of the plan are
-added to this table.
+E-1 to E-3 come from the review of the ECO plan for revision 2, and R-1 to
+R-11 from its second reading beside the ECO stage as built. Each fix is now
+in the plan. The figures in R-1 to R-11 come from the ECO stage on the 1.2
+record layouts (ECO plan for revision 2, Runs). Findings from later readings
+of the plan are added to this table.
 
 .. list-table::
    :header-rows: 1
@@ -255,3 +258,94 @@ added to this table.
        scan checks run on the ECO'd final netlists of both levels with it.
      - The shift simulation and the floorplan and scan check in ``make
        signoff`` on the ECO'd design.
+   * - R-1
+     - The start is filled, so the free sites in which the plan placed new
+       cells do not exist until fill is taken out, and the frozen
+       ``placement`` check counts start cells that are removed or moved.
+     - high
+     - The ECO stage takes out the fill before the edit and puts the start's
+       fill back cell by cell where no new cell stands, with new fill in
+       the remaining gaps.
+     - Sign-off's frozen check: ``cells_removed`` 0 and ``cells_moved`` 0
+       at both levels.
+   * - R-2
+     - The plan's repair came after routing and extraction and went straight
+       to fill and views, so a buffer or a resize from the repair would
+       reach the views unrouted and untimed.
+     - high
+     - The stage runs the flow's routed repair, which routes what it
+       changes, and the final extraction, reports and views come after it.
+     - The detailed route inside ``flow/lib/route_repair.tcl`` and the
+       final steps of the ECO stage that follow it.
+   * - R-3
+     - If the search for a field's result failed, the plan rebuilt both
+       64-bit compares with their op decode, about 450 cells, which breaks
+       the lane's goal of 200 cells added.
+     - high
+     - Not needed. Field B's op decode is rebuilt from its equal and
+       less-than nets in 9 cells.
+     - The edit's report gives the count (36), and sign-off's goal on
+       ``cells_added`` fails above 200.
+   * - R-4
+     - A chain report traced from the edited netlist agrees with whatever
+       the edit stitched, so the shift simulation would compare the netlist
+       with itself.
+     - medium
+     - The report is the start's with the 16 planned stages added to lane
+       chain 2, written from the edit's intent.
+     - The shift simulation, which traces the ECO'd netlist against that
+       report.
+   * - R-5
+     - Random 64-bit operands never come out equal to the constant, so a
+       net that carries less-than would pass a screen for less-or-equal.
+     - medium
+     - The search draws its operands equal to the constant, one bit off,
+       one above or below, and at random.
+     - The search's stimulus, the revision 2 bench's directed run with both
+       fields true and with equal operands, and the equivalence proof.
+   * - R-6
+     - The plan assumed that the start rebuilds byte for byte, which holds
+       only with the same tool versions and thread counts.
+     - medium
+     - Each start DEF is checked against release 1.2's checksums and the
+       edit stops on a difference. The tool versions are among every
+       stage's inputs, and the layout steps run at 4 threads.
+     - The start check, seen to stop the edit on a changed checksum.
+   * - R-7
+     - The lane's view against the flat run was open in release 1.2, and
+       ``make signoff`` runs it on revision 2 among the checks that the plan
+       expects to pass.
+     - medium
+     - It stays listed as open with its figure of release 1.2, since the ECO
+       does nothing for its causes.
+     - ``make view-flat`` on the ECO'd lane in the whole sign-off.
+   * - R-8
+     - The new record term, taken whenever the head entry holds no page
+       end, would set bits 62 and 63 in cycles where no record is sent and
+       the register holds.
+     - low
+     - The term is qualified by the record send
+       (``flow/eco/record_select.v``).
+     - The equivalence proof of the lane.
+   * - R-9
+     - The kit's SDFH scan flop has a QN output only, so logic written for
+       Q would put the inverted result into the record.
+     - low
+     - The new flops store the true result and the record select logic
+       reads QN.
+     - The equivalence proof and the shift simulation.
+   * - R-10
+     - New flops under names of the edit's own give the equivalence proof
+       no register to pair with revision 2's ``result_a_q`` and
+       ``result_b_q``.
+     - low
+     - The new flops carry revision 2's register names,
+       ``u_result_packer.g_entry[e].result_a_q`` and ``result_b_q``.
+     - The lane's proof passes, and ``make equivalence-eco-bad`` sees it
+       fail when entry 0's field A and field B flops trade data nets.
+   * - R-11
+     - The top's goal allows 20 rerouted nets, and the router can reroute
+       neighbours of the nets that the edit touches.
+     - low
+     - The top's edit is 4 cells in the read data's next state.
+     - Sign-off's frozen check: 8 nets rerouted at the top.
