@@ -94,3 +94,26 @@ name = ["rec_valid", "rec_data", "slot_*", "evt_*", "scan_out"]
 modes = ["shift"]
 output_ns = [-0.03, 4.0]
 load_ff = 10
+
+# REVISION 2 AGAINST ITS START
+# Release 1.2's final layout, rebuilt byte for byte. The ECO adds cells and
+# routes the nets that it touches, and no start cell may move or go.
+[frozen]
+start = "$base/final.def"
+keep = ["pins", "pin_order", "outline", "placement"]
+
+[[goal]]
+figure = "cells_added"
+max = 200
+
+[[goal]]
+figure = "nets_rerouted"
+max = 300
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0

@@ -152,3 +152,26 @@ sources.VSS = [
   ["M9", 392.5, 36.0], ["M9", 392.5, 66.0], ["M9", 392.5, 96.0], ["M9", 392.5, 126.0], ["M9", 392.5, 156.0], ["M9", 392.5, 186.0], ["M9", 392.5, 216.0], ["M9", 392.5, 246.0],
   ["M9", 397.5, 36.0], ["M9", 397.5, 66.0], ["M9", 397.5, 96.0], ["M9", 397.5, 126.0], ["M9", 397.5, 156.0], ["M9", 397.5, 186.0], ["M9", 397.5, 216.0], ["M9", 397.5, 246.0],
 ]
+
+# REVISION 2 AGAINST ITS START
+# Release 1.2's final layout, rebuilt byte for byte. The ECO adds cells and
+# routes the nets that it touches, and no start cell may move or go.
+[frozen]
+start = "$base/final.def"
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+
+[[goal]]
+figure = "cells_added"
+max = 20
+
+[[goal]]
+figure = "nets_rerouted"
+max = 20
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
