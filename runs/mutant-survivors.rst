@@ -767,9 +767,10 @@ Review draws, seed 4
 The review runs of release 1.2 drew both levels with ``--seed 4`` on the
 release checkout (runs/release-1.2.rst). The lane's draw caught 26 of 30
 over all modules and 19 of 20 in control logic, the top's 28 of 30 and 19
-of 20, against bars of 26 and 14. Sign-off set aside 7 lane and 19 top
-mutants by its rule for RAM pins and scan mode and drew others in their
-place, and proved three top mutants equivalent (21, 30 and 90).
+of 20, against bars of 26 and 14. Sign-off set aside one mutant at each
+level by its rule for RAM pins (lane 7, a bit of a bank row register, and
+top 19, an address pin of a bank in lane 3) and drew another in its place,
+and proved three top mutants equivalent (21, 30 and 90).
 
 We ran each survivor again with sign-off's own mutant build (its
 ``+signoff_mutant`` switch) through the rate runs, and on copies of the
@@ -888,3 +889,151 @@ stay open until the bench may change again:
 
 The first two fail with the cases above. The other two need directed pages
 that have not been written.
+
+Directed cases for the seed-4 gaps
+----------------------------------
+
+The bench now reaches the four places that the seed-4 draws left open. Sign-off
+allows a bench twelve runs and it has twelve, so each case is played at the end
+of the run whose subject it shares, after that run's own pages and before its
+counter check. Each case page goes out four times in a row, which reaches every
+lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - Run
+     - Mutant
+     - Case
+   * - boundary
+     - lane 4
+     - Field B alone decides the match by less-or-equal, unsigned on eight
+       bytes and then signed on two. A page holds values below, at and above
+       the constant and both ends of the range, four times over.
+   * - protocol
+     - lane 26
+     - Each lane takes a page of 600 unused line pointers in slot 0 and one of
+       10 in slot 1, each ending in one replayed tuple of the slow case
+       configuration.
+   * - replay
+     - top 25
+     - Tuples of 2,080 bytes whose header 0 disagrees, so that the replay
+       reads header 1 at byte 14 while the window of its predicted place, byte
+       2,062, is asked for or held. Four pages of 64 pointers put the tuple at
+       four alignments.
+   * - replay
+     - top 105
+     - Tuples of 90 bytes whose predicted headers take two windows and whose
+       replay misses both right after the flush. Two pages of 100 pointers to
+       five tuples, one for each place of header 0 in its 8-byte word.
+
+The page-end case depends on the order of the two pages. The distributor gives
+an empty lane's first page slot 0, so the page of 600 lands there. The walker
+hands out its replayed tuple at line pointer 600 and closes the page. A probe
+of each lane's result packer shows the page end of slot 1 allocated 23 cycles
+later, while the replay of eight headers a window apart holds the page end of
+slot 0 in the reorder buffer until 56 cycles after its allocation, in all four
+lanes. The two page ends wait together for 33 cycles. A page of 512 or more
+unused pointers takes as many cycles to walk, so the page walked second has to
+be the short one. The case therefore shows a change that writes slot 0's count
+from slot 1's, as mutant 26 does, but not the reverse.
+
+The replay cases need windows that a flush leaves behind. In the first,
+expected length 2,052 for field 0 puts header 1 at byte 2,062, and tuples that
+hold 4 there send the replay to byte 14. The unchanged cursor finds byte 14 in
+the window of header 0. With mutant 25, buffer 0's row compare reads byte 14
+as byte 2,062, and when buffer 0 holds that window the record carries the
+value of the header that stands there instead.
+
+The second does not need both buffers waiting, as the gap was first described.
+Header 1 is predicted at byte 32, three words into the window of header 0,
+where its ten bytes do not fit, so the cursor asks for a second window. Header
+2 at byte 34 lies in both windows and its hit goes to buffer 0. When header 0's
+window is in buffer 0, that buffer is then the one used last. Header 0 holds 60,
+and the replay's header 1 at byte 70 lies in neither window. If the second
+window's grant waited a cycle or more behind another reader, that window is
+still on its way in buffer 1 when the miss comes, and no step holds it. The
+unchanged cursor cannot evict it and takes buffer 0. With mutant 105 buffer 1
+may be evicted and is the one used less recently, so the miss takes it, the late
+window marks it full, and the replay reads header 0's data (all 8'h11) as a
+header past the tuple. A cursor's tuples alternate between the two buffers, so
+half of them can meet the mutant.
+
+A copy of the RTL with probes in every cursor counted the states in which each
+mutant acts in the replay run. The wrong hit of top 25 arises 32 times in each
+of the 16 cursors, and the eviction of top 105 17 to 26 times in each. The
+review's probes found the first in none of the other runs, and the second
+only as misses whose victim was the free buffer.
+
+``make bench-mutants`` builds each survivor as a patch from tests/mutants/ on a
+copy of rtl/, top 25 and 105 in cursor 1 of lane 3 alone as drawn, and runs the
+case's run in the second simulator without and with it. It takes about 10 s:
+
+::
+
+   caught  lane-4 by +test=boundary +seed=3: ERROR records of page 70 differ from the model, test boundary (at 14437.5 ns)
+   caught  lane-26 by +test=protocol +seed=10: ERROR records of page 229 differ from the model, test protocol (at 94957.5 ns)
+   caught  top-25 by +test=replay +seed=4: ERROR records of page 15 differ from the model, test replay (at 5927.5 ns)
+   caught  top-105 by +test=replay +seed=4: ERROR records of page 31 differ from the model, test replay (at 9160.5 ns)
+
+The records that differ:
+
+::
+
+   lane 4:   received end seq 70 lane 0 status 0 tuples 28 matched 0 skipped 0 bad 0 replays 0 malformed 0
+             expected match seq 70 lane 0 lp 0 off 4080 replay 0 value 0000000000000001
+   lane 26:  received end seq 229 lane 0 status 0 tuples 1 matched 0 skipped 88 bad 0 replays 1 malformed 0
+             expected end seq 229 lane 0 status 0 tuples 1 matched 0 skipped 600 bad 0 replays 1 malformed 0
+   top 25:   received match seq 15 lane 0 lp 6 off 1000 replay 1 value a95f1eb238dc65ee
+             expected match seq 15 lane 0 lp 6 off 1000 replay 1 value 56a0e14dc7239a11
+   top 105:  received match seq 31 lane 0 lp 70 off 3714 replay 1 value 00000000243d9edb
+             expected match seq 31 lane 0 lp 69 off 3714 replay 1 value 00000000243d9edb
+
+On the bench of 1b031ca, before the cases, all four runs pass with their
+mutants, and the target fails with ``MISSED`` for each. It also fails when a
+mutant is paired with a run that cannot catch it (lane 4 with the replay run).
+
+The cases add 2 us of simulated time to the boundary run (14 to 16 us), 5 us to
+the replay run (5 to 10 us) and 2 us to the protocol run (93 to 95 us), about
+half a second in Verilator. The second simulator's twelve runs take 14 s, as
+before. All twelve runs pass in both simulators.
+
+Sign-off's seed-4 draws on 09cc620, with ``--only bench,coverage,mutants``
+(runs/signoff/pse_lane-1.3-seed4-bench.txt,
+runs/signoff/pse_top-1.3-seed4-bench.txt). Sign-off does not take
+``--release`` with ``--only``, so the release bars were not applied. Both draws
+are the review's, mutant for mutant.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Draw
+     - Review run
+     - With the cases
+   * - lane, seed 4, all modules
+     - 26 of 30
+     - 28 of 30
+   * - lane, seed 4, control
+     - 19 of 20
+     - 19 of 20
+   * - top, seed 4, all modules
+     - 28 of 30
+     - 29 of 30
+   * - top, seed 4, control
+     - 19 of 20
+     - 20 of 20
+
+Lane 4 and 26 are now caught by the boundary and protocol runs, top 25 and 105
+by the replay run. The survivors left are lane 18, 22 and 98 and top 29, each
+argued in the table of the review draws above: lane 18 reads nothing either
+way, lane 22 ends its walk a cycle or more later through ``walk_empty``, lane
+98 changes only a bit that a waiting fixed step would use and no fixed step
+waits, and top 29 leaves one buffer of its cursor unused. All four change only
+timing inside a lane or nothing at all. No case was tried for them.
+
+Sign-off's lock, design, bench, coverage and mutant checks, as CI runs them,
+pass at both levels with the cases. The default draws are unchanged: lane 30 of
+30 and 17 of 20 (survivors 91, 103 and 106), top 28 of 30 and 17 of 20
+(survivors 1, 29, 101, 102 and 108).
