@@ -106,10 +106,10 @@ check-reset-x-rtl: $(CHECKS_RTL) $(RESET_X_BENCH)
 	  > $(RESET_X_BUILD)/rtl/files.f
 	$(call simulate,rtl,$(RESET_X_BUILD)/rtl/files.f,reset_x_bench,$(RESET_X_BUILD)/rtl/sim.log,$(RESET_X_PASS))
 
-check-reset-x-netlist: $(BUILD)/pse_top/1_synth.v $(BUILD)/pse_lane/1_synth.v $(RESET_X_BENCH)
+check-reset-x-netlist: $(TOP_DIR)/1_synth.v $(LANE_DIR)/1_synth.v $(RESET_X_BENCH)
 	@rm -rf $(RESET_X_BUILD)/netlist && mkdir -p $(RESET_X_BUILD)/netlist
-	@$(call rvt_copy,$(BUILD)/pse_top/1_synth.v,$(RESET_X_BUILD)/netlist/pse_top.v)
-	@$(call rvt_copy,$(BUILD)/pse_lane/1_synth.v,$(RESET_X_BUILD)/netlist/pse_lane.v)
+	@$(call rvt_copy,$(TOP_DIR)/1_synth.v,$(RESET_X_BUILD)/netlist/pse_top.v)
+	@$(call rvt_copy,$(LANE_DIR)/1_synth.v,$(RESET_X_BUILD)/netlist/pse_lane.v)
 	@printf '%s\n' $(CELL_MODEL_FILES) $(abspath $(MACRO_MODEL_FILES) $(RESET_X_BUILD)/netlist/pse_lane.v \
 	  $(RESET_X_BUILD)/netlist/pse_top.v $(RESET_X_BENCH)) > $(RESET_X_BUILD)/netlist/files.f
 	$(call simulate,netlist,$(RESET_X_BUILD)/netlist/files.f,reset_x_bench,$(RESET_X_BUILD)/netlist/sim.log,$(RESET_X_PASS))
@@ -128,6 +128,8 @@ check-reset-x-bad: $(CHECKS_RTL) $(RESET_X_BENCH) checks/bad/regs_rvalid_no_rese
 # SCAN SHIFT
 # Every chain of each level's stitched netlist, shifted with the lengths and
 # inversions traced from the netlist and held against the flow's chain report.
+# Each level is read from its folder (flow/flow.mk), and an ECO'd level from
+# its final netlist.
 SCAN_STAGE ?= 6_repair
 SCAN_BENCH := checks/scan/scan_bench.sv
 SCAN_TRACE := python3 checks/scan/scan_chains.py
@@ -135,16 +137,17 @@ SCAN_BUILD := $(CHECKS_BUILD)/scan
 SCAN_PASS := ^all .* chains shift their length
 LANE_CHAINS := 4
 TOP_CHAINS := 16
-LANE_SCAN_INPUTS := $(BUILD)/pse_lane/$(SCAN_STAGE).odb $(BUILD)/pse_lane/reports/5_scan_chains.rpt
-TOP_SCAN_INPUTS := $(BUILD)/pse_top/$(SCAN_STAGE).odb $(BUILD)/pse_top/reports/5_scan_chains.rpt
+pse_lane_SCAN_REPORT = $(LANE_DIR)/$(LANE_CHAIN_REPORT)
+pse_top_SCAN_REPORT = $(TOP_DIR)/$(TOP_CHAIN_REPORT)
+LANE_SCAN_INPUTS := $(LANE_DIR)/$(SCAN_STAGE).odb $(pse_lane_SCAN_REPORT)
+TOP_SCAN_INPUTS := $(TOP_DIR)/$(SCAN_STAGE).odb $(pse_top_SCAN_REPORT)
 
 # $(call scan_copy,DIR,LEVELS): RVT copies of the levels' netlists and their reports
+scan_copy_level = $(call rvt_copy,$(call level_dir,$(2))/$(SCAN_STAGE).v,$(1)/$(2).v) && cp $($(2)_SCAN_REPORT) $(1)/$(2)_chains.rpt
+
 define scan_copy
 	@rm -rf $(1) && mkdir -p $(1)
-	@for level in $(2); do \
-	  $(call rvt_copy,$(BUILD)/$$level/$(SCAN_STAGE).v,$(1)/$$level.v) && \
-	  cp $(BUILD)/$$level/reports/5_scan_chains.rpt $(1)/$${level}_chains.rpt; \
-	done
+	@$(foreach level,$(2),$(call scan_copy_level,$(1),$(level)) &&) true
 endef
 
 LANE_TRACE = --netlist $(1)/pse_lane.v --report $(1)/pse_lane_chains.rpt --chains $(LANE_CHAINS)

@@ -16,14 +16,15 @@ FLAT_LAYOUT ?= openroad -threads $(FLAT_THREADS)
 # INPUTS OF EACH LEVEL
 # auto takes the routed netlist and extracted parasitics of a level once its
 # netlist is written, and the latest placed DEF with wire estimates until then.
-# spef or estimate force one of the two.
+# spef or estimate force one of the two. Each level is read from its folder
+# (flow/flow.mk).
 FLAT_PARASITICS ?= auto
 FLAT_PLACED_STAGES ?= 7_clock 6_repair
 
-flat_routed_netlist = $(BUILD)/$(1)/final.v
-flat_routed_spef = $(BUILD)/$(1)/spef/$(1)_$(2).spef
-flat_routed_view = $(BUILD)/$(1)/views/$(1)_$(2).lib
-flat_placed_def = $(firstword $(wildcard $(foreach stage,$(FLAT_PLACED_STAGES),$(BUILD)/$(1)/$(stage).def)))
+flat_routed_netlist = $(call level_dir,$(1))/final.v
+flat_routed_spef = $(call level_dir,$(1))/spef/$(1)_$(2).spef
+flat_routed_view = $(call level_dir,$(1))/views/$(1)_$(2).lib
+flat_placed_def = $(firstword $(wildcard $(foreach stage,$(FLAT_PLACED_STAGES),$(call level_dir,$(1))/$(stage).def)))
 flat_routed = $(strip $(if $(filter auto,$(FLAT_PARASITICS)),$(wildcard $(call flat_routed_netlist,$(1))),\
   $(filter spef,$(FLAT_PARASITICS))))
 
@@ -35,8 +36,8 @@ flat_source = $(if $(call flat_routed,$(1)),routed netlist and extracted parasit
 # Views that a placed top needs to read its DEF
 flat_pse_lane_lefs := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
 flat_pse_lane_libs :=
-flat_pse_top_lefs := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(BUILD)/pse_lane/views/pse_lane.lef
-flat_pse_top_libs := $(BUILD)/pse_lane/views/pse_lane_SS.lib
+flat_pse_top_lefs := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(LANE_DIR)/views/pse_lane.lef
+flat_pse_top_libs := $(LANE_DIR)/views/pse_lane_SS.lib
 
 # The timer reads copies, so that the four runs of a target see the same
 # layout while the flow writes a new one. Fill, decap and tap cells have no pins and
@@ -213,7 +214,7 @@ handoff-flat: $(FLAT_TIMING_STATUS) $(FLAT_SKEW_STATUS) $(FLAT_TABLE)
 # South-edge pins of the routed top, west to east
 handoff-pins: $(FLAT_HANDOFF)/pse_top_pins.txt
 
-$(FLAT_HANDOFF)/pse_top_pins.txt: $(BUILD)/pse_top/final.def flow/handoff/pin_order.py
+$(FLAT_HANDOFF)/pse_top_pins.txt: $(TOP_DIR)/final.def flow/handoff/pin_order.py
 	@mkdir -p $(dir $@)
 	python3 flow/handoff/pin_order.py --def $< --out $@
 
@@ -222,11 +223,11 @@ check-floorplan: $(if $(filter pse_top,$(LEVEL)),$(FLAT_HANDOFF)/pse_top_pins.tx
 
 # A copy of the hand-off order with one pin and its east neighbour swapped
 SWAPPED_PIN ?= clk
-check-floorplan-pins-bad: $(FLAT_HANDOFF)/pse_top_pins.txt $(BUILD)/pse_top/6_repair.odb $(LANE_VIEWS)/pse_lane.lef
+check-floorplan-pins-bad: $(FLAT_HANDOFF)/pse_top_pins.txt $(TOP_DIR)/$(PLACED_STAGE).odb $(LANE_DIR)/views/pse_lane.lef
 	@mkdir -p $(FLAT_BAD)
 	python3 flow/check_floorplan.py --level pse_top --build $(BUILD) --pin-order $< \
 	  --write-swapped-pins $(SWAPPED_PIN) $(FLAT_BAD)/pins_swapped.txt
-	@if python3 flow/check_floorplan.py --level pse_top --build $(BUILD) \
+	@if $(call check_floorplan,pse_top) \
 	    --pin-order $(FLAT_BAD)/pins_swapped.txt > $(FLAT_BAD)/pins_swapped.log; then \
 	  echo "check-floorplan passed a pin order with $(SWAPPED_PIN) swapped"; exit 1; \
 	elif grep '^FAIL .*hand-off pin order' $(FLAT_BAD)/pins_swapped.log; then \
@@ -234,13 +235,19 @@ check-floorplan-pins-bad: $(FLAT_HANDOFF)/pse_top_pins.txt $(BUILD)/pse_top/6_re
 	else grep FAIL $(FLAT_BAD)/pins_swapped.log; echo "check-floorplan failed, but not on the pin order"; exit 1; fi
 
 # THRESHOLD MIX
+# The latest layout of each level under BUILD, or the final DEF of a level
+# read from another folder. A later --design of a level replaces an earlier.
+vt_mix_designs = $(foreach level,pse_lane pse_top,\
+  $(if $(filter-out $(BUILD)/$(level),$(call level_dir,$(level))),--design $(level)=$(call level_dir,$(level))/final.def))
+vt_mix = python3 checks/vt_mix.py $(strip --build $(BUILD) $(vt_mix_designs)) --limit $(VT_LIMIT)
+
 vt-mix:
-	python3 checks/vt_mix.py --build $(BUILD) --limit $(VT_LIMIT) --report $(FLAT_BUILD)/vt_mix.rpt
+	$(vt_mix) --report $(FLAT_BUILD)/vt_mix.rpt
 
 # A copy of the lane's layout with its commonest cells on their SLVT twins
 vt-mix-bad:
-	python3 checks/vt_mix.py --build $(BUILD) --limit $(VT_LIMIT) --write-slvt-copy pse_lane $(FLAT_BAD)/pse_lane_slvt.def
-	@if python3 checks/vt_mix.py --build $(BUILD) --limit $(VT_LIMIT) --design pse_lane=$(FLAT_BAD)/pse_lane_slvt.def \
+	$(vt_mix) --write-slvt-copy pse_lane $(FLAT_BAD)/pse_lane_slvt.def
+	@if $(vt_mix) --design pse_lane=$(FLAT_BAD)/pse_lane_slvt.def \
 	    > $(FLAT_BAD)/vt_mix.rpt; then \
 	  cat $(FLAT_BAD)/vt_mix.rpt; echo "vt-mix passed a lane past the SLVT limit"; exit 1; \
 	else grep '^FAIL' $(FLAT_BAD)/vt_mix.rpt; echo "vt-mix failed on the SLVT copy, as it must"; fi

@@ -33,21 +33,22 @@ $(VIEW_FLAT_LIB_DIR)/asap7sc7p5t_SEQ_%.lib: $(KIT)/lib/NLDM/asap7sc7p5t_SEQ_%.li
 
 # $(call view_flat_libs,CORNER,LANE VIEW CORNER)
 view_flat_libs = $(patsubst $(KIT)/lib/NLDM/asap7sc7p5t_SEQ_%,$(VIEW_FLAT_LIB_DIR)/asap7sc7p5t_SEQ_%,\
-  $(patsubst %/pse_lane_SS.lib,%/pse_lane_$(2).lib,$(call level_libs,pse_top,$(1))))
+  $(patsubst $(LANE_VIEWS)/pse_lane_SS.lib,$(LANE_DIR)/views/pse_lane_$(2).lib,$(call level_libs,pse_top,$(1))))
 view_flat_own_libs = $(filter $(VIEW_FLAT_LIB_DIR)/%,$(call view_flat_libs,$(1),$(1)))
 
 # INPUTS
 # Every build file of a corner's runs, with its size and date, rewritten only
 # when one changes. A flat copy older than the file it was copied from fails,
-# because the flat run would then time another layout than the view run.
+# because the flat run would then time another layout than the view run. Each
+# level is read from its folder (flow/flow.mk).
 view_flat_inputs = $(call view_flat_netlist,pse_top) $(call view_flat_netlist,pse_lane) \
-  $(BUILD)/pse_top/spef/pse_top_$(1).spef $(call view_flat_spef,pse_top,$(1)) \
-  $(call view_flat_lane_spef,$(1)) $(LANE_VIEWS)/pse_lane_$(1).lib
-view_flat_copies = $(BUILD)/pse_top/final.v:$(call view_flat_netlist,pse_top) \
-  $(BUILD)/pse_lane/final.v:$(call view_flat_netlist,pse_lane) \
-  $(BUILD)/pse_top/spef/pse_top_$(1).spef:$(call view_flat_spef,pse_top,$(1)) \
+  $(TOP_DIR)/spef/pse_top_$(1).spef $(call view_flat_spef,pse_top,$(1)) \
+  $(call view_flat_lane_spef,$(1)) $(LANE_DIR)/views/pse_lane_$(1).lib
+view_flat_copies = $(TOP_DIR)/final.v:$(call view_flat_netlist,pse_top) \
+  $(LANE_DIR)/final.v:$(call view_flat_netlist,pse_lane) \
+  $(TOP_DIR)/spef/pse_top_$(1).spef:$(call view_flat_spef,pse_top,$(1)) \
   $(if $(filter $(call view_flat_spef,pse_lane,$(1)),$(call view_flat_lane_spef,$(1))),\
-    $(BUILD)/pse_lane/spef/pse_lane_$(1).spef:$(call view_flat_spef,pse_lane,$(1)))
+    $(LANE_DIR)/spef/pse_lane_$(1).spef:$(call view_flat_spef,pse_lane,$(1)))
 
 define view_flat_inputs_rule
 $(VIEW_FLAT_OUT)/inputs_$(1).txt: FORCE
@@ -83,7 +84,7 @@ endef
 define view_flat_runs
 $(3)/view_$(1)/groups.rpt: $(VIEW_FLAT_OUT)/inputs_$(1).txt $(VIEW_FLAT_SCRIPTS) $(VIEW_FLAT_SDC) $(call view_flat_own_libs,$(1))
 	$$(call view_flat_run,view,$$(call view_flat_env,$(1),$(3)/view_$(1)) \
-	  FLAT_TOP_SPEF=$(BUILD)/pse_top/spef/pse_top_$(1).spef VIEW_FLAT_LIBS="$(call view_flat_libs,$(1),$(2))",$(3)/view_$(1))
+	  FLAT_TOP_SPEF=$(TOP_DIR)/spef/pse_top_$(1).spef VIEW_FLAT_LIBS="$(call view_flat_libs,$(1),$(2))",$(3)/view_$(1))
 endef
 
 define view_flat_flat_run

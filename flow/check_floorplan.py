@@ -359,7 +359,7 @@ def trace_chains(design, count, block_chains):
     return chains, flops, len(seen)
 
 
-def check_scan(report, design, level, build):
+def check_scan(report, design, level, lane_chains):
     count = 4 if level == "pse_lane" else 16
     chains, flops, stitched = trace_chains(design, count, 4)
     report.check(all(chain["ended"] for chain in chains),
@@ -367,7 +367,9 @@ def check_scan(report, design, level, build):
     report.check(stitched == flops, "every scan flop in a chain (%d of %d)" % (stitched, flops))
     lengths = [chain["length"] for chain in chains]
     if level == "pse_top":
-        lane_lengths = read_lane_chains(build)
+        lane_lengths = read_lane_chains(lane_chains)
+        report.check(sorted(lane_lengths) == list(range(4)),
+                     "lane chains 0 to 3 in %s (%s)" % (lane_chains, " ".join(map(str, sorted(lane_lengths))) or "none"))
         for index, chain in enumerate(chains):
             expected = "u_lane%d/scan_in[%d]" % (index // 4, index % 4)
             report.check(chain["blocks"] == [expected], "chain %d passes %s" % (index, expected))
@@ -378,8 +380,7 @@ def check_scan(report, design, level, build):
                  % (min(lengths), max(lengths), 100 * spread))
 
 
-def read_lane_chains(build):
-    path = build / "pse_lane" / "reports" / "5_scan_chains.rpt"
+def read_lane_chains(path):
     lengths = {}
     if path.exists():
         for chain, flops in re.findall(r"^chain (\d+) flops (\d+)", path.read_text(), re.M):
@@ -431,6 +432,9 @@ def main():
     parser.add_argument("--write-moved-pin", nargs=2, metavar=("PIN", "FILE"),
                         help="write a copy of the placed DEF with PIN moved past its neighbour, and stop")
     parser.add_argument("--pin-order", help="the top's hand-off pin order, by default build/handoff/pse_top_pins.txt")
+    parser.add_argument("--lane-lef", help="the lane's abstract, by default build/pse_lane/views/pse_lane.lef")
+    parser.add_argument("--lane-chains", help="the lane's chain report, whose lengths add to the top's chains, "
+                        "by default build/pse_lane/reports/5_scan_chains.rpt")
     parser.add_argument("--write-swapped-pins", nargs=2, metavar=("PIN", "FILE"),
                         help="write a copy of the pin order with PIN and its east neighbour swapped, and stop")
     args = parser.parse_args()
@@ -449,7 +453,8 @@ def main():
     kit = pathlib.Path(os.environ["FLOW_HOME"]) / "platforms" / "asap7" / "lef"
     lefs = [kit / "asap7sc7p5t_28_L_1x_220121a.lef", kit / "asap7sc7p5t_28_R_1x_220121a.lef",
             kit / "asap7sc7p5t_28_SL_1x_220121a.lef", kit / "fakeram_256x64.lef", kit / "fakeram_256x128.lef"]
-    lane_lef = build / "pse_lane" / "views" / "pse_lane.lef"
+    lane_lef = pathlib.Path(args.lane_lef) if args.lane_lef else build / "pse_lane" / "views" / "pse_lane.lef"
+    lane_chains = pathlib.Path(args.lane_chains) if args.lane_chains else build / "pse_lane" / "reports" / "5_scan_chains.rpt"
     if args.level == "pse_top":
         lefs.append(lane_lef)
     sizes = read_lef_sizes(lefs)
@@ -473,7 +478,7 @@ def main():
         check_m7_over_lanes(report, design, sizes)
     check_pins(report, design, order, "flow/%s/pins.tcl" % args.level)
     check_layers(report, design, settings, args.level)
-    check_scan(report, design, args.level, build)
+    check_scan(report, design, args.level, lane_chains)
 
     print("%d failed" % len(report.failures))
     return 1 if report.failures else 0

@@ -290,20 +290,45 @@ signoff-levels: gds-pse_lane gds-pse_top lane-views
 ci-flow: $(BUILD)/pse_top/1_synth.v $(BUILD)/pse_lane/checks.pass $(BUILD)/pse_lane/equivalence/pass
 
 # FLOORPLAN AND SCAN CHECK
+# Each level is read from its own folder, which revision 2's checks point at
+# the ECO's, with the chain report and placed stage named there. An option
+# goes on the command only for a file other than the base's, so the base's
+# commands stay as they were. The floorplan DEF is always the base level's,
+# because an ECO keeps the floorplan.
+LANE_DIR ?= $(BUILD)/pse_lane
+TOP_DIR ?= $(BUILD)/pse_top
+LANE_CHAIN_REPORT ?= reports/5_scan_chains.rpt
+TOP_CHAIN_REPORT ?= reports/5_scan_chains.rpt
+PLACED_STAGE ?= 6_repair
+level_dir = $(if $(filter pse_top,$(1)),$(TOP_DIR),$(LANE_DIR))
+
+# $(call floorplan_option,OPTION,FILE,BASE FILE)
+floorplan_option = $(if $(filter-out $(3),$(2)),$(1) $(2))
+floorplan_options = $(call floorplan_option,--def,$(call level_dir,$(1))/$(PLACED_STAGE).def,$(BUILD)/$(1)/6_repair.def) \
+  $(if $(filter pse_top,$(1)),\
+    $(call floorplan_option,--lane-lef,$(LANE_DIR)/views/pse_lane.lef,$(LANE_VIEWS)/pse_lane.lef) \
+    $(call floorplan_option,--lane-chains,$(LANE_DIR)/$(LANE_CHAIN_REPORT),$(BUILD)/pse_lane/reports/5_scan_chains.rpt) \
+    $(call floorplan_option,--pin-order,$(FLAT_HANDOFF)/pse_top_pins.txt,$(BUILD)/handoff/pse_top_pins.txt))
+
+# $(call check_floorplan,LEVEL): a --def or --pin-order given after it
+# replaces the one here
+check_floorplan = python3 flow/check_floorplan.py $(strip --level $(1) --build $(BUILD) $(call floorplan_options,$(1)))
+
 # check-floorplan-bad swaps one pin with its neighbour in a copy of the placed
 # DEF and passes only if the check then fails.
 MOVED_PIN ?= clk
-CHECK_INPUTS = $(BUILD)/$(LEVEL)/6_repair.odb $(if $(filter pse_top,$(LEVEL)),$(LANE_VIEWS)/pse_lane.lef)
+MOVED_PIN_DIR = $(call level_dir,$(LEVEL))/reports
+CHECK_INPUTS = $(call level_dir,$(LEVEL))/$(PLACED_STAGE).odb $(if $(filter pse_top,$(LEVEL)),$(LANE_DIR)/views/pse_lane.lef)
 
 check-floorplan: $(CHECK_INPUTS)
-	python3 flow/check_floorplan.py --level $(LEVEL) --build $(BUILD)
+	$(call check_floorplan,$(LEVEL))
 
 check-floorplan-bad: $(CHECK_INPUTS)
-	python3 flow/check_floorplan.py --level $(LEVEL) --build $(BUILD) \
-	  --write-moved-pin $(MOVED_PIN) $(BUILD)/$(LEVEL)/reports/moved_pin.def
-	@if python3 flow/check_floorplan.py --level $(LEVEL) --build $(BUILD) \
-	    --def $(BUILD)/$(LEVEL)/reports/moved_pin.def > $(BUILD)/$(LEVEL)/reports/moved_pin.txt; then \
+	$(call check_floorplan,$(LEVEL)) \
+	  --write-moved-pin $(MOVED_PIN) $(MOVED_PIN_DIR)/moved_pin.def
+	@if $(call check_floorplan,$(LEVEL)) \
+	    --def $(MOVED_PIN_DIR)/moved_pin.def > $(MOVED_PIN_DIR)/moved_pin.txt; then \
 	  echo "check-floorplan passed a DEF with $(MOVED_PIN) moved"; exit 1; \
-	else grep FAIL $(BUILD)/$(LEVEL)/reports/moved_pin.txt; echo "check-floorplan failed on the moved pin, as it must"; fi
+	else grep FAIL $(MOVED_PIN_DIR)/moved_pin.txt; echo "check-floorplan failed on the moved pin, as it must"; fi
 
 .PHONY: FORCE lane-views views pictures signoff-levels ci-flow check-floorplan check-floorplan-bad
