@@ -198,5 +198,26 @@ check-scan-bad: $(LANE_SCAN_INPUTS) $(TOP_SCAN_INPUTS) $(SCAN_BENCH) checks/scan
 
 checks: check-page-path check-page-path-bad check-reset-x check-reset-x-bad check-scan check-scan-bad
 
-.PHONY: checks check-page-path check-page-path-bad check-reset-x check-reset-x-rtl check-reset-x-netlist \
+# REVISION 2
+# The checks that read the levels' layouts and netlists, on the ECO'd levels
+# with the ECO stage's chain reports, and each with its bad input where it
+# has one. The ECO'd levels are routed only, so the flat runs take the routed
+# parasitics. Every step runs, and the target fails if any did.
+ECO_CHECK_VARS := LANE_DIR=$(BUILD)/pse_lane_eco TOP_DIR=$(BUILD)/pse_top_eco \
+  LANE_CHAIN_REPORT=reports/eco_scan_chains.rpt TOP_CHAIN_REPORT=reports/eco_scan_chains.rpt \
+  SCAN_STAGE=final PLACED_STAGE=final FLAT_PARASITICS=spef \
+  CHECKS_BUILD=$(BUILD)/checks_eco FLAT_BUILD=$(BUILD)/flat_eco FLAT_HANDOFF=$(BUILD)/handoff_eco
+ECO_CHECKS := check-scan-lane check-scan-top check-scan-bad check-reset-x-netlist \
+  flat-timing flat-timing-bad skew skew-bad vt-mix vt-mix-bad view-flat view-flat-bad check-floorplan-pins-bad
+
+checks-eco:
+	@status=0; \
+	for target in $(ECO_CHECKS); do $(MAKE) $$target $(ECO_CHECK_VARS) || status=1; done; \
+	for level in pse_lane pse_top; do \
+	  $(MAKE) check-floorplan LEVEL=$$level $(ECO_CHECK_VARS) || status=1; \
+	  $(MAKE) check-floorplan-bad LEVEL=$$level $(ECO_CHECK_VARS) || status=1; \
+	done; \
+	exit $$status
+
+.PHONY: checks checks-eco check-page-path check-page-path-bad check-reset-x check-reset-x-rtl check-reset-x-netlist \
   check-reset-x-bad check-scan check-scan-lane check-scan-top check-scan-bad
