@@ -17,10 +17,10 @@ include eco/eco.mk
 .DEFAULT_GOAL := test
 
 # CHECKS ON EVERY LANDING
-# Function at both levels, the lane's flow through global placement with its
-# equivalence proof, each level's constraints before routing, and the
-# floorplan and scan targets.
-test: function ci-flow early check-placed
+# Function at both levels, in release 1.2 and in revision 2, the lane's flow
+# through global placement with its equivalence proof, each level's constraints
+# before routing, and the floorplan and scan targets.
+test: function function-eco ci-flow early check-placed
 
 function:
 	$(SIGNOFF) run signoff/pse_lane.toml $(SIGNOFF_VARS_pse_lane) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/pse_lane
