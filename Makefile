@@ -20,7 +20,7 @@ include eco/eco.mk
 # Function at both levels, in release 1.2 and in revision 2, the lane's flow
 # through global placement with its equivalence proof, each level's constraints
 # before routing, and the floorplan and scan targets.
-test: function function-eco ci-flow early check-placed
+test: function function-eco eco-bench-bad ci-flow early check-placed
 
 function:
 	$(SIGNOFF) run signoff/pse_lane.toml $(SIGNOFF_VARS_pse_lane) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/pse_lane
@@ -35,10 +35,24 @@ check-placed: $(BUILD)/pse_lane/6_repair.odb
 	$(MAKE) check-floorplan-bad LEVEL=pse_lane
 
 # WHOLE SIGN-OFF (outside CI)
-# Both levels from the checkout to GDS and the sign-off command on each, then
-# the project's own checks. Every step runs, and the target fails if any did.
-SIGNOFF_SCRIPTS := checks flat-timing skew vt-mix
+# Release 1.2's layouts rebuilt from the checkout, revision 2's ECO on them,
+# the sign-off command on each ECO'd level, the proofs of the ECO'd netlists
+# and the revision 2 bench's failing cases, then the project's own checks on
+# the ECO'd design. Every step runs, and the target fails if any did.
+SIGNOFF_ECO_CHECKS := equivalence-pse_lane_eco equivalence-pse_top_eco equivalence-eco-bad eco-bench-bad \
+  check-page-path check-page-path-bad check-reset-x-rtl check-reset-x-bad
 signoff:
+	@status=0; \
+	$(MAKE) gds-pse_lane gds-pse_top lane-views || status=1; \
+	$(MAKE) eco || status=1; \
+	$(MAKE) signoff-eco-levels || status=1; \
+	for target in $(SIGNOFF_ECO_CHECKS); do $(MAKE) $$target || status=1; done; \
+	$(MAKE) checks-eco || status=1; \
+	exit $$status
+
+# Release 1.2's own sign-off: both base levels and the checks on them
+SIGNOFF_SCRIPTS := checks flat-timing skew vt-mix
+signoff-base:
 	@status=0; \
 	$(MAKE) signoff-levels || status=1; \
 	for target in $(SIGNOFF_SCRIPTS); do $(MAKE) $$target || status=1; done; \
@@ -207,4 +221,4 @@ handoff-timing: $(HANDOFF_REPORTS)
 # PROTOCOL MODELS (outside CI)
 models: model
 
-.PHONY: test function early check-placed models signoff handoff handoff-files
+.PHONY: test function early check-placed models signoff signoff-base handoff handoff-files
