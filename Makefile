@@ -63,7 +63,22 @@ signoff-base:
 # HAND-OFF
 # Every file that chip integration takes, each from a rule of its own, in
 # $(HANDOFF). The lane's files are written once and serve all four copies.
-HANDOFF := $(BUILD)/handoff
+# HANDOFF_REVISION=2 hands off revision 2's ECO'd levels under the same file
+# names, read from their own folders.
+HANDOFF_REVISION ?= 1.2
+ifeq ($(HANDOFF_REVISION),2)
+HANDOFF_SUFFIX := _eco
+else ifeq ($(HANDOFF_REVISION),1.2)
+HANDOFF_SUFFIX :=
+else
+$(error HANDOFF_REVISION is 1.2 or 2, not $(HANDOFF_REVISION))
+endif
+
+# $(call handoff_level,LEVEL): the flow's level that is handed as LEVEL
+handoff_level = $(1)$(HANDOFF_SUFFIX)
+handoff_dir = $(BUILD)/$(call handoff_level,$(1))
+
+HANDOFF := $(BUILD)/handoff$(HANDOFF_SUFFIX)
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_LEVELS := pse_lane pse_top
 HANDOFF_MODES := func shift
@@ -74,6 +89,7 @@ HANDOFF_STA ?= sta -threads $(HANDOFF_THREADS)
 HANDOFF_FILES :=
 HANDOFF_REPORTS :=
 TOP_VIEWS := $(BUILD)/pse_top/views
+HANDOFF_LANE_VIEWS := $(call handoff_dir,pse_lane)/views
 
 # TOP VIEWS
 # One run a corner, from the constraints without a driving cell, on the routed
@@ -102,7 +118,7 @@ $(BUILD)/pse_lane/spef/pse_lane_%.spef: $(LANE_VIEWS)/pse_lane_%.lib ;
 # The handed parasitics are the flow's extraction of each level, which the
 # views and the flat timing also read. It is made by the extractor and rules
 # that sign-off runs, and gives sign-off's SPEF to the byte but for its date.
-handoff_spef = $(BUILD)/$(1)/spef/$(1)_$(2).spef
+handoff_spef = $(call handoff_dir,$(1))/spef/$(1)_$(2).spef
 
 define handoff_copy
 $(HANDOFF)/$(1): $(2)
@@ -112,11 +128,12 @@ HANDOFF_FILES += $(HANDOFF)/$(1)
 endef
 
 $(foreach level,$(HANDOFF_LEVELS),\
-  $(eval $(call handoff_copy,$(level).gds,$(BUILD)/$(level)/final.gds)) \
-  $(eval $(call handoff_copy,$(level).lef,$(BUILD)/$(level)/views/$(level).lef $(BUILD)/$(level)/views/$(level)_SS.lib)) \
-  $(eval $(call handoff_copy,$(level).v,$(BUILD)/$(level)/final.v)) \
+  $(eval $(call handoff_copy,$(level).gds,$(call handoff_dir,$(level))/final.gds)) \
+  $(eval $(call handoff_copy,$(level).lef,$(call handoff_dir,$(level))/views/$(level).lef \
+    $(call handoff_dir,$(level))/views/$(level)_SS.lib)) \
+  $(eval $(call handoff_copy,$(level).v,$(call handoff_dir,$(level))/final.v)) \
   $(foreach corner,$(HANDOFF_CORNERS),\
-    $(eval $(call handoff_copy,$(level)_$(corner).lib,$(BUILD)/$(level)/views/$(level)_$(corner).lib)) \
+    $(eval $(call handoff_copy,$(level)_$(corner).lib,$(call handoff_dir,$(level))/views/$(level)_$(corner).lib)) \
     $(eval $(call handoff_copy,$(level)_$(corner).spef,$(call handoff_spef,$(level),$(corner))))))
 
 # CLOCK GATE LIBRARIES
@@ -135,9 +152,10 @@ $(HANDOFF_LIB_DIR)/asap7sc7p5t_SEQ_%.lib: $(KIT)/lib/NLDM/asap7sc7p5t_SEQ_%.lib
 # $(call handoff_libs,LEVEL,CORNER): the level's libraries at the corner, with
 # the lane's view of that corner
 handoff_libs = $(patsubst $(KIT)/lib/NLDM/asap7sc7p5t_SEQ_%,$(HANDOFF_LIB_DIR)/asap7sc7p5t_SEQ_%,\
-  $(patsubst %/pse_lane_SS.lib,%/pse_lane_$(2).lib,$(call level_libs,$(1),$(2))))
+  $(patsubst %/pse_lane_SS.lib,%/pse_lane_$(2).lib,$(call level_libs,$(call handoff_level,$(1)),$(2))))
 handoff_lefs = $(KIT)/lef/asap7_tech_1x_201209.lef \
-  $(foreach vt,$($(1)_VT),$(KIT)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) $($(1)_MACRO_LEFS)
+  $(foreach vt,$($(call handoff_level,$(1))_VT),$(KIT)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) \
+  $($(call handoff_level,$(1))_MACRO_LEFS)
 
 # STANDALONE CONSTRAINTS
 # One file a level, mode and corner, from the routed layout and the corner's
@@ -149,14 +167,14 @@ handoff_lefs = $(KIT)/lef/asap7_tech_1x_201209.lef \
 SIGNOFF_PROCS := /opt/signoff/sdc.tcl
 
 define handoff_sdc
-$(HANDOFF_WORK)/$(1)_$(2)_$(3).hash: $(BUILD)/$(1)/final.def $(call handoff_spef,$(1),$(3)) \
+$(HANDOFF_WORK)/$(1)_$(2)_$(3).hash: $(call handoff_dir,$(1))/final.def $(call handoff_spef,$(1),$(3)) \
     constraints/$(1)/$(2).sdc flow/handoff/sdc.tcl $(SIGNOFF_PROCS) $(call handoff_libs,$(1),$(3)) \
     $(call handoff_lefs,$(1)) FORCE
 	$$(call content_hash,$$(filter-out FORCE,$$^))
 
 $(HANDOFF)/$(1)_$(2)_$(3).sdc: $(HANDOFF_WORK)/$(1)_$(2)_$(3).hash
 	@for step in resolve calibrate; do \
-	  HANDOFF_STEP=$$$$step HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_DEF=$(BUILD)/$(1)/final.def \
+	  HANDOFF_STEP=$$$$step HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_DEF=$(call handoff_dir,$(1))/final.def \
 	    HANDOFF_SPEF=$(call handoff_spef,$(1),$(3)) HANDOFF_SPEF_NAME=$(1)_$(3).spef HANDOFF_SDC=constraints/$(1)/$(2).sdc \
 	    HANDOFF_DRAFT=$(HANDOFF_WORK)/$(1)_$(2)_$(3).draft HANDOFF_SLACK=$(HANDOFF_WORK)/$(1)_$(2)_$(3).slack \
 	    HANDOFF_OUT=$(HANDOFF)/$(1)_$(2)_$(3).sdc FLOW_THREADS=$(HANDOFF_THREADS) \
@@ -182,12 +200,12 @@ HANDOFF_PORT_LIMIT ?= 0.1
 define handoff_timing
 $(HANDOFF)/timing/$(1)_$(2)_$(3).rpt: $(HANDOFF)/$(1).v $(HANDOFF)/$(1)_$(3).spef $(HANDOFF)/$(1)_$(2)_$(3).sdc \
     $(HANDOFF_WORK)/$(1)_$(2)_$(3).slack flow/handoff/timing.tcl \
-    $(patsubst $(LANE_VIEWS)/%,$(HANDOFF)/%,$(call handoff_libs,$(1),$(3)))
+    $(patsubst $(HANDOFF_LANE_VIEWS)/%,$(HANDOFF)/%,$(call handoff_libs,$(1),$(3)))
 	@mkdir -p $$(@D)
 	@HANDOFF_TOP=$(1) HANDOFF_NETLIST=$(HANDOFF)/$(1).v HANDOFF_SPEF=$(HANDOFF)/$(1)_$(3).spef \
 	  HANDOFF_SDC=$(HANDOFF)/$(1)_$(2)_$(3).sdc HANDOFF_REFERENCE=$(HANDOFF_WORK)/$(1)_$(2)_$(3).slack \
 	  HANDOFF_PORT_LIMIT=$(HANDOFF_PORT_LIMIT) HANDOFF_REPORT=$$@.new \
-	  HANDOFF_LIBS="$(patsubst $(LANE_VIEWS)/%,$(HANDOFF)/%,$(call handoff_libs,$(1),$(3)))" \
+	  HANDOFF_LIBS="$(patsubst $(HANDOFF_LANE_VIEWS)/%,$(HANDOFF)/%,$(call handoff_libs,$(1),$(3)))" \
 	  $(HANDOFF_STA) -no_init -no_splash -exit flow/handoff/timing.tcl > $$(@:.rpt=.log) 2>&1 \
 	  || { tail -20 $$(@:.rpt=.log); exit 1; }
 	@mv $$@.new $$@
@@ -202,12 +220,31 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corn
 # The flat timing reports and the top's pin order come from checks/flat.mk.
 # The flat runs choose routed or placed inputs from the files that exist when
 # make reads its makefiles, so the layouts and views are built first and the
-# hand-off's files by a second make.
+# hand-off's files by a second make. That make is given revision 2's levels
+# as make checks-eco gives them, with the flat runs in $(BUILD)/flat_eco
+# unless FLAT_BUILD is set.
+ifeq ($(HANDOFF_REVISION),2)
+HANDOFF_LAYOUTS := $(BUILD)/pse_lane_eco/final.gds $(BUILD)/pse_top_eco/final.gds lane-eco-views top-eco-views
+HANDOFF_FLAT_VARS := LANE_DIR=$(BUILD)/pse_lane_eco TOP_DIR=$(BUILD)/pse_top_eco FLAT_PARASITICS=spef \
+  FLAT_BUILD=$(if $(filter file,$(origin FLAT_BUILD)),$(BUILD)/flat_eco,$(FLAT_BUILD))
+else
 HANDOFF_LAYOUTS := gds-pse_lane gds-pse_top lane-views $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS)/pse_top_$(corner).lib)
+HANDOFF_FLAT_VARS :=
+endif
+HANDOFF_FLAT_VARS += $(if $(filter-out $(FLAT_HANDOFF),$(HANDOFF)),FLAT_HANDOFF=$(HANDOFF))
+
+# Run alone, handoff-files must be given the levels and folder that make
+# handoff gives it, so that the flat reports and the pin order match the
+# files beside them
+ifneq ($(filter handoff-files,$(MAKECMDGOALS)),)
+ifneq ($(LANE_DIR) $(TOP_DIR) $(FLAT_HANDOFF),$(call handoff_dir,pse_lane) $(call handoff_dir,pse_top) $(HANDOFF))
+$(error handoff-files would mix levels or folders; run make handoff)
+endif
+endif
 
 handoff:
 	$(MAKE) $(HANDOFF_LAYOUTS)
-	$(MAKE) handoff-files
+	$(strip $(MAKE) handoff-files $(HANDOFF_FLAT_VARS))
 
 handoff-files: $(HANDOFF_FILES) $(HANDOFF_REPORTS) handoff-flat handoff-pins
 	@cd $(HANDOFF) && ls -l $(notdir $(HANDOFF_FILES)) pse_top_pins.txt

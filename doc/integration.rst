@@ -69,6 +69,15 @@ depends on it. Nothing here is committed.
 ``work/`` under the same folder holds the runs' logs and intermediate files,
 and is not part of the hand-off.
 
+Revision 2 is handed off with ``make handoff HANDOFF_REVISION=2``. It
+writes the same files under the same names into ``build/handoff_eco/``, read
+from the ECO'd levels in ``build/pse_lane_eco/`` and ``build/pse_top_eco/``.
+The top's constraints and timing reports are made with revision 2's lane
+views, and the flat reports and pin order come from the ECO'd levels, with
+the flat runs in ``build/flat_eco/`` as ``make checks-eco`` leaves them. The
+module names do not change, so the first line of each SDC file, which names
+the DEF that it was written from, tells the two revisions apart.
+
 Reading the block
 -----------------
 
