@@ -1,5 +1,7 @@
 `include "tests/cases/compare_cases.svh"
+`include "tests/cases/field_swap_cases.svh"
 `include "tests/cases/page_end_cases.svh"
+`include "tests/cases/straddle_cases.svh"
 `include "tests/cases/window_cases.svh"
 
 // WORKLOAD
@@ -262,6 +264,7 @@ task automatic test_boundary();
   end
   check_rotation(8);
   play_compare_cases();
+  play_straddle_cases();
   check_counters();
   check_idle_status();
 endtask
@@ -491,6 +494,7 @@ task automatic test_commit();
     end
   join
   drain();
+  play_field_swap_cases();
   check_counters();
   check_idle_status();
 endtask
