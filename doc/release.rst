@@ -1,6 +1,62 @@
 Releases
 ========
 
+Revision 2 (release 1.3, not yet made)
+--------------------------------------
+
+Revision 2 changes two things. A match record carries field A's result in
+bit 62 and field B's in bit 63, each ``value op constant`` as the evaluator
+decided it for the tuple, and ``ID`` reads 0x5053_4502, whose low byte is
+the revision (doc/spec.rst, doc/interface.rst). Ports, pins, clocks, modes,
+port budgets, outline, floorplan and SRAMs are those of release 1.2, and
+every target of the specification stands.
+
+It is made as a functional ECO on the routed layouts of release 1.2
+(doc/eco.rst):
+
+- ``rtl/`` stays at release 1.2. The RTL change and the bench and model
+  change are patches in ``eco/`` that make applies to a copy in the build
+  folder (``make eco-sources``). The revision 2 bench expects the two bits
+  in every match record and has a directed run of its own.
+- Each level's start is its 1.2 final DEF, rebuilt from the unchanged
+  scripts and checked against its recorded checksum.
+- The lane's netlist edit finds field A's result, field B's equal and
+  less-than terms, the head selects and the record logic by simulation
+  against their functions, rebuilds field B's op decode (9 cells), adds 16
+  scan flops on the entries' result clocks in lane chain 2 and 10 cells of
+  record select logic. The top's edit folds ``ID`` bits 1:0 into the read
+  data logic with 4 cells.
+- New cells are legalized beside their pins with every start cell locked,
+  only touched nets are routed again, and the flow's routed repair is
+  confined to new cells and touched nets. The start's fill comes back cell
+  by cell.
+- ``pse_lane_eco`` and ``pse_top_eco`` are sign-off configurations of
+  their own, whose locked limits equal their base level's, with a
+  ``[frozen]`` table against the 1.2 final DEF and goals on its figures.
+  ``make signoff`` now builds the base layouts, applies both ECOs, signs
+  off both ECO configurations and runs the project's own checks on the
+  ECO'd design. Release 1.2's own sign-off is ``make signoff-base``.
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of ab70e3b gave
+SIGNOFF PASS for both ECO configurations: 36 cells added and 72 nets
+rerouted in the lane, 4 and 8 at the top, no start cell moved or removed
+(runs/release-1.3.rst, with the 1.2-against-1.3 table). The release run,
+the hand-off of a release checkout and the review runs with ``--release
+--seed 5`` are still to come.
+
+Also in this revision:
+
+- The four places that the seed-4 draws of 1.2 showed unreached have
+  directed cases in the base bench, each seen to catch its mutant (``make
+  bench-mutants``); the seed-4 draws then catch lane 28 of 30 and 19 of 20,
+  top 29 of 30 and 20 of 20 (runs/mutant-survivors.rst).
+- The growth of view-flat's gaps and of the top's scan enable tree in 1.2
+  are traced (runs/trace-1.2.rst). The lane's next full layout should put
+  its clock root at the pin, which took a copy to 72 of 80 groups within
+  2 ps. The ECO cannot move it, since placement is frozen. The scan enable
+  network as a whole did not grow; its cells moved from the repair rows to
+  the tree, after the placement margin fell from 47 to 26 ps.
+
 Release 1.2
 -----------
 

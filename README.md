@@ -11,23 +11,23 @@ partition `pse_lane`: about 109,700 cells at synthesis and 22 SRAMs.
 
 ![Routed top level with its four lanes, release 1.2 (the layout of 44ec973 and d8684d3), the M8 and M9 power mesh not drawn](runs/pse_top.png)
 
-**Status: release 1.2 is commit d8684d3, signed off.** Release 1.2 gives
-back the area and power that 1.1 still carried from the pessimism of 1.0,
-each at its cause: hold buffers at the top fell from 5,024 to 1,615 and in
-the lane from 1,658 to 218, the top's own cell area by 15.0% and the lane's
-by 5.3%, and the workload power by 2.85% (runs/area-power-recovery.rst,
-doc/release.rst). `make signoff SIGNOFF_FLAGS=--record` on a clean checkout
-of 44ec973 wrote the record, and `make signoff SIGNOFF_FLAGS=--release` on a
-clean checkout of d8684d3 rebuilt the same layouts byte for byte and gave
-SIGNOFF PASS for the lane and for the top under the release bars, with
-nothing open, and every check of the project's own passed in the same run. `make handoff` on another clean checkout of
-d8684d3 wrote every hand-off file, each SDC within 0.001 ps of sign-off's
-slack (runs/release-1.2.rst). The figures below come from the record run
-unless their source says otherwise. The review runs with `--release
---seed 4` on the release checkout also gave SIGNOFF PASS at both levels.
-Later commits change only documents, run records and the accounting
-scripts. Releases 1.1 (b91d2fe) and 1.0 (661756c) still build from their
-own commits.
+**Status: revision 2 is built as an ECO on release 1.2 and signed off in the
+record run; release 1.3 is not yet made.** Revision 2 puts each field's
+result in bits 62 and 63 of every match record and reads 0x5053_4502 in
+`ID` (doc/spec.rst, doc/interface.rst). It is made as a functional ECO on the
+routed layouts of release 1.2, which `make` rebuilds byte for byte from the
+unchanged scripts and checks against their recorded checksums. The ECO adds
+36 cells to the lane and 4 to the top, routes 72 and 8 nets again, and moves
+no start cell (doc/eco.rst, runs/release-1.3.rst; runs/pse_lane_eco.png
+marks the lane's new cells). `make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of ab70e3b gave SIGNOFF PASS for
+`pse_lane_eco` and `pse_top_eco`; the project's own checks on the ECO'd
+design passed but for `make view-flat`, open since 1.2, so the make target
+exits 2. The release run,
+the hand-off of a release checkout and the review runs with `--release
+--seed 5` are not yet done (review draws without the release bars are in
+runs/mutant-survivors.rst). Release 1.2 is commit d8684d3, signed off, and
+builds from its own commit, as do 1.1 (b91d2fe) and 1.0 (661756c).
 
 ## Targets and results
 
@@ -52,24 +52,44 @@ own commits.
 | Lane size (estimate) | about 26,000 cells | 22,069 cells, 7,452 flops (23,328) | synthesis |
 | Top's own size (estimate) | about 14,000 cells | 21,370 cells, 6,681 flops (21,386) | synthesis |
 | Coverage | 90% lines and branches | over 99% and 99% | sign-off `coverage` |
-| Mutants caught | 26 of 30, 14 of 20 control | 28 and 17 (top), 30 and 17 (lane); review draws `--seed 2`: 26 and 18 (lane), `--seed 3`: 28 and 19 (top), 27 and 17 (lane), `--seed 4`: 28 and 19 (top), 26 and 19 (lane) | sign-off `mutants`, runs/mutant-survivors.rst |
+| Mutants caught | 26 of 30, 14 of 20 control | 28 and 17 (top), 30 and 17 (lane); review draws `--seed 2`: 26 and 18 (lane), `--seed 3`: 28 and 19 (top), 27 and 17 (lane), `--seed 4`: 28 and 19 (top), 26 and 19 (lane), and with the directed cases of revision 2's bench 29 and 20 (top), 28 and 19 (lane) | sign-off `mutants`, runs/mutant-survivors.rst |
 | Release 1.2: top cell area | at least 6% under 4,955.2 um2 | 4,209.9 um2, 15.0% under | sign-off `placement`, runs/accounting/1.2/ |
 | Release 1.2: lane cell area | at least 3% under 4,771.3 um2 | 4,519.0 um2, 5.3% under | sign-off `placement`, runs/accounting/1.2/ |
 | Release 1.2: workload power, TT | at least 2% under 203.26 mW | 197.47 mW, 2.85% under | sign-off `power` |
 | Release 1.2: hold buffers | at most 2,500 top, 800 lane | 1,615 top, 218 lane (5,024, 1,658) | runs/accounting/1.2/ |
 | Release 1.2: lane view against flat | all 80 port groups within 2 ps | 47 of 80 (73); open | `make view-flat` |
 
+Revision 2, from the record run of ab70e3b, against release 1.2's record
+run of 44ec973 (runs/release-1.3.rst):
+
+| Target | Specification | Measured, revision 2 (1.2) | Source |
+|---|---|---|---|
+| ECO, lane | at most 200 cells added, 300 nets rerouted, no start cell moved or removed | 36 cells, 72 nets, 0 moved, 0 removed | sign-off `frozen`, `goals` |
+| ECO, top | at most 20 cells added, 20 nets rerouted, no start cell moved or removed, clock tree kept | 4 cells, 8 nets, 0 moved, 0 removed, tree unchanged | sign-off `frozen`, `goals` |
+| Start layouts | release 1.2's final DEFs, byte for byte | checksums match | flow/eco/start.sha256 |
+| Core clock, SS, setup | slack at least 0 | +14.3 ps lane, +70.7 ps top, +14.3 ps flat (+18.0, +70.7, +18.0); shift +3.65 ns | sign-off `slack`; `make checks-eco` |
+| Hold, every corner | slack at least 0 | +0.9 ps lane (TT), +2.0 ps top, +2.0 ps flat (+0.7, +2.0, +2.0) | sign-off `slack`; `make checks-eco` |
+| Cell area | recorded | 4,527.1 um2 lane, 4,210.2 um2 top (4,519.0, 4,209.9) | sign-off `placement` |
+| Workload power, TT | recorded | 197.50 mW, each lane 33.61 mW (197.47, 33.60) | sign-off `power` |
+| Static IR drop | lane 1.0%, top 1.5% | 0.36%, 0.94% (0.36%, 0.94%) | sign-off `ir` |
+| Skew across the hierarchy | at most 100 ps | 35.0 ps SS, 35.1 ps FF (35.0, 35.1) | `make checks-eco` |
+| Equivalence | ECO netlists equal revision 2's RTL | proved at both levels, and fails on a swapped copy | `make equivalence-pse_lane_eco`, `equivalence-pse_top_eco`, `equivalence-eco-bad` |
+| Scan | every flop in a chain | lane chain 2 at 1,879, top chains 2, 6, 10, 14 at 2,296 and 2,297; every chain shifts | `make checks-eco` |
+| Mutants | 26 of 30, 14 of 20 control | 30 and 17 (lane), 28 and 17 (top), as 1.2 | sign-off `mutants` |
+| Lane view against flat | all 80 port groups within 2 ps | 47 of 80, largest +4.83 ps (47 of 80); open | `make checks-eco` (view-flat) |
+
 The SRAMs have typical timing views only, derated by 10% at every corner,
 and their power figures (3 mW and 5 mW at 1 GHz) are estimates, so the
 timing through them and every power and IR figure are estimates too. The
-top draws 203.3 mW at the typical corner in the workload run, with each lane
-counted at its own 34.7 mW. Static IR drop is judged at the nominal 0.7 V.
+top draws 197.5 mW at the typical corner in the workload run, with each lane
+counted at its own 33.6 mW, in release 1.2 and in revision 2 alike. Static IR drop is judged at the nominal 0.7 V.
 
 ## Closed and open
 
 The RTL was frozen at commit b18244b. Its one change since is in release
 1.2: the lane's reorder entries run on clock gates, for power
-(runs/area-power-recovery.rst). The outline and the south-edge pin order
+(runs/area-power-recovery.rst). Revision 2's change is a patch in `eco/`
+that make applies to a copy, so `rtl/` stays at release 1.2. The outline and the south-edge pin order
 are those recorded at freeze, and both dies are set from their frozen
 numbers rather than derived at each run.
 
@@ -110,24 +130,44 @@ Closed:
   through all 4 lane and 16 top chains, flat timing, skew, Vt mix, floorplan
   and scan targets, and the hand-off pin order against the interface note.
   Each is seen to fail on a broken copy.
+- Revision 2 as an ECO on release 1.2's layouts (doc/eco.rst): the RTL and
+  bench patches in `eco/`, the netlist edit that finds its nets by function,
+  the ECO stage, the configurations `pse_lane_eco` and `pse_top_eco` with
+  their frozen tables and goals, SIGNOFF PASS at both in the record run of
+  ab70e3b, both ECO netlists proved equal to revision 2's RTL, and the
+  project's own checks on the ECO'd design (`make checks-eco`). The plan's
+  review findings E-1 to E-3 and R-1 to R-11 are in doc/design_review.rst
+  with their covers.
+- The revision 2 bench: every match record's bits 62 and 63 checked, and a
+  directed run for AND and OR, each field alone and both true, ops TRUE and
+  FALSE, replays and malformed tuples, seen to fail on release 1.2's RTL
+  and on four hand-made mutants (`make eco-bench-bad`, in CI).
+- The four gaps that the seed-4 draws of 1.2 showed have directed cases,
+  each seen to catch its mutant (`make bench-mutants`,
+  runs/mutant-survivors.rst).
+- The growth of view-flat's gaps and of the top's scan enable tree in 1.2,
+  traced with their causes (runs/trace-1.2.rst).
 
 Open: `signoff/pending` is empty.
 
-- The seed-4 mutant draws show four places that the bench does not reach:
-  field B compared with less-or-equal, a page-end record that waits
-  through the next page's walk with a skipped count that differs in bit 9,
-  a replay that comes back 2 KB below a window that a buffer still holds,
-  and a miss that finds both window buffers waiting after a flush. Copies
-  of the bench with cases for the first two catch their mutants. The bench
-  is locked for this release, so the cases did not land
-  (runs/mutant-survivors.rst).
+- Release 1.3 is not made: the release run with `--release` on a release
+  commit, `make handoff HANDOFF_REVISION=2` on a clean release checkout and
+  the review runs with `--release --seed 5` are to come. Without the release
+  bars, the seed-5 draw of the revision 2 lane caught 25 of 30, under the
+  bar of 26; two new directed cases (fields that straddle a window, a
+  commit from field A to field B) catch two of its survivors, so it now
+  catches 26 of 30 and 20 of 20, and the other four are argued. The top's
+  draw caught 30 of 30 and 18 of 20. Its survivors 92 and 106, a step-queue
+  entry that no longer protects its window buffer, are not yet argued or
+  caught (runs/mutant-survivors.rst).
 - The lane's timing view and the flat run on the lane's SPEF agree within
-  2 ps at 47 of the 80 lane port groups (1.1: 73). The lane's outputs at SS
-  read 2.2 to 3.9 ps later flat than by the view, where the view gives the
-  lane's clock pin one lumped load, the `scan_in` groups at FF 3.8 to
-  4.8 ps, where the two runs count the top's port budgets from different
-  registers, and five input groups of one copy at FF 2.1 to 2.4 ps
-  (doc/release.rst). `make view-flat` fails on them.
+  2 ps at 47 of the 80 lane port groups in revision 2 (1.2: 47,
+  1.1: 73), and `make view-flat` fails on them. The cause is the lane's
+  clock entry, whose root buffer drives five cells since 1.2, a top leaf
+  buffer of one copy, the output buffers' drive, and the `scan_in` groups'
+  reference registers (runs/trace-1.2.rst). Moving the clock root to the
+  pin took a copy of the lane to 72 of 80; that needs the lane's next full
+  layout, since the ECO keeps every start cell in place.
 - At the top, 757 hold buffers stay behind the page inputs, whose minimum
   of 0 the specification sets against the mean clock arrival while the
   ingest registers at the south edge are clocked about 20 ps after it, and
@@ -162,11 +202,17 @@ the protocol models, and the four tools named in
 
 | Command | What it does |
 |---|---|
-| `make test` | What CI runs: testbench, coverage and mutants at both levels, the lane's flow through global placement with its equivalence proof, `signoff --early` on each level, the floorplan check and its failing case |
+| `make test` | What CI runs: testbench, coverage and mutants at both levels in release 1.2 and in revision 2, the revision 2 bench's failing cases, the lane's flow through global placement with its equivalence proof, `signoff --early` on each level, the floorplan check and its failing case (about 26 minutes on a clean checkout) |
 | `make bench` | Every testbench run in both simulators |
 | `make gds-pse_lane`, `make gds-pse_top` | A level from the RTL to its GDS |
-| `make signoff` | Both levels to GDS, the sign-off command on each, then the project's own checks (about two hours on a clean checkout); `SIGNOFF_FLAGS=--record` writes runs/signoff.csv, `SIGNOFF_FLAGS=--release` applies the release bars |
-| `make handoff` | Every hand-off file of both levels (GDS, LEF, Liberty of three corners, routed netlists, SPEF, standalone SDC of each mode and corner), their timing reports, the flat reports and the pin order, in `build/handoff/` (doc/integration.rst) |
+| `make signoff` | Release 1.2's layouts rebuilt, revision 2's ECO on them, the sign-off command on `pse_lane_eco` and `pse_top_eco`, the ECO netlists' proofs, then the project's own checks on the ECO'd design (134 minutes on a clean checkout; it fails on `make view-flat` alone, open since 1.2); `SIGNOFF_FLAGS=--record` writes runs/signoff.csv, `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff-base` | Release 1.2's sign-off: both base levels and the project's own checks on them |
+| `make eco` | Revision 2: the ECO of both levels on release 1.2's layouts, with their GDS and views (doc/eco.rst) |
+| `make eco-sources`, `make function-eco`, `make eco-bench-bad` | Revision 2's patched sources in `build/eco`, its bench, coverage and mutants at both levels, and its bench on release 1.2's RTL and on hand-made mutants |
+| `make equivalence-pse_lane_eco`, `equivalence-pse_top_eco`, `equivalence-eco-bad` | Each ECO netlist proved against revision 2's RTL, and the proof failing on a swapped copy |
+| `make checks-eco` | The project's own layout checks on the ECO'd levels |
+| `make bench-mutants` | Each directed case of the seed-4 gaps against its mutant |
+| `make handoff` | Every hand-off file of both levels (GDS, LEF, Liberty of three corners, routed netlists, SPEF, standalone SDC of each mode and corner), their timing reports, the flat reports and the pin order, in `build/handoff/` (doc/integration.rst); `HANDOFF_REVISION=2` hands off revision 2's ECO'd levels into `build/handoff_eco/` |
 | `make view-flat` | The lane's view against the flat run at every lane port group of every copy (doc/flat_timing.rst) |
 | `make accounting` | Cells and area by kind and stage, hold and design-repair buffers by cause, and workload power by kind, of a routed build and its sign-off run (`SIGNOFF_OUT`, `ACCOUNTING_NAME`), into runs/accounting/ |
 | `make accounting-sram-hold` | Hold at the top's SRAM inputs at FF as global route reads it against the routed extraction, for a routed build (`ACCOUNTING_NAME`), into runs/accounting/ |
@@ -183,7 +229,8 @@ the protocol models, and the four tools named in
 - [doc/integration.rst](doc/integration.rst): notes for chip integration
 - [doc/design_review.rst](doc/design_review.rst): review findings and the runs that cover them
 - [doc/constraints.rst](doc/constraints.rst): budgets, exceptions and the bump plan
-- [doc/release.rst](doc/release.rst): releases 1.2, 1.1 and 1.0, hand-off files, figures and weak points
+- [doc/eco.rst](doc/eco.rst): revision 2 and the ECO that makes it
+- [doc/release.rst](doc/release.rst): revision 2, releases 1.2, 1.1 and 1.0, hand-off files, figures and weak points
 - [doc/checks.rst](doc/checks.rst), [doc/flat_timing.rst](doc/flat_timing.rst): the project's own checks
 - [flow/README.rst](flow/README.rst): the physical flow and floorplans
 - [model/murphi/FINDINGS.rst](model/murphi/FINDINGS.rst): protocol model results
