@@ -403,10 +403,12 @@ These runs are done, on the ECO stage on the 1.2 record layouts:
    * - ``make equivalence-eco-bad``
      - the proof failed, as it must
 
-These are still to come:
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of ab70e3b
+then ran the whole chain: SIGNOFF PASS for ``pse_lane_eco`` and
+``pse_top_eco``, both proofs, the revision 2 bench's failing cases, and the
+project's own checks on the ECO'd design, all passing but view-flat, which
+fails on the same 33 port groups as in release 1.2 (runs/release-1.3.rst).
 
-- the bench on the patched RTL, the unpatched RTL and the hand-made mutant,
-- the whole sign-off of ``pse_lane_eco`` and ``pse_top_eco``,
-- the project's own checks on the ECO'd design, listed above,
-- the release runs of revision 2, a record run and a release run on clean
-  checkouts.
+These are still to come: the release run of revision 2 on a release
+commit, the hand-off of a clean release checkout, and the review runs with
+``--release --seed 5``.
