@@ -72,11 +72,12 @@ bench-cursors3: $(BENCH_SOURCES) $(BENCH_INCLUDES)
 # MUTANT CATCHES
 # Each patch in tests/mutants/ makes one survivor of a review draw in a copy of rtl/, as
 # drawn: the seed-4 draws unmarked (top 25 and 105 in cursor 1 of lane 3 alone), the
-# seed-5 draws marked s5 (lane 31 in cursor 2 and lane 106 in cursor 1 of every lane). The
-# run named beside it must fail on a check of the bench with the patch, and pass without it.
+# seed-5 draws marked s5 (lane 31 in cursor 2 and lane 106 in cursor 1 of every lane, top 92
+# in cursor 3 of lane 1 alone and top 106 in cursor 2 of lane 3 alone). The run named
+# beside it must fail on a check of the bench with the patch, and pass without it.
 MUTANT_DIR := $(BENCH_DIR)/mutants
 MUTANT_RUNS := lane-4:boundary lane-26:protocol top-25:replay top-105:replay \
-  lane-s5-31:boundary lane-s5-106:commit
+  lane-s5-31:boundary lane-s5-106:commit top-s5-92:protocol top-s5-106:protocol
 
 bench-mutants: $(BENCH_DIR)/sources.f $(BENCH_DIR)/plusargs.txt
 	@test -n '$(value sim_random_run)' || { echo "sim_random_run is not defined by tools/tools.mk"; exit 1; }

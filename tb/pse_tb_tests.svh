@@ -1,6 +1,7 @@
 `include "tests/cases/compare_cases.svh"
 `include "tests/cases/field_swap_cases.svh"
 `include "tests/cases/page_end_cases.svh"
+`include "tests/cases/queue_hold_cases.svh"
 `include "tests/cases/straddle_cases.svh"
 `include "tests/cases/window_cases.svh"
 
@@ -826,6 +827,7 @@ task automatic test_protocol();
     drain(200000);
   end
   play_page_end_cases();
+  play_queue_hold_cases();
   check_counters();
 endtask
 
