@@ -181,8 +181,10 @@ Not run in this record
   top caught 30 of 30 and 18 of 20, the lane 25 of 30 and 19 of 20, under
   the bar of 26. Two directed cases added after this run (commit 858928a)
   catch two of the lane's survivors, and the same draw then caught 26 of 30
-  and 20 of 20 (runs/mutant-survivors.rst). The bench of this record is the
-  one before those cases.
+  and 20 of 20 (runs/mutant-survivors.rst). A protocol case added later (commit 579ffe7)
+  catches the top's two survivors, 92 and 106, and the top's draw then
+  caught 30 of 30 and 20 of 20. The bench of this record is the one before
+  those cases.
 - ``make handoff HANDOFF_REVISION=2`` ran on the working build of the same
   layouts, not on a clean checkout: exit 0 in 76 minutes, every port of the
   12 SDC files within 0.001 ps of its slack under the committed

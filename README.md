@@ -157,9 +157,10 @@ Open: `signoff/pending` is empty.
   bar of 26; two new directed cases (fields that straddle a window, a
   commit from field A to field B) catch two of its survivors, so it now
   catches 26 of 30 and 20 of 20, and the other four are argued. The top's
-  draw caught 30 of 30 and 18 of 20. Its survivors 92 and 106, a step-queue
-  entry that no longer protects its window buffer, are not yet argued or
-  caught (runs/mutant-survivors.rst).
+  draw caught 30 of 30 and 18 of 20; a new protocol case, in which a step
+  rereads field A's window while the other buffer waits, catches its
+  survivors 92 and 106, and the draw then catches 30 of 30 and 20 of 20
+  (runs/mutant-survivors.rst).
 - The lane's timing view and the flat run on the lane's SPEF agree within
   2 ps at 47 of the 80 lane port groups in revision 2 (1.2: 47,
   1.1: 73), and `make view-flat` fails on them. The cause is the lane's
