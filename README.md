@@ -203,7 +203,7 @@ the protocol models, and the four tools named in
 
 | Command | What it does |
 |---|---|
-| `make test` | What CI runs: testbench, coverage and mutants at both levels in release 1.2 and in revision 2, the revision 2 bench's failing cases, the lane's flow through global placement with its equivalence proof, `signoff --early` on each level, the floorplan check and its failing case (about 26 minutes on a clean checkout) |
+| `make test` | What CI runs: testbench, coverage and mutants at both levels in release 1.2 and in revision 2, the revision 2 bench's failing cases, the lane's flow through global placement with its equivalence proof, `signoff --early` on each level, the floorplan check and its failing case (27 minutes on a clean checkout of 68e0334) |
 | `make bench` | Every testbench run in both simulators |
 | `make gds-pse_lane`, `make gds-pse_top` | A level from the RTL to its GDS |
 | `make signoff` | Release 1.2's layouts rebuilt, revision 2's ECO on them, the sign-off command on `pse_lane_eco` and `pse_top_eco`, the ECO netlists' proofs, then the project's own checks on the ECO'd design (134 minutes on a clean checkout; it fails on `make view-flat` alone, open since 1.2); `SIGNOFF_FLAGS=--record` writes runs/signoff.csv, `SIGNOFF_FLAGS=--release` applies the release bars |
