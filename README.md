@@ -148,7 +148,7 @@ Closed:
 - The growth of view-flat's gaps and of the top's scan enable tree in 1.2,
   traced with their causes (runs/trace-1.2.rst).
 
-Open: `signoff/pending` is empty.
+Open: `signoff/pending` lists view-flat.
 
 - Release 1.3 is not made: the release run with `--release` on a release
   commit, `make handoff HANDOFF_REVISION=2` on a clean release checkout and
