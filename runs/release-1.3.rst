@@ -127,7 +127,19 @@ The lane's worst setup is now on the new flops (``extend_b_q`` to
 under 1.2's worst path and 14.3 ps above the 5 ps routed margin. The lane's
 worst hold moved from +0.7 ps at SS on ``cfg_data[29]`` to +0.9 ps at TT,
 and the SS figure rose to +2.6 ps. The edit did not touch that input's
-path, and why its SS slack changed was not traced.
+path. Its input delay counts from the register that sign-off's
+``at_mean_arrival`` picks at the lane's mean clock arrival, and the 16 new
+flops on the entries' gated clocks moved that mean, so the pick changed:
+
+.. code-block:: text
+
+   release 1.2  u_result_packer.g_entry[0].value_q[5]/CLK  0.1646 ns  (SS)
+   revision 2   u_predicate.select_b_q[59]/CLK             0.1665 ns  (SS)
+
+Every lane input's data now arrives 1.9 ps later against an unchanged
+capture clock at SS (0.1 ps at TT, 0.4 ps at FF), so the inputs' hold rose
+by as much and no path changed (sign-off ``timing/func/SS/hold.rpt`` of
+both runs).
 
 Flat timing and the own checks
 ------------------------------
