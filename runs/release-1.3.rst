@@ -1,14 +1,22 @@
-Revision 2 on release 1.2: the record run
-=========================================
+Release 1.3: revision 2 on release 1.2
+======================================
 
 Revision 2 puts each field's result in bits 62 and 63 of every match record
 and reads 0x5053_4502 in ``ID``. It is made as a functional ECO on the
-routed layouts of release 1.2 (doc/eco.rst). This record covers the first
-whole run of it: ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout
-of ab70e3b with an empty build folder.
+routed layouts of release 1.2 (doc/eco.rst). Release 1.3 is commit 2cadc6c.
+This record covers the four runs that made it: ``make signoff
+SIGNOFF_FLAGS=--record`` on a clean checkout of ab70e3b with an empty build
+folder (the record run), ``make signoff SIGNOFF_FLAGS=--release`` on a
+clean checkout of 2cadc6c (the release run), ``make handoff
+HANDOFF_REVISION=2`` on another clean checkout of 2cadc6c, and the review
+runs of both ECO configurations with ``--release --seed 5``. Between ab70e3b
+and 2cadc6c the bench gained three directed cases (below), the hand-off
+learned to hand off revision 2 (``HANDOFF_REVISION=2``), and the pending
+list and the documents changed; the flow, the ECO stage, the constraints and
+the RTL did not, and the release run rebuilt the record's layouts.
 
-What the run did
-----------------
+What the record run did
+-----------------------
 
 - Both base levels were built from the checkout with the scripts of release
   1.2. Their final DEFs matched the checksums of flow/eco/start.sha256,
@@ -183,21 +191,83 @@ but for view-flat:
 ECO does not touch their cause (runs/trace-1.2.rst), so ``make signoff``
 exited 2 after 134 minutes with that check as its one failure.
 
-Not run in this record
-----------------------
+Release run
+-----------
 
-- The release run (``--release`` on a release commit), the hand-off of a
-  release checkout and the review runs with ``--release --seed 5``. A
-  review draw with ``--seed 5`` but without the release bars
-  (``--only bench,coverage,mutants``) was run on the working build: the
-  top caught 30 of 30 and 18 of 20, the lane 25 of 30 and 19 of 20, under
-  the bar of 26. Two directed cases added after this run (commit 858928a)
-  catch two of the lane's survivors, and the same draw then caught 26 of 30
-  and 20 of 20 (runs/mutant-survivors.rst). A protocol case added later (commit 579ffe7)
-  catches the top's two survivors, 92 and 106, and the top's draw then
-  caught 30 of 30 and 20 of 20. The bench of this record is the one before
-  those cases.
-- ``make handoff HANDOFF_REVISION=2`` ran on the working build of the same
-  layouts, not on a clean checkout: exit 0 in 76 minutes, every port of the
-  12 SDC files within 0.001 ps of its slack under the committed
-  constraints.
+Release 1.3 is commit 2cadc6c. We cloned it into an empty folder with an
+empty build folder and ran ``make signoff SIGNOFF_FLAGS=--release``.
+
+- It rebuilt both base levels, whose final DEFs matched their recorded
+  checksums (lane ``de9f1062a715``, top ``a2f3bb4d9ad1``, MD5, as in
+  release 1.2), and the ECO stage gave the same ECO'd DEFs as the hand-off
+  checkout below (lane ``884ca02a99d6``, top ``8e191ec0e092``).
+- Both ECO configurations gave SIGNOFF PASS under the release bars with
+  nothing open: ``pse_lane_eco`` 30 checks passed with ``record`` 15 of 15
+  figures within 2% of the record run, in 14.2 minutes; ``pse_top_eco`` 31
+  passed with ``record`` 16 of 16, in 31.7 minutes. The ``frozen`` figures
+  are those of the record run: 36 cells added and 72 nets rerouted in the
+  lane, 4 and 8 at the top, no start cell moved, removed or resized.
+  Excerpts are in runs/signoff/pse_lane_eco-1.3.txt and
+  runs/signoff/pse_top_eco-1.3.txt. The default mutant draws left the
+  survivors of release 1.2: lane 91, 103 and 106 (30 of 30, 17 of 20), top
+  1, 29, 101, 102 and 108 (28 of 30, 17 of 20).
+- Both ECO netlists proved equal to revision 2's RTL, and the proof failed
+  on the swapped copy. The revision 2 bench failed on release 1.2's RTL and
+  on each hand-made mutant, the page path proofs and the X-after-reset
+  checks passed with their failing cases.
+- ``make checks-eco`` gave the record run's figures: scan shift through
+  every chain (lane 1,863 to 1,879 stages, top 2,280 to 2,297), flat timing
+  +14.3 ps setup and +2.0 ps hold in func mode and +3.65 ns and +2.0 ps in
+  shift mode, every lane port of all four copies within its budget, skew
+  35.0 ps at SS and 35.1 ps at FF, no SLVT cell among the 124,269 cells of
+  the flat design, and the floorplan and scan targets. Each failed on its
+  broken copy. ``make view-flat`` failed on the 33 groups of the record run,
+  47 of 80 within 2 ps, largest +4.83 ps (FF, ``u_lane1`` ``scan_in``),
+  so ``make`` exited 2 after 84 minutes with that check as its one failure.
+  The check is the project's own row ``view-flat`` in signoff/pending.
+
+Hand-off
+--------
+
+``make handoff HANDOFF_REVISION=2`` ran on another clean checkout of
+2cadc6c at the same time, with no copy of the lock beside it. It rebuilt
+both base levels and both ECOs, to the same DEFs as the release run, and
+exited 0 after 58 minutes with every hand-off file of both ECO'd levels in
+``build/handoff_eco/``: GDS, LEF, Liberty of SS, TT and FF, routed
+netlists, SPEF of three corners, and a standalone SDC for each level, mode
+and corner. Each SDC gives sign-off's worst slack within 0.001 ps
+(``pse_lane_func_SS`` setup 14.296 ps, ``pse_lane_func_TT`` hold 0.913 ps,
+``pse_top_func_SS`` setup 70.736 ps, ``pse_top_func_FF`` hold 2.023 ps).
+The flat runs in the hand-off passed in both modes at SS and FF, and the
+skew runs at both corners.
+
+Review runs
+-----------
+
+Both ECO configurations ran again on the release checkout with ``--release
+--seed 5``, which draws other drc windows and other mutants, one at a time
+on 8 cores, each with its own ``--out``.
+
+- ``pse_lane_eco`` gave SIGNOFF PASS (30 checks passed, record 15 of 15,
+  goals 6 of 6) in 14.7 minutes, with drc on 36 other windows (no judged
+  marker; 16,763 markers in rules that stock blocks break too) and mutants
+  26 of 30 over all modules and 20 of 20 in control logic, against bars of
+  26 and 14. Sign-off proved two more mutants of the all-modules draw and
+  one of the control draw equivalent, and set one aside by its rule for RAM
+  pins (runs/signoff/pse_lane_eco-1.3-seed5-release.txt).
+- ``pse_top_eco`` gave SIGNOFF PASS (31 checks passed, record 16 of 16,
+  goals 7 of 7) in 31.0 minutes, with drc on 250 other windows (no judged
+  marker; 124,325 markers in rules that stock blocks break too) and mutants
+  30 of 30 and 20 of 20, none proved equivalent or set aside
+  (runs/signoff/pse_top_eco-1.3-seed5-release.txt). The protocol run
+  caught top 92 and 106 with the queue case.
+
+The draws are the seed-5 draws that ran before the release without its bars
+(``--only bench,coverage,mutants``), mutant for mutant. On the bench of the
+record run they caught lane 25 of 30 and 19 of 20, under the bar of 26, and
+top 30 of 30 and 18 of 20. Two directed cases (commit 858928a) catch lane 31
+and 106 and a protocol case (commit 579ffe7) catches top 92 and 106; the
+review runs read the bench with all three. The lane's four survivors, 8, 16,
+23 and 26, are argued in runs/mutant-survivors.rst (Review draws of revision
+2, seed 5): 8 and 26 change only timing inside a lane that the
+specification leaves open, and 16 and 23 change no output.
