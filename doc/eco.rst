@@ -2,15 +2,16 @@ ECO plan for revision 2
 =======================
 
 Revision 2 is made as a functional ECO on the routed layouts of release 1.2,
-and it will be release 1.3. A match record carries field A's result in bit
+and it is release 1.3 (commit 2cadc6c). A match record carries field A's result in bit
 62 and field B's in bit 63, and ``ID`` reads 0x5053_4502 (the specification,
 Records, and the interface note, Register map). Nothing else changes. Ports,
 pin order, clocks, modes, port budgets, outline, floorplan and SRAMs stay as
 they are, and every target of the specification stands.
 
 The ECO stage is built. The figures below come from its first runs at both
-levels, the ECO stage on the 1.2 record layouts, and sign-off of revision 2
-has not run yet.
+levels, the ECO stage on the 1.2 record layouts; the record, release and
+review runs of revision 2 that followed gave the same edit
+(runs/release-1.3.rst).
 
 The change in the RTL
 ---------------------
@@ -409,6 +410,9 @@ then ran the whole chain: SIGNOFF PASS for ``pse_lane_eco`` and
 project's own checks on the ECO'd design, all passing but view-flat, which
 fails on the same 33 port groups as in release 1.2 (runs/release-1.3.rst).
 
-These are still to come: the release run of revision 2 on a release
-commit, the hand-off of a clean release checkout, and the review runs with
-``--release --seed 5``.
+``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of 2cadc6c,
+the release commit of 1.3, rebuilt the same layouts and gave SIGNOFF PASS
+at both ECO configurations with nothing open, and the own checks as in the
+record run. ``make handoff HANDOFF_REVISION=2`` on another clean checkout
+wrote every hand-off file, and the review runs with ``--release --seed 5``
+gave SIGNOFF PASS at both levels (runs/release-1.3.rst).

@@ -1,8 +1,8 @@
 Releases
 ========
 
-Revision 2 (release 1.3, not yet made)
---------------------------------------
+Release 1.3: revision 2
+-----------------------
 
 Revision 2 changes two things. A match record carries field A's result in
 bit 62 and field B's in bit 63, each ``value op constant`` as the evaluator
@@ -37,12 +37,102 @@ It is made as a functional ECO on the routed layouts of release 1.2
   off both ECO configurations and runs the project's own checks on the
   ECO'd design. Release 1.2's own sign-off is ``make signoff-base``.
 
-``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of ab70e3b gave
-SIGNOFF PASS for both ECO configurations: 36 cells added and 72 nets
-rerouted in the lane, 4 and 8 at the top, no start cell moved or removed
-(runs/release-1.3.rst, with the 1.2-against-1.3 table). The release run,
-the hand-off of a release checkout and the review runs with ``--release
---seed 5`` are still to come.
+Release 1.3 is commit 2cadc6c. ``make signoff SIGNOFF_FLAGS=--record`` on
+a clean checkout of ab70e3b gave SIGNOFF PASS for both ECO configurations:
+36 cells added and 72 nets rerouted in the lane, 4 and 8 at the top, no
+start cell moved or removed (runs/release-1.3.rst, with the 1.2-against-1.3
+table). ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of
+2cadc6c rebuilt the same layouts and gave SIGNOFF PASS at both ECO
+configurations with nothing open, every figure within 2% of the record
+(lane 15 of 15, top 16 of 16). The project's own checks passed in the same
+run but for ``make view-flat``, 47 of 80 lane port groups within 2 ps as in
+1.2, which stays open in ``signoff/pending``; so ``make`` exited 2 after 84
+minutes. ``make handoff HANDOFF_REVISION=2`` on another clean checkout of
+2cadc6c wrote every hand-off file of the ECO'd levels in 58 minutes, each
+standalone SDC within 0.001 ps of sign-off's worst slack. The review runs
+with ``--release --seed 5`` gave SIGNOFF PASS at both levels, with mutants
+lane 26 of 30 and 20 of 20 and top 30 of 30 and 20 of 20; every survivor
+is argued in
+runs/mutant-survivors.rst.
+
+The hand-off files of 1.3 are those of 1.2 under the same names, from the
+ECO'd levels, in ``build/handoff_eco/``. What an integration team sees
+differ from 1.2: bits 63:62 of a match record, ``ID``, the lane's chain 2
+(1,879 stages, was 1,863) and the top's chains 2, 6, 10 and 14 (2,296 and
+2,297, were 2,280 and 2,281), and timing views whose figures moved by a few
+picoseconds (lane setup +14.3 ps at SS, was +18.0 ps).
+
+.. list-table:: 1.2 against 1.3 (record runs of 44ec973 and ab70e3b; the release run of 2cadc6c gave the same figures)
+   :header-rows: 1
+   :widths: 34 16 16 16 16
+
+   * - Figure
+     - Lane 1.2
+     - Lane 1.3
+     - Top 1.2
+     - Top 1.3
+   * - Setup, SS, worst mode
+     - +18.0 ps
+     - +14.3 ps
+     - +70.7 ps
+     - +70.7 ps
+   * - Hold, worst corner and mode
+     - +0.7 ps (SS)
+     - +0.9 ps (TT)
+     - +2.0 ps (FF)
+     - +2.0 ps (FF)
+   * - Flat, func setup SS and hold FF
+     - n/a
+     - n/a
+     - +18.0 ps, +2.0 ps
+     - +14.3 ps, +2.0 ps
+   * - Flat, shift setup SS and hold FF
+     - n/a
+     - n/a
+     - +3.65 ns, +2.0 ps
+     - +3.65 ns, +2.0 ps
+   * - Placed cells, registers
+     - 24,279, 7,452
+     - 24,315, 7,468
+     - 27,005, 6,681
+     - 27,009, 6,681
+   * - Cell area
+     - 4,519.0 um2
+     - 4,527.1 um2
+     - 4,209.9 um2
+     - 4,210.2 um2
+   * - Workload power, TT
+     - 33.60 mW
+     - 33.61 mW
+     - 197.47 mW
+     - 197.50 mW
+   * - Static IR drop
+     - 0.36%
+     - 0.36%
+     - 0.94%
+     - 0.94%
+   * - Skew across the hierarchy, SS and FF
+     - n/a
+     - n/a
+     - 35.0 ps, 35.1 ps
+     - 35.0 ps, 35.1 ps
+   * - Mutants, default draw, all and control
+     - 30 of 30, 17 of 20
+     - 30 of 30, 17 of 20
+     - 28 of 30, 17 of 20
+     - 28 of 30, 17 of 20
+   * - Mutants, review draw (1.2 seed 4, 1.3 seed 5)
+     - 26 of 30, 19 of 20
+     - 26 of 30, 20 of 20
+     - 28 of 30, 19 of 20
+     - 30 of 30, 20 of 20
+   * - Lane view against flat, groups within 2 ps
+     - 47 of 80
+     - 47 of 80
+     - n/a
+     - n/a
+
+The flat and skew rows are of the whole block, four lanes under the top.
 
 Also in this revision:
 

@@ -11,23 +11,25 @@ partition `pse_lane`: about 109,700 cells at synthesis and 22 SRAMs.
 
 ![Routed top level with its four lanes, release 1.2 (the layout of 44ec973 and d8684d3), the M8 and M9 power mesh not drawn](runs/pse_top.png)
 
-**Status: revision 2 is built as an ECO on release 1.2 and signed off in the
-record run; release 1.3 is not yet made.** Revision 2 puts each field's
-result in bits 62 and 63 of every match record and reads 0x5053_4502 in
-`ID` (doc/spec.rst, doc/interface.rst). It is made as a functional ECO on the
-routed layouts of release 1.2, which `make` rebuilds byte for byte from the
-unchanged scripts and checks against their recorded checksums. The ECO adds
-36 cells to the lane and 4 to the top, routes 72 and 8 nets again, and moves
-no start cell (doc/eco.rst, runs/release-1.3.rst; runs/pse_lane_eco.png
-marks the lane's new cells). `make signoff
-SIGNOFF_FLAGS=--record` on a clean checkout of ab70e3b gave SIGNOFF PASS for
-`pse_lane_eco` and `pse_top_eco`; the project's own checks on the ECO'd
-design passed but for `make view-flat`, open since 1.2, so the make target
-exits 2. The release run,
-the hand-off of a release checkout and the review runs with `--release
---seed 5` are not yet done (review draws without the release bars are in
-runs/mutant-survivors.rst). Release 1.2 is commit d8684d3, signed off, and
-builds from its own commit, as do 1.1 (b91d2fe) and 1.0 (661756c).
+**Status: release 1.3 is commit 2cadc6c, revision 2 of the block, signed
+off at both levels.** Revision 2 puts each field's result in bits 62 and 63
+of every match record and reads 0x5053_4502 in `ID` (doc/spec.rst,
+doc/interface.rst). It is made as a functional ECO on the routed layouts of
+release 1.2, which `make` rebuilds byte for byte from the unchanged scripts
+and checks against their recorded checksums. The ECO adds 36 cells to the
+lane and 4 to the top, routes 72 and 8 nets again, and moves no start cell
+(doc/eco.rst, runs/release-1.3.rst; runs/pse_lane_eco.png marks the lane's
+new cells). `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of
+2cadc6c gave SIGNOFF PASS for `pse_lane_eco` and `pse_top_eco` with
+nothing open, every figure within 2% of the record run of ab70e3b; the
+project's own checks on the ECO'd design passed but for `make view-flat`,
+open since 1.2 and listed in `signoff/pending`, so the make target exits 2.
+`make handoff HANDOFF_REVISION=2` on another clean checkout of 2cadc6c
+wrote every hand-off file, and the review runs with `--release --seed 5`
+gave SIGNOFF PASS at both levels. The figures below come from the record
+run of ab70e3b and the release run of 2cadc6c, which agree. Release 1.2 is
+commit d8684d3 and builds from its own commit, as do 1.1 (b91d2fe) and 1.0
+(661756c).
 
 ## Targets and results
 
@@ -59,8 +61,9 @@ builds from its own commit, as do 1.1 (b91d2fe) and 1.0 (661756c).
 | Release 1.2: hold buffers | at most 2,500 top, 800 lane | 1,615 top, 218 lane (5,024, 1,658) | runs/accounting/1.2/ |
 | Release 1.2: lane view against flat | all 80 port groups within 2 ps | 47 of 80 (73); open | `make view-flat` |
 
-Revision 2, from the record run of ab70e3b, against release 1.2's record
-run of 44ec973 (runs/release-1.3.rst):
+Release 1.3 (revision 2), from the record run of ab70e3b and the release
+run of 2cadc6c, against release 1.2's record run of 44ec973
+(runs/release-1.3.rst):
 
 | Target | Specification | Measured, revision 2 (1.2) | Source |
 |---|---|---|---|
@@ -69,13 +72,14 @@ run of 44ec973 (runs/release-1.3.rst):
 | Start layouts | release 1.2's final DEFs, byte for byte | checksums match | flow/eco/start.sha256 |
 | Core clock, SS, setup | slack at least 0 | +14.3 ps lane, +70.7 ps top, +14.3 ps flat (+18.0, +70.7, +18.0); shift +3.65 ns | sign-off `slack`; `make checks-eco` |
 | Hold, every corner | slack at least 0 | +0.9 ps lane (TT), +2.0 ps top, +2.0 ps flat (+0.7, +2.0, +2.0) | sign-off `slack`; `make checks-eco` |
+| Placed cells | recorded | 24,315 lane, 27,009 top (24,279, 27,005) | sign-off `placement` |
 | Cell area | recorded | 4,527.1 um2 lane, 4,210.2 um2 top (4,519.0, 4,209.9) | sign-off `placement` |
 | Workload power, TT | recorded | 197.50 mW, each lane 33.61 mW (197.47, 33.60) | sign-off `power` |
 | Static IR drop | lane 1.0%, top 1.5% | 0.36%, 0.94% (0.36%, 0.94%) | sign-off `ir` |
 | Skew across the hierarchy | at most 100 ps | 35.0 ps SS, 35.1 ps FF (35.0, 35.1) | `make checks-eco` |
 | Equivalence | ECO netlists equal revision 2's RTL | proved at both levels, and fails on a swapped copy | `make equivalence-pse_lane_eco`, `equivalence-pse_top_eco`, `equivalence-eco-bad` |
 | Scan | every flop in a chain | lane chain 2 at 1,879, top chains 2, 6, 10, 14 at 2,296 and 2,297; every chain shifts | `make checks-eco` |
-| Mutants | 26 of 30, 14 of 20 control | 30 and 17 (lane), 28 and 17 (top), as 1.2 | sign-off `mutants` |
+| Mutants | 26 of 30, 14 of 20 control | 30 and 17 (lane), 28 and 17 (top), as 1.2; review draws `--seed 5`: 26 and 20 (lane), 30 and 20 (top) | sign-off `mutants`, runs/mutant-survivors.rst |
 | Lane view against flat | all 80 port groups within 2 ps | 47 of 80, largest +4.83 ps (47 of 80); open | `make checks-eco` (view-flat) |
 
 The SRAMs have typical timing views only, derated by 10% at every corner,
@@ -147,20 +151,16 @@ Closed:
   runs/mutant-survivors.rst).
 - The growth of view-flat's gaps and of the top's scan enable tree in 1.2,
   traced with their causes (runs/trace-1.2.rst).
+- Release 1.3 (2cadc6c): the record run of ab70e3b and the release run of
+  2cadc6c, each on a clean checkout, SIGNOFF PASS for both ECO
+  configurations, the latter with nothing open under the release bars; the
+  hand-off of revision 2 on another clean checkout; and the review runs
+  with `--release --seed 5`, SIGNOFF PASS at both levels, lane 26 of 30 and
+  20 of 20, top 30 of 30 and 20 of 20, every survivor argued
+  (runs/release-1.3.rst, runs/mutant-survivors.rst).
 
 Open: `signoff/pending` lists view-flat.
 
-- Release 1.3 is not made: the release run with `--release` on a release
-  commit, `make handoff HANDOFF_REVISION=2` on a clean release checkout and
-  the review runs with `--release --seed 5` are to come. Without the release
-  bars, the seed-5 draw of the revision 2 lane caught 25 of 30, under the
-  bar of 26; two new directed cases (fields that straddle a window, a
-  commit from field A to field B) catch two of its survivors, so it now
-  catches 26 of 30 and 20 of 20, and the other four are argued. The top's
-  draw caught 30 of 30 and 18 of 20; a new protocol case, in which a step
-  rereads field A's window while the other buffer waits, catches its
-  survivors 92 and 106, and the draw then catches 30 of 30 and 20 of 20
-  (runs/mutant-survivors.rst).
 - The lane's timing view and the flat run on the lane's SPEF agree within
   2 ps at 47 of the 80 lane port groups in revision 2 (1.2: 47,
   1.1: 73), and `make view-flat` fails on them. The cause is the lane's
@@ -184,8 +184,9 @@ were sampled or not run):
   stock blocks break too.
 - Mutants top 1, 29, 101, 102 and 108 and lane 91, 103 and 106 survive the
   default draw, top 11, 29 and 107 and lane 1, 3, 21, 90, 92 and 99 the
-  seed-3 draw, and top 25, 29 and 105 and lane 4, 18, 22, 26 and 98 the
-  seed-4 draw, within the bars (runs/mutant-survivors.rst). Most change only
+  seed-3 draw, top 25, 29 and 105 and lane 4, 18, 22, 26 and 98 the
+  seed-4 draw of 1.2, and lane 8, 16, 23 and 26 the seed-5 review draw of
+  revision 2 (the top's left none), within the bars (runs/mutant-survivors.rst). Most change only
   timing inside a lane that the specification leaves open. Checkers bound
   into the arbiters and cursors caught some of them, but sign-off does not
   allow a bench that reaches inside the design.
@@ -203,10 +204,10 @@ the protocol models, and the four tools named in
 
 | Command | What it does |
 |---|---|
-| `make test` | What CI runs: testbench, coverage and mutants at both levels in release 1.2 and in revision 2, the revision 2 bench's failing cases, the lane's flow through global placement with its equivalence proof, `signoff --early` on each level, the floorplan check and its failing case (27 minutes on a clean checkout of 68e0334) |
+| `make test` | What CI runs: testbench, coverage and mutants at both levels in release 1.2 and in revision 2, the revision 2 bench's failing cases, the lane's flow through global placement with its equivalence proof, `signoff --early` on each level, the floorplan check and its failing case (27 minutes on a clean checkout of 68e0334, 22 on one of 2cadc6c beside the release run) |
 | `make bench` | Every testbench run in both simulators |
 | `make gds-pse_lane`, `make gds-pse_top` | A level from the RTL to its GDS |
-| `make signoff` | Release 1.2's layouts rebuilt, revision 2's ECO on them, the sign-off command on `pse_lane_eco` and `pse_top_eco`, the ECO netlists' proofs, then the project's own checks on the ECO'd design (134 minutes on a clean checkout; it fails on `make view-flat` alone, open since 1.2); `SIGNOFF_FLAGS=--record` writes runs/signoff.csv, `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | Release 1.2's layouts rebuilt, revision 2's ECO on them, the sign-off command on `pse_lane_eco` and `pse_top_eco`, the ECO netlists' proofs, then the project's own checks on the ECO'd design (84 minutes on a clean checkout of 2cadc6c at `--release`, 134 for the record run of ab70e3b; it fails on `make view-flat` alone, open since 1.2); `SIGNOFF_FLAGS=--record` writes runs/signoff.csv, `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make signoff-base` | Release 1.2's sign-off: both base levels and the project's own checks on them |
 | `make eco` | Revision 2: the ECO of both levels on release 1.2's layouts, with their GDS and views (doc/eco.rst) |
 | `make eco-sources`, `make function-eco`, `make eco-bench-bad` | Revision 2's patched sources in `build/eco`, its bench, coverage and mutants at both levels, and its bench on release 1.2's RTL and on hand-made mutants |
