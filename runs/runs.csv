@@ -67,3 +67,4 @@ date,commit,level,stage reached,WNS,TNS,worst hold,overflow,DRC count,cell area,
 2026-12-26 00:33,2cadc6c (clean checkout),pse_top_eco,release PASS (make signoff --release),+70.7 ps,0,+2.0 ps (FF),,0 (128322 stock markers),4210 um2 own cells,record 16 of 16; 4 cells added; 8 nets rerouted; own checks pass but view-flat (47 of 80); make exited 2 in 84 min; see release-1.3.rst
 2026-12-26 00:33,2cadc6c (clean checkout),both (revision 2),make handoff HANDOFF_REVISION=2,,,,,,,exit 0 in 58 min; every SDC within 0.001 ps of sign-off's slack; see release-1.3.rst
 2026-12-26 00:54,2cadc6c (clean checkout),pse_lane_eco,review PASS (--release --seed 5),+14.3 ps,0,+0.9 ps (TT),,0 (16763 stock markers; 36 other windows),4527 um2,mutants 26 of 30 and 20 of 20; 14.7 min on 8 cores; survivors argued in mutant-survivors.rst; see release-1.3.rst
+2026-12-26 01:31,2cadc6c (clean checkout),pse_top_eco,review PASS (--release --seed 5),+70.7 ps,0,+2.0 ps (FF),,0 (124325 stock markers; 250 other windows),4210 um2 own cells,mutants 30 of 30 and 20 of 20; 31.0 min on 8 cores; see release-1.3.rst
