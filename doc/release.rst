@@ -134,6 +134,23 @@ picoseconds (lane setup +14.3 ps at SS, was +18.0 ps).
 
 The flat and skew rows are of the whole block, four lanes under the top.
 
+Weak points and what was sampled in 1.3:
+
+- ``make view-flat`` agrees within 2 ps at 47 of the 80 lane port groups,
+  largest +4.83 ps, as in 1.2. It is open in ``signoff/pending``; its fix,
+  the lane's clock root at its pin, needs the lane's next full layout.
+- The lane's seed-5 review draw leaves lane 8, 16, 23 and 26 at the bar of
+  26. Lane 8 and 26 change only timing inside a lane, lane 16 and 23 no
+  output; the argument for 16 rests on probe counts and was not proved, and
+  no case drives the step that 23 changes (runs/mutant-survivors.rst).
+- The edit touched 63 lane nets and sign-off counts 72 rerouted, since
+  detailed routing moved the wires of 9 start nets beside the new ones.
+- drc ran on 36 of the lane's 140 windows and 250 of the top's 1,247 in the
+  release run and on as many others in each review run with ``--seed 5``.
+- The 16 new lane flops shift in the project's scan simulation through
+  chain 2; no ATPG run gives their fault coverage, as for every flop.
+- The SRAMs' timing and power stay estimates, as in 1.2.
+
 Also in this revision:
 
 - The four places that the seed-4 draws of 1.2 showed unreached have
