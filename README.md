@@ -204,7 +204,7 @@ the protocol models, and the four tools named in
 
 | Command | What it does |
 |---|---|
-| `make test` | What CI runs: testbench, coverage and mutants at both levels in release 1.2 and in revision 2, the revision 2 bench's failing cases, the lane's flow through global placement with its equivalence proof, `signoff --early` on each level, the floorplan check and its failing case (27 minutes on a clean checkout of 68e0334, 22 on one of 2cadc6c beside the release run) |
+| `make test` | What CI runs: testbench, coverage and mutants at both levels in release 1.2 and in revision 2, the revision 2 bench's failing cases, the lane's flow through global placement with its equivalence proof, `signoff --early` on each level, the floorplan check and its failing case (21 minutes on a clean checkout of 9a0b368, 22 on one of 2cadc6c beside the release run) |
 | `make bench` | Every testbench run in both simulators |
 | `make gds-pse_lane`, `make gds-pse_top` | A level from the RTL to its GDS |
 | `make signoff` | Release 1.2's layouts rebuilt, revision 2's ECO on them, the sign-off command on `pse_lane_eco` and `pse_top_eco`, the ECO netlists' proofs, then the project's own checks on the ECO'd design (84 minutes on a clean checkout of 2cadc6c at `--release`, 134 for the record run of ab70e3b; it fails on `make view-flat` alone, open since 1.2); `SIGNOFF_FLAGS=--record` writes runs/signoff.csv, `SIGNOFF_FLAGS=--release` applies the release bars |
