@@ -1,3 +1,36 @@
+diff --git a/rtl/pse_ingest.sv b/rtl/pse_ingest.sv
+index cf536d3..25f446c 100644
+--- a/rtl/pse_ingest.sv
++++ b/rtl/pse_ingest.sv
+@@ -195,7 +195,9 @@ module pse_ingest (
+   // READY
+   // pg_ready is decided two edges ahead of the transfer it allows. The state
+   // after the word in the input register must therefore take one more word
+-  // of any kind whenever pg_ready is already high.
++  // of any kind whenever pg_ready is already high. While a commit waits, that
++  // word closes the open page if it carries pg_last, so pg_ready falls with it
++  // and no page opens before the copy.
+   logic       open_next;
+   logic [7:0] count_next;
+   logic       bad_next;
+@@ -203,6 +205,7 @@ module pse_ingest (
+   logic [4:0] queue_level;
+   logic       slot_ok;
+   logic       queue_ok;
++  logic       closing_on_port;
+   logic       ready_next;
+ 
+   assign open_next     = accepted ? !closes : page_open_q;
+@@ -212,7 +215,8 @@ module pse_ingest (
+   assign queue_level   = 5'(queue_count_q) + 5'(pushes);
+   assign slot_ok       = (slot_busy_next != 4'hf) | (open_next & !last_word_due);
+   assign queue_ok      = queue_level <= (ready_q ? 5'd4 : 5'd6);
+-  assign ready_next    = ((open_next & !last_word_due) | admit) & slot_ok & queue_ok;
++  assign closing_on_port = ready_q & pg_valid & pg_last;
++  assign ready_next    = ((open_next & !last_word_due & !closing_on_port) | admit) & slot_ok & queue_ok;
+ 
+   always_ff @(posedge clk) begin
+     if (!rst_n)
 diff --git a/rtl/pse_lane.sv b/rtl/pse_lane.sv
 index a3319d6..5ba8abd 100644
 --- a/rtl/pse_lane.sv
@@ -52,7 +85,7 @@ index 5dc2b65..dce4ea1 100644
  
  endmodule
 diff --git a/rtl/pse_regs.sv b/rtl/pse_regs.sv
-index 46cfc8f..fd2ecb3 100644
+index 46cfc8f..bae4d0d 100644
 --- a/rtl/pse_regs.sv
 +++ b/rtl/pse_regs.sv
 @@ -37,7 +37,7 @@ module pse_regs (
@@ -64,6 +97,113 @@ index 46cfc8f..fd2ecb3 100644
    localparam logic [1:0]  OKAY       = 2'b00;
    localparam logic [1:0]  SLVERR     = 2'b10;
    localparam int          PROGRAMMED = 15;
+@@ -104,18 +104,24 @@ module pse_regs (
+   end
+ 
+   // HANDSHAKES
+-  // A valid seen in the input register stays high until its transfer, which
+-  // makes the payload registered in the ready cycle the one transferred. The
+-  // access completes on the transfer edge. bready and rready act unregistered
+-  // on bvalid and rvalid, because a response must drop on the edge that takes it.
++  // Ready rises one cycle after the valids are seen, and the payload registered
++  // in the ready cycle is the one transferred. A master in reset drops its
++  // valids before ready rises, so an access completes only where the valids
++  // are still high at the ready edge. bready and rready act unregistered on
++  // bvalid and rvalid, because a response must drop on the edge that takes it.
+   logic       write_ready_q;
+   logic       read_ready_q;
++  logic       write_go;
++  logic       read_go;
+   logic       bvalid_q;
+   logic       rvalid_q;
+   logic       write_error;
+   logic       read_error;
+   logic [31:0] read_value;
+ 
++  assign write_go = write_ready_q & s_axi_awvalid & s_axi_wvalid;
++  assign read_go  = read_ready_q & s_axi_arvalid;
++
+   always_ff @(posedge axi_clk) begin
+     if (!axi_rst_n) begin
+       write_ready_q <= 1'b0;
+@@ -125,11 +131,11 @@ module pse_regs (
+     end else begin
+       write_ready_q <= awvalid_q & wvalid_q & !write_ready_q & !bvalid_q;
+       read_ready_q  <= arvalid_q & !read_ready_q & !rvalid_q;
+-      if (write_ready_q)
++      if (write_go)
+         bvalid_q <= 1'b1;
+       else if (s_axi_bready)
+         bvalid_q <= 1'b0;
+-      if (read_ready_q)
++      if (read_go)
+         rvalid_q <= 1'b1;
+       else if (s_axi_rready)
+         rvalid_q <= 1'b0;
+@@ -141,9 +147,9 @@ module pse_regs (
+   logic read_error_q;
+ 
+   always_ff @(posedge axi_clk) begin
+-    if (write_ready_q)
++    if (write_go)
+       write_error_q <= write_error;
+-    if (read_ready_q) begin
++    if (read_go) begin
+       read_error_q <= read_error;
+       s_axi_rdata  <= read_value;
+     end
+@@ -174,13 +180,13 @@ module pse_regs (
+     if (write_index != 5'h1f) begin
+       write_error = busy;
+       if (!busy)
+-        write_programmed[write_index[3:0]] = write_ready_q;
++        write_programmed[write_index[3:0]] = write_go;
+     end else if (write_address_q == ADDRESS_COMMIT) begin
+       if (!core_rst_n) begin
+         write_error = 1'b1;
+       end else if (write_strobe_q[0] && write_data_q[0]) begin
+         write_error  = busy;
+-        write_commit = write_ready_q & !busy;
++        write_commit = write_go & !busy;
+       end else begin
+         write_error = 1'b0;
+       end
+@@ -246,7 +252,7 @@ module pse_regs (
+   assign read_index      = programmed_index(read_address_q);
+   assign read_counter    = (read_address_q[9:5] == 5'b00010) & (read_address_q[4:1] < 4'd12);
+   assign count_index     = read_address_q[4:1];
+-  assign snapshot_strobe = read_ready_q & read_counter & !read_address_q[0] & core_rst_n;
++  assign snapshot_strobe = read_go & read_counter & !read_address_q[0] & core_rst_n;
+ 
+   always_comb begin
+     read_error = 1'b0;
+diff --git a/rtl/pse_result_buffer.sv b/rtl/pse_result_buffer.sv
+index 92aa31c..427d179 100644
+--- a/rtl/pse_result_buffer.sv
++++ b/rtl/pse_result_buffer.sv
+@@ -19,8 +19,11 @@ module pse_result_buffer (
+   logic [8:0] write_pointer_q;
+   logic [8:0] read_pointer_q;
+   logic [9:0] stored_q;        // written and not yet read from the banks
++  logic [9:0] stored_next;
+   logic       read_go;
+ 
++  assign stored_next = stored_q + 10'(write_valid) - 10'(read_go);
++
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       write_pointer_q <= 9'd0;
+@@ -32,8 +35,8 @@ module pse_result_buffer (
+         write_pointer_q <= write_pointer_q + 9'd1;
+       if (read_go)
+         read_pointer_q <= read_pointer_q + 9'd1;
+-      stored_q <= stored_q + 10'(write_valid) - 10'(read_go);
+-      space_ok <= write_valid ? (stored_q < 10'd511) : (stored_q < 10'd512);
++      stored_q <= stored_next;
++      space_ok <= stored_next < 10'd512;
+     end
+   end
+ 
 diff --git a/rtl/pse_result_packer.sv b/rtl/pse_result_packer.sv
 index 736cf1c..17fe15a 100644
 --- a/rtl/pse_result_packer.sv
