@@ -35,7 +35,7 @@ eq_libs = $(foreach lib,$(call level_libs,$(1),SS),--lib $(lib))
 $(BUILD)/%/equivalence/ref.v: $(BUILD)/%/1_synth.v
 	@mkdir -p $(dir $@)
 	$(SYNTH_TOOL) ref --top $($*_TOP) $(call eq_libs,$*) --remove-port scan_out \
-	  -o $@ $(foreach box,$($*_BLACKBOXES),--blackbox $(box)) $($*_SOURCES) -y rtl \
+	  -o $@ $(foreach box,$($*_BLACKBOXES),--blackbox $(box)) $($*_SOURCES) -y $(patsubst %/,%,$(dir $($*_SOURCES))) \
 	  > $(dir $@)ref.log 2>&1
 
 # The lane's job took 26 s at most beside one busy loop per core, and 222 s
