@@ -1,3 +1,48 @@
+diff --git a/rtl/pse_counters.sv b/rtl/pse_counters.sv
+index f446148..d7a2e2e 100644
+--- a/rtl/pse_counters.sv
++++ b/rtl/pse_counters.sv
+@@ -1,4 +1,4 @@
+-// Twelve 48-bit event counters and the snapshot behind COUNT_HI.
++// Twelve 48-bit event counters, read through the register block.
+ module pse_counters (
+   input  logic        clk,
+   input  logic        rst_n,
+@@ -15,9 +15,8 @@ module pse_counters (
+   input  logic        event_pg_stall,
+   input  logic        event_res_stall,
+   input  logic [3:0]  read_index,
+-  input  logic        snapshot_strobe,
+   output logic [31:0] count_low,
+-  output logic [15:0] snapshot_high
++  output logic [15:0] count_high
+ );
+ 
+   localparam int COUNTERS = 12;
+@@ -62,19 +61,11 @@ module pse_counters (
+     end
+   end
+ 
+-  // READ AND SNAPSHOT
+-  // The strobe is high for a whole axi_clk cycle. The snapshot is therefore
+-  // taken twice and keeps the value of the edge on which the read completes.
++  // READ
+   logic [47:0] selected;
+ 
+-  assign selected  = (read_index < 4'(COUNTERS)) ? count_q[read_index] : 48'd0;
+-  assign count_low = selected[31:0];
+-
+-  always_ff @(posedge clk) begin
+-    if (!rst_n)
+-      snapshot_high <= 16'd0;
+-    else if (snapshot_strobe)
+-      snapshot_high <= selected[47:32];
+-  end
++  assign selected   = (read_index < 4'(COUNTERS)) ? count_q[read_index] : 48'd0;
++  assign count_low  = selected[31:0];
++  assign count_high = selected[47:32];
+ 
+ endmodule
 diff --git a/rtl/pse_ingest.sv b/rtl/pse_ingest.sv
 index cf536d3..25f446c 100644
 --- a/rtl/pse_ingest.sv
@@ -85,11 +130,17 @@ index 5dc2b65..dce4ea1 100644
  
  endmodule
 diff --git a/rtl/pse_regs.sv b/rtl/pse_regs.sv
-index 46cfc8f..bae4d0d 100644
+index 46cfc8f..eb76d24 100644
 --- a/rtl/pse_regs.sv
 +++ b/rtl/pse_regs.sv
-@@ -37,7 +37,7 @@ module pse_regs (
-   input  logic [15:0]      snapshot_high
+@@ -32,12 +32,11 @@ module pse_regs (
+   input  logic             configured,
+   input  logic             engine_empty,
+   output logic [3:0]       count_index,
+-  output logic             snapshot_strobe,
+   input  logic [31:0]      count_low,
+-  input  logic [15:0]      snapshot_high
++  input  logic [15:0]      count_high
  );
  
 -  localparam logic [31:0] ID_VALUE   = 32'h5053_4501;
@@ -97,7 +148,7 @@ index 46cfc8f..bae4d0d 100644
    localparam logic [1:0]  OKAY       = 2'b00;
    localparam logic [1:0]  SLVERR     = 2'b10;
    localparam int          PROGRAMMED = 15;
-@@ -104,18 +104,24 @@ module pse_regs (
+@@ -104,18 +103,24 @@ module pse_regs (
    end
  
    // HANDSHAKES
@@ -126,7 +177,7 @@ index 46cfc8f..bae4d0d 100644
    always_ff @(posedge axi_clk) begin
      if (!axi_rst_n) begin
        write_ready_q <= 1'b0;
-@@ -125,11 +131,11 @@ module pse_regs (
+@@ -125,11 +130,11 @@ module pse_regs (
      end else begin
        write_ready_q <= awvalid_q & wvalid_q & !write_ready_q & !bvalid_q;
        read_ready_q  <= arvalid_q & !read_ready_q & !rvalid_q;
@@ -140,7 +191,7 @@ index 46cfc8f..bae4d0d 100644
          rvalid_q <= 1'b1;
        else if (s_axi_rready)
          rvalid_q <= 1'b0;
-@@ -141,9 +147,9 @@ module pse_regs (
+@@ -141,9 +146,9 @@ module pse_regs (
    logic read_error_q;
  
    always_ff @(posedge axi_clk) begin
@@ -152,7 +203,7 @@ index 46cfc8f..bae4d0d 100644
        read_error_q <= read_error;
        s_axi_rdata  <= read_value;
      end
-@@ -174,13 +180,13 @@ module pse_regs (
+@@ -174,13 +179,13 @@ module pse_regs (
      if (write_index != 5'h1f) begin
        write_error = busy;
        if (!busy)
@@ -168,15 +219,35 @@ index 46cfc8f..bae4d0d 100644
        end else begin
          write_error = 1'b0;
        end
-@@ -246,7 +252,7 @@ module pse_regs (
+@@ -246,7 +251,18 @@ module pse_regs (
    assign read_index      = programmed_index(read_address_q);
    assign read_counter    = (read_address_q[9:5] == 5'b00010) & (read_address_q[4:1] < 4'd12);
    assign count_index     = read_address_q[4:1];
 -  assign snapshot_strobe = read_ready_q & read_counter & !read_address_q[0] & core_rst_n;
-+  assign snapshot_strobe = read_go & read_counter & !read_address_q[0] & core_rst_n;
++
++  // COUNT_HI SNAPSHOT
++  // Taken on the edge on which a COUNT_LO read completes, so that it matches
++  // the low word returned. Only a core reset clears it.
++  logic [15:0] snapshot_high_q;
++
++  always_ff @(posedge axi_clk) begin
++    if (!core_rst_n)
++      snapshot_high_q <= 16'd0;
++    else if (read_go && read_counter && !read_address_q[0])
++      snapshot_high_q <= count_high;
++  end
  
    always_comb begin
      read_error = 1'b0;
+@@ -263,7 +279,7 @@ module pse_regs (
+     end else if (read_counter) begin
+       read_error = !core_rst_n;
+       if (core_rst_n)
+-        read_value = read_address_q[0] ? 32'(snapshot_high) : count_low;
++        read_value = read_address_q[0] ? 32'(snapshot_high_q) : count_low;
+     end else begin
+       read_error = 1'b1;
+     end
 diff --git a/rtl/pse_result_buffer.sv b/rtl/pse_result_buffer.sv
 index 92aa31c..427d179 100644
 --- a/rtl/pse_result_buffer.sv
@@ -263,3 +334,40 @@ index 736cf1c..17fe15a 100644
                           entry_offset_q[head_q],
                           entry_number_q[head_q],
                           seq_q[head_slot],
+diff --git a/rtl/pse_top.sv b/rtl/pse_top.sv
+index c1f8664..4cea061 100644
+--- a/rtl/pse_top.sv
++++ b/rtl/pse_top.sv
+@@ -494,9 +494,8 @@ module pse_top (
+ 
+   // COUNTERS
+   logic [3:0]  count_index;
+-  logic        snapshot_strobe;
+   logic [31:0] count_low;
+-  logic [15:0] snapshot_high;
++  logic [15:0] count_high;
+ 
+   pse_counters u_counters (
+     .clk             (clk),
+@@ -514,9 +513,8 @@ module pse_top (
+     .event_pg_stall  (event_pg_stall),
+     .event_res_stall (event_res_stall),
+     .read_index      (count_index),
+-    .snapshot_strobe (snapshot_strobe),
+     .count_low       (count_low),
+-    .snapshot_high   (snapshot_high)
++    .count_high      (count_high)
+   );
+ 
+   // REGISTERS
+@@ -553,9 +551,8 @@ module pse_top (
+     .configured      (configured),
+     .engine_empty    (engine_empty_q),
+     .count_index     (count_index),
+-    .snapshot_strobe (snapshot_strobe),
+     .count_low       (count_low),
+-    .snapshot_high   (snapshot_high)
++    .count_high      (count_high)
+   );
+ 
+ endmodule
