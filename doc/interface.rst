@@ -132,18 +132,23 @@ payload until the transfer, and a sink may raise or drop ready at any time.
 the other side's valid or ready in the same cycle.
 
 The page port accepts words while the engine is configured and a page slot
-has room. ``pg_ready`` is low:
+has room. ``pg_ready`` is low only:
 
 - from two ``clk`` edges after ``rst_n`` falls until a commit has finished
   after the reset ends,
 - while no page is open and a commit is pending, so that the commit sees a
-  page boundary,
+  page boundary. This holds whichever word closed the last page, the 128th
+  or an early or late one with ``pg_last``,
 - while no page is open and no ingest slot is free,
-- while no page is open and the queue of closed pages waiting for a lane
-  (eight entries) could overflow, which needs many framing-error pages in a
-  row,
-- for one cycle when the open page holds 127 words, no other slot is free
-  and the source paused just before word 127.
+- for one cycle after the open page reaches 127 words while a commit is
+  pending or no other slot is free, whatever word follows,
+- for one cycle at the second edge after the ``COMMIT`` write handshake,
+  also when a page opened at the edge before,
+- while more than four closed pages wait for a lane (the queue holds eight),
+  with or without a page open, which needs many framing-error pages in a
+  row.
+
+``pg_ready`` is high again within three ``clk`` cycles after each case ends.
 
 The result port offers records in the order the merge took them. Records of
 one page come in line-pointer order and end with the page-end record. The
@@ -182,7 +187,10 @@ answer ``SLVERR`` with no effect while the core is in reset.
      - [0] core reset active. [1] configured. [2] commit busy. [3] engine
        empty (ingest, lanes, the lane-to-merge paths, merge, result buffer
        and ``res_`` register).
-       Bits 1 to 3 read 0 while the core is in reset.
+       Bits 1 to 3 read 0 while the core is in reset. Bit 3 follows a page
+       word taken on ``pg_``, and the last page-end record leaving on
+       ``res_``, within four ``clk`` cycles, and after a core reset it reads
+       1 from the fourth ``clk`` edge after bit 0 clears.
    * - 0x010
      - ``PREFIX``
      - RW
@@ -346,21 +354,27 @@ Counters:
      - Cycles with ``res_valid`` high and ``res_ready`` low.
 
 Counters count ``clk`` events, wrap at 2\ :sup:`48`, and clear at a core
-reset. An AXI reset leaves them.
+reset. An AXI reset leaves them. A ``COUNT_LO`` read whose address handshake
+is at ``clk`` edge r returns every port event (``pages_in``,
+``pages_framing``, ``records_out``, ``pg_stall``, ``res_stall``) of the edges
+up to r - 3, and none later.
 
 AXI4-Lite behaviour
 -------------------
 
 - The slave takes a write when both ``awvalid`` and ``wvalid`` are high,
   raising ``awready`` and ``wready`` together for one ``axi_clk`` cycle. It
-  then holds ``bvalid`` until ``bready``. It takes no new write while a
-  response is waiting.
+  offers ``bvalid`` in the next ``axi_clk`` cycle and holds it until
+  ``bready``. It takes no new write while a response is waiting.
 - The slave takes a read with ``arready`` for one cycle and offers ``rvalid``
   in the next ``axi_clk`` cycle, holding it until ``rready``. It takes no new
   read while a response is waiting.
 - A read and a write whose address handshakes happen in the same ``axi_clk``
   cycle are both served. The read returns the register's value from before
   the write.
+- A request whose valid falls before its ready edge, as a master's does
+  when its reset asserts, is not a transfer. It has no effect and gets no
+  response, and a ``COUNT_LO`` read dropped that way takes no snapshot.
 - ``bresp`` and ``rresp`` are ``OKAY`` (0) or ``SLVERR`` (2).
 - While ``s_axi_aresetn`` is asserted (after its two-cycle synchronizer)
   ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are low. A
@@ -428,6 +442,9 @@ Requests that meet
      - ``SLVERR``, no effect.
    * - Read and write on the same cycle
      - Read returns the old value.
+   * - Read whose address handshake follows a write's, before the write's
+       response
+     - Returns the written value.
    * - Fill port and cursor on one page bank
      - The fill port wins. The reader retries in the next cycle.
    * - Several readers on the banks in one cycle

@@ -653,7 +653,9 @@ contents are not, and nothing reads a location before writing it.
      - Ingest, lanes, merge and both buffers empty. ``pg_ready`` and
        ``res_valid`` are low. Counters clear. The engine becomes
        unconfigured, sequence numbers restart at 0, and a pending commit is
-       dropped. AXI accesses to core-side registers answer ``SLVERR`` with no
+       dropped. A programmed-register write whose handshake is at the fourth
+       ``clk`` edge after ``rst_n`` falls or earlier can still answer
+       ``SLVERR`` for the dropped commit. AXI accesses to core-side registers answer ``SLVERR`` with no
        effect, while AXI-side registers work. After release the ingest takes
        words again only after a commit. Every page whose page-end record had
        not left on ``res_`` before the reset is lost.
@@ -672,9 +674,9 @@ The four lanes together must sustain one page every 144 cycles (about 28
 bytes a cycle) through refresh pauses of the DRAM buffer of up to 400 cycles
 every 3,900, for tuples of 32 bytes on average of which at most one in eight
 is mispredicted. The input brings at most one word a cycle for 3,500 of every
-3,900 cycles, a page every 142.6 cycles, so ``pg_ready`` must stay high
-whenever a slot has room, and a measured figure can be at most 1% better than
-the target.
+3,900 cycles, a page every 142.6 cycles, so ``pg_ready`` may be low only in
+the cases that the interface note lists, and a measured figure can be at most
+1% better than the target.
 
 - Each lane must finish a page every 576 cycles. Its fill takes 128. We
   budget 560 cycles a lane page, which leaves 432 for reading and 16 cycles
@@ -696,8 +698,9 @@ the target.
   lanes, 78% of the merge and DMA rate.
 
 The sustained workload run of the testbench prints ``FIGURE page_cycles N``,
-the mean cycles per page over at least ten refresh periods in steady state.
-It must be at most 144. The same run then keeps the input full without
+the mean cycles per page over at least ten refresh periods in steady state,
+counting the pages taken on ``pg_`` or the page-end records on ``res_`` in
+those periods, whichever is fewer. It must be at most 144. The same run then keeps the input full without
 refresh pauses, so that each lane ends pages at its own rate, and measures
 every lane from its page-end records. Each must be at most 576 cycles a
 page.
@@ -748,7 +751,9 @@ reads during the page. Line pointer 813 lies in window 102.
 
 The cursor rate run of the testbench sends such pages with the input full,
 so both slots of every lane stay full, and measures every lane from its
-page-end records. Each must be at most 2,075.5 cycles a page.
+page-end records. Each must be at most 2,075.5 cycles a page. With three
+cursors the cursor term is 814 x 9 / 3 and the limit 2,686 cycles. No limit
+is stated for five cursors.
 
 Two-window page time
 ~~~~~~~~~~~~~~~~~~~~
@@ -807,7 +812,8 @@ cycles. Line pointer 807 lies in window 101.
 
 The two-window rate run of the testbench sends such pages with the input
 full and measures every lane from its page-end records. Each must be at most
-2,869 cycles a page.
+2,869 cycles a page. With three cursors the cursor term is 808 x 13 / 3 and
+the limit 3,744.3 cycles. No limit is stated for five cursors.
 
 Latency
 -------
