@@ -17,16 +17,15 @@ include eco/eco.mk
 .DEFAULT_GOAL := test
 
 # CHECKS ON EVERY LANDING
-# Function at both levels, in release 1.2 and in revision 2, the lane's flow
-# through global placement with its equivalence proof, each level's constraints
-# before routing, and the floorplan and scan targets.
+# Function of the lane in release 1.2 and of both levels in revision 2, the
+# lane's flow through global placement with its equivalence proof, each
+# level's constraints before routing, and the floorplan and scan targets.
 test: function function-eco eco-bench-bad ci-flow early check-placed
 
 function:
 	$(SIGNOFF) run signoff/pse_lane.toml $(SIGNOFF_VARS_pse_lane) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/pse_lane
-	$(SIGNOFF) run signoff/pse_top.toml $(SIGNOFF_VARS_pse_top) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/pse_top
 
-early: $(BUILD)/pse_lane/6_repair.def $(BUILD)/pse_top/1_synth.v lane-views
+early: $(BUILD)/pse_lane/6_repair.def $(BUILD)/pse_top/1_synth.v lane-eco-views
 	$(SIGNOFF) run signoff/pse_lane.toml $(SIGNOFF_VARS_pse_lane) --early $(BUILD)/pse_lane/6_repair.def --out $(BUILD)/ci/early_lane
 	$(SIGNOFF) run signoff/pse_top.toml $(SIGNOFF_VARS_pse_top) --early $(BUILD)/pse_top/1_synth.v --out $(BUILD)/ci/early_top
 
@@ -35,50 +34,32 @@ check-placed: $(BUILD)/pse_lane/6_repair.odb
 	$(MAKE) check-floorplan-bad LEVEL=pse_lane
 
 # WHOLE SIGN-OFF (outside CI)
-# Release 1.2's layouts rebuilt from the checkout, revision 2's ECO on them,
-# the sign-off command on each ECO'd level, the proofs of the ECO'd netlists
-# and the revision 2 bench's failing cases, then the project's own checks on
-# the ECO'd design. Every step runs, and the target fails if any did.
-SIGNOFF_ECO_CHECKS := equivalence-pse_lane_eco equivalence-pse_top_eco equivalence-eco-bad eco-bench-bad \
+# Release 1.2's lane rebuilt from the checkout and revision 2's ECO on it, the
+# top laid out from revision 2's sources on the ECO'd lane, the sign-off
+# command on both, the equivalence proofs and the revision 2 bench's failing
+# cases, then the project's own checks on revision 2's RTL and layouts. Every
+# step runs, and the target fails if any did.
+SIGNOFF_ECO_CHECKS := equivalence-pse_lane_eco equivalence-pse_top equivalence-eco-bad eco-bench-bad \
   check-page-path check-page-path-bad check-reset-x-rtl check-reset-x-bad
 signoff:
 	@status=0; \
-	$(MAKE) gds-pse_lane gds-pse_top lane-views || status=1; \
+	$(MAKE) gds-pse_lane || status=1; \
 	$(MAKE) eco || status=1; \
-	$(MAKE) signoff-eco-levels || status=1; \
-	for target in $(SIGNOFF_ECO_CHECKS); do $(MAKE) $$target || status=1; done; \
-	$(MAKE) checks-eco || status=1; \
-	exit $$status
-
-# Release 1.2's own sign-off: both base levels and the checks on them
-SIGNOFF_SCRIPTS := checks flat-timing skew vt-mix
-signoff-base:
-	@status=0; \
+	$(MAKE) gds-pse_top top-views || status=1; \
 	$(MAKE) signoff-levels || status=1; \
-	for target in $(SIGNOFF_SCRIPTS); do $(MAKE) $$target || status=1; done; \
-	$(MAKE) check-floorplan LEVEL=pse_lane || status=1; \
-	$(MAKE) check-floorplan LEVEL=pse_top || status=1; \
+	for target in $(SIGNOFF_ECO_CHECKS); do $(MAKE) $$target CHECKS_RTL_DIR=$(ECO_SOURCE_DIR)/rtl || status=1; done; \
+	$(MAKE) checks-eco || status=1; \
 	exit $$status
 
 # HAND-OFF
 # Every file that chip integration takes, each from a rule of its own, in
 # $(HANDOFF). The lane's files are written once and serve all four copies.
-# HANDOFF_REVISION=2 hands off revision 2's ECO'd levels under the same file
-# names, read from their own folders.
-HANDOFF_REVISION ?= 1.2
-ifeq ($(HANDOFF_REVISION),2)
-HANDOFF_SUFFIX := _eco
-else ifeq ($(HANDOFF_REVISION),1.2)
-HANDOFF_SUFFIX :=
-else
-$(error HANDOFF_REVISION is 1.2 or 2, not $(HANDOFF_REVISION))
-endif
-
+# The lane is handed as its ECO'd layout, under the level's own file names.
 # $(call handoff_level,LEVEL): the flow's level that is handed as LEVEL
-handoff_level = $(1)$(HANDOFF_SUFFIX)
+handoff_level = $(if $(filter pse_lane,$(1)),pse_lane_eco,$(1))
 handoff_dir = $(BUILD)/$(call handoff_level,$(1))
 
-HANDOFF := $(BUILD)/handoff$(HANDOFF_SUFFIX)
+HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_LEVELS := pse_lane pse_top
 HANDOFF_MODES := func shift
@@ -95,8 +76,8 @@ HANDOFF_LANE_VIEWS := $(call handoff_dir,pse_lane)/views
 # One run a corner, from the constraints without a driving cell, on the routed
 # top with the lane's views. Each run also writes the corner's SPEF.
 $(BUILD)/pse_top/views.hash: $(BUILD)/pse_top/final.odb $(BUILD)/pse_top/spef/final.spef $(COMMON_SCRIPTS) $(FLOW_LIB)/views.tcl \
-    flow/pse_top/setup.tcl $(pse_top_SDC) $(LANE_VIEWS)/pse_lane.lef \
-    $(foreach corner,$(HANDOFF_CORNERS),$(LANE_VIEWS)/pse_lane_$(corner).lib) FORCE
+    flow/pse_top/setup.tcl $(pse_top_SDC) $(LANE_ECO_VIEWS)/pse_lane.lef \
+    $(foreach corner,$(HANDOFF_CORNERS),$(LANE_ECO_VIEWS)/pse_lane_$(corner).lib) FORCE
 	$(call content_hash,$(filter-out FORCE,$^))
 
 define top_view
@@ -108,11 +89,12 @@ endef
 
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call top_view,$(corner))))
 
+top-views: $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS)/pse_top_$(corner).lib)
+
 # Files that each level's view run writes beside its view. A view run of SS
 # also writes the abstract, which is copied whenever that view is rebuilt.
 $(TOP_VIEWS)/pse_top.lef: $(TOP_VIEWS)/pse_top_SS.lib ;
 $(BUILD)/pse_top/spef/pse_top_%.spef: $(TOP_VIEWS)/pse_top_%.lib ;
-$(BUILD)/pse_lane/spef/pse_lane_%.spef: $(LANE_VIEWS)/pse_lane_%.lib ;
 
 # LAYOUT, VIEWS, NETLISTS AND PARASITICS
 # The handed parasitics are the flow's extraction of each level, which the
@@ -220,17 +202,12 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corn
 # The flat timing reports and the top's pin order come from checks/flat.mk.
 # The flat runs choose routed or placed inputs from the files that exist when
 # make reads its makefiles, so the layouts and views are built first and the
-# hand-off's files by a second make. That make is given revision 2's levels
-# as make checks-eco gives them, with the flat runs in $(BUILD)/flat_eco
-# unless FLAT_BUILD is set.
-ifeq ($(HANDOFF_REVISION),2)
-HANDOFF_LAYOUTS := $(BUILD)/pse_lane_eco/final.gds $(BUILD)/pse_top_eco/final.gds lane-eco-views top-eco-views
-HANDOFF_FLAT_VARS := LANE_DIR=$(BUILD)/pse_lane_eco TOP_DIR=$(BUILD)/pse_top_eco FLAT_PARASITICS=spef \
+# hand-off's files by a second make. That make is given the levels as make
+# checks-eco gives them, with the flat runs in $(BUILD)/flat_eco unless
+# FLAT_BUILD is set.
+HANDOFF_LAYOUTS := eco gds-pse_top top-views
+HANDOFF_FLAT_VARS := LANE_DIR=$(BUILD)/pse_lane_eco TOP_DIR=$(BUILD)/pse_top FLAT_PARASITICS=spef \
   FLAT_BUILD=$(if $(filter file,$(origin FLAT_BUILD)),$(BUILD)/flat_eco,$(FLAT_BUILD))
-else
-HANDOFF_LAYOUTS := gds-pse_lane gds-pse_top lane-views $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS)/pse_top_$(corner).lib)
-HANDOFF_FLAT_VARS :=
-endif
 HANDOFF_FLAT_VARS += $(if $(filter-out $(FLAT_HANDOFF),$(HANDOFF)),FLAT_HANDOFF=$(HANDOFF))
 
 # Run alone, handoff-files must be given the levels and folder that make
@@ -258,4 +235,4 @@ handoff-timing: $(HANDOFF_REPORTS)
 # PROTOCOL MODELS (outside CI)
 models: model
 
-.PHONY: test function early check-placed models signoff signoff-base handoff handoff-files
+.PHONY: test function early check-placed models signoff handoff handoff-files top-views

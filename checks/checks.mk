@@ -10,7 +10,8 @@ CELL_MODEL_FILES := $(addprefix $(CELL_MODELS)/,asap7sc7p5t_INVBUF_RVT_TT_201020
   asap7sc7p5t_SIMPLE_RVT_TT_201020.v asap7sc7p5t_AO_RVT_TT_201020.v \
   asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v empty.v)
 MACRO_MODEL_FILES := tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv
-CHECKS_RTL := $(wildcard rtl/*.sv)
+CHECKS_RTL_DIR ?= rtl
+CHECKS_RTL := $(wildcard $(CHECKS_RTL_DIR)/*.sv)
 
 # The kit's cell models are RVT only, so netlist copies take the RVT names
 # of their LVT and SLVT cells, which have the same function
@@ -53,7 +54,7 @@ PAGE_PATH_BUILD := $(CHECKS_BUILD)/page_path
 # the modules listed under cut/ in sources.f reduced to their ports
 define page_path_copy
 	@rm -rf $(1) && mkdir -p $(1)/cut
-	@cp -r rtl $(1)/rtl
+	@cp -r $(CHECKS_RTL_DIR) $(1)/rtl
 	$(if $(2),patch -s -p1 -d $(1) < $(2))
 	@cp $(PAGE_PATH_FILES) $(1)/
 	@for module in $$(sed -n 's|^cut/\(.*\)\.sv$$|\1|p' $(1)/sources.f); do \
@@ -114,13 +115,14 @@ check-reset-x-netlist: $(TOP_DIR)/1_synth.v $(LANE_DIR)/1_synth.v $(RESET_X_BENC
 	  $(RESET_X_BUILD)/netlist/pse_top.v $(RESET_X_BENCH)) > $(RESET_X_BUILD)/netlist/files.f
 	$(call simulate,netlist,$(RESET_X_BUILD)/netlist/files.f,reset_x_bench,$(RESET_X_BUILD)/netlist/sim.log,$(RESET_X_PASS))
 
-check-reset-x-bad: $(CHECKS_RTL) $(RESET_X_BENCH) checks/bad/regs_rvalid_no_reset.patch
+# The broken copy is made from release 1.2's RTL, which the patch fits
+check-reset-x-bad: $(wildcard rtl/*.sv) $(RESET_X_BENCH) checks/bad/regs_rvalid_no_reset.patch
 	$(require_simulator)
 	@rm -rf $(RESET_X_BUILD)/bad && mkdir -p $(RESET_X_BUILD)/bad
 	@cp -r rtl $(RESET_X_BUILD)/bad/rtl
 	patch -s -p1 -d $(RESET_X_BUILD)/bad < checks/bad/regs_rvalid_no_reset.patch
 	@printf '%s\n' $(abspath tb/models/ICGx1_ASAP7_75t_R.sv $(MACRO_MODEL_FILES) \
-	  $(addprefix $(RESET_X_BUILD)/bad/,$(CHECKS_RTL)) $(RESET_X_BENCH)) > $(RESET_X_BUILD)/bad/files.f
+	  $(addprefix $(RESET_X_BUILD)/bad/,$(wildcard rtl/*.sv)) $(RESET_X_BENCH)) > $(RESET_X_BUILD)/bad/files.f
 	$(call sim_run,$(RESET_X_BUILD)/bad/files.f,reset_x_bench,$(CHECKS_SEED),) \
 	  > $(RESET_X_BUILD)/bad/sim.log 2>&1 || true
 	$(call expect_failure,$(RESET_X_BUILD)/bad/sim.log,^FAIL s_axi_rvalid: X)
@@ -203,8 +205,8 @@ checks: check-page-path check-page-path-bad check-reset-x check-reset-x-bad chec
 # with the ECO stage's chain reports, and each with its bad input where it
 # has one. The ECO'd levels are routed only, so the flat runs take the routed
 # parasitics. Every step runs, and the target fails if any did.
-ECO_CHECK_VARS := LANE_DIR=$(BUILD)/pse_lane_eco TOP_DIR=$(BUILD)/pse_top_eco \
-  LANE_CHAIN_REPORT=reports/eco_scan_chains.rpt TOP_CHAIN_REPORT=reports/eco_scan_chains.rpt \
+ECO_CHECK_VARS := LANE_DIR=$(BUILD)/pse_lane_eco TOP_DIR=$(BUILD)/pse_top \
+  LANE_CHAIN_REPORT=reports/eco_scan_chains.rpt \
   SCAN_STAGE=final PLACED_STAGE=final FLAT_PARASITICS=spef \
   CHECKS_BUILD=$(BUILD)/checks_eco FLAT_BUILD=$(BUILD)/flat_eco FLAT_HANDOFF=$(BUILD)/handoff_eco
 ECO_CHECKS := check-scan-lane check-scan-top check-scan-bad check-reset-x-netlist \

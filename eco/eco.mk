@@ -1,6 +1,7 @@
 # REVISION 2 SOURCES
-# Revision 2 is a functional ECO on the routed layouts of release 1.2, and rtl/
-# stays at the release. Its RTL, bench, model and cases are a copy of these
+# Revision 2 is a functional ECO on the lane's routed layout of release 1.2
+# and a new layout of the top, and rtl/ stays at the release, which the lane's
+# ECO starts from. Revision 2's RTL, bench, model and cases are a copy of these
 # folders with the two patches applied. The copy is rebuilt whenever the content
 # of a source or a patch changes, and a patch that does not apply exactly stops
 # the build. The copy's sources.hash changes only with the patched content, and
@@ -28,13 +29,13 @@ eco-sources: $(ECO_SOURCES_READY)
 
 # FUNCTION OF REVISION 2
 # Sign-off expands [vars] in a configuration, but not in the design file that it
-# names, so the ECO design files list the copy as build/eco. These runs
-# therefore need BUILD to be build, as it is in CI.
+# names, so the design files of revision 2 list the copy as build/eco. These
+# runs therefore need BUILD to be build, as it is in CI.
 function-eco: $(ECO_SOURCES_READY)
 	@test "$$(realpath -m $(ECO_SOURCE_DIR))" = "$$(realpath -m build/eco)" \
-	  || { echo "the ECO design files read build/eco, not $(ECO_SOURCE_DIR): run with BUILD=build"; exit 1; }
+	  || { echo "the design files of revision 2 read build/eco, not $(ECO_SOURCE_DIR): run with BUILD=build"; exit 1; }
 	$(SIGNOFF) run signoff/pse_lane_eco.toml $(SIGNOFF_VARS_pse_lane_eco) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/pse_lane_eco
-	$(SIGNOFF) run signoff/pse_top_eco.toml $(SIGNOFF_VARS_pse_top_eco) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/pse_top_eco
+	$(SIGNOFF) run signoff/pse_top.toml $(SIGNOFF_VARS_pse_top) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/pse_top
 
 # FAILING CASES
 # The revision 2 bench must fail on release 1.2's RTL and on each hand-made

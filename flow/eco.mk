@@ -1,12 +1,11 @@
-# REVISION 2
-# Each level's revision 2 is an ECO on its routed layout: a netlist edit that
+# REVISION 2 OF THE LANE
+# The lane's revision 2 is an ECO on its routed layout: a netlist edit that
 # finds its nets by function, new cells placed beside them with every start
 # cell locked, the touched nets routed again, the flow's routed repair confined
 # to the new cells, then fill, extraction, reports, GDS and views, each written
-# as the flow's final stage writes them.
-ECO_LEVELS := pse_lane_eco pse_top_eco
-ECO_SOURCE_DIR ?= $(BUILD)/eco
-ECO_SOURCES_READY ?= $(ECO_SOURCE_DIR)/sources.hash
+# as the flow's final stage writes them. The top is laid out from revision 2's
+# sources (flow/flow.mk).
+ECO_LEVELS := pse_lane_eco
 
 pse_lane_eco_BASE := pse_lane
 pse_lane_eco_TOP := pse_lane
@@ -20,20 +19,6 @@ pse_lane_eco_BLACKBOXES :=
 pse_lane_eco_MACRO_GDS :=
 pse_lane_eco_LOGIC := field_decode record_select
 
-LANE_ECO_VIEWS := $(BUILD)/pse_lane_eco/views
-pse_top_eco_BASE := pse_top
-pse_top_eco_TOP := pse_top
-pse_top_eco_SDC := $(pse_top_SDC)
-pse_top_eco_SHIFT_SDC := $(pse_top_SHIFT_SDC)
-pse_top_eco_SOURCES := $(ECO_SOURCE_DIR)/rtl/pse_top.sv
-pse_top_eco_VT := $(pse_top_VT)
-pse_top_eco_MACRO_LIBS := $(KIT)/lib/NLDM/fakeram_256x128.lib $(LANE_ECO_VIEWS)/pse_lane_SS.lib
-pse_top_eco_MACRO_LEFS := $(KIT)/lef/fakeram_256x128.lef $(LANE_ECO_VIEWS)/pse_lane.lef
-pse_top_eco_BLACKBOXES := pse_lane
-pse_top_eco_FAST_LIBS := $(LANE_ECO_VIEWS)/pse_lane_FF.lib
-pse_top_eco_BUDGETS := flow/pse_top/budgets.tcl constraints/pse_lane/func.sdc $(LANE_ECO_VIEWS)/pse_lane_FF.lib
-pse_top_eco_MACRO_GDS := $(BUILD)/pse_lane_eco/final.gds
-pse_top_eco_LOGIC := id_revision
 
 # The edit reads the start's netlist and, for the Liberty functions of its
 # cells, the slow corner's libraries
@@ -41,7 +26,6 @@ ECO_EDIT_LIBS := $(filter-out %fakeram_256x64.lib %fakeram_256x128.lib,$(call le
 ECO_EDIT_SCRIPTS := flow/eco/netlist.py
 pse_lane_eco_EDIT_ARGS = --decode $(BUILD)/eco_logic/field_decode.v --select $(BUILD)/eco_logic/record_select.v \
   --chains $(BUILD)/pse_lane/reports/5_scan_chains.rpt --chain-report $(BUILD)/pse_lane_eco/reports/eco_scan_chains.rpt
-pse_top_eco_EDIT_ARGS = --logic $(BUILD)/eco_logic/id_revision.v
 
 # ECO LOGIC
 # Each block of new logic, mapped to the kit's cells by synthesis
@@ -84,7 +68,6 @@ $(BUILD)/$(1)/eco_edit.tcl: $(BUILD)/$(1)/eco_edit.hash
 	python3 flow/eco/$(1:_eco=)_edit.py --netlist $(BUILD)/$($(1)_BASE)/final.v --libs $(ECO_EDIT_LIBS) \
 	  $$($(1)_EDIT_ARGS) --tcl $$@ --report $(BUILD)/$(1)/reports/12_eco_edit_found.rpt \
 	  > $(BUILD)/$(1)/logs/12_eco_edit.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/12_eco_edit.log; exit 1; }
-	$(if $(filter pse_top_eco,$(1)),cp $(BUILD)/pse_top/reports/5_scan_chains.rpt $(BUILD)/$(1)/reports/eco_scan_chains.rpt)
 
 # EDIT, PLACEMENT AND ROUTING
 $(BUILD)/$(1)/9_route.hash: $(BUILD)/$(1)/eco_edit.tcl $(BUILD)/$($(1)_BASE)/final.odb $(COMMON_SCRIPTS) \
@@ -162,23 +145,19 @@ $(LANE_ECO_VIEWS)/pse_lane.lef: $(LANE_ECO_VIEWS)/pse_lane_SS.lib ;
 
 lane-eco-views: $(LANE_ECO_VIEWS)/pse_lane.lef $(LANE_ECO_VIEWS)/pse_lane_TT.lib $(LANE_ECO_VIEWS)/pse_lane_FF.lib
 
-# The top's revision 2 times its lanes by revision 2's views, which its
-# stages list among their inputs, and sign-off reads every corner's
-signoff-pse_top_eco: lane-eco-views
-
-# SIGN-OFF OF REVISION 2
+# SIGN-OFF
 SIGNOFF_CORES_pse_lane_eco := 8
-SIGNOFF_CORES_pse_top_eco := 8
 SIGNOFF_VARS_pse_lane_eco = -D out=$(BUILD)/pse_lane_eco -D base=$(BUILD)/pse_lane
-SIGNOFF_VARS_pse_top_eco = -D out=$(BUILD)/pse_top_eco -D lane=$(BUILD)/pse_lane_eco -D base=$(BUILD)/pse_top
 
-eco: eco-pse_lane_eco eco-pse_top_eco lane-eco-views top-eco-views
+eco: eco-pse_lane_eco lane-eco-views
 
-signoff-eco-levels: eco
-	@$(MAKE) signoff-pse_lane_eco; lane=$$?; $(MAKE) signoff-pse_top_eco; top=$$?; \
+# The ECO'd lane and the top laid out on it, each signed off whatever the
+# other's verdict. The top's sign-off reads the lane's views and GDS.
+signoff-levels: eco gds-pse_top
+	@$(MAKE) signoff-pse_lane_eco; lane=$$?; $(MAKE) signoff-pse_top; top=$$?; \
 	  test $$lane -eq 0 && test $$top -eq 0
 
-.PHONY: eco lane-eco-views signoff-eco-levels
+.PHONY: eco lane-eco-views signoff-levels
 
 $(foreach level,$(ECO_LEVELS),$(eval $(call eco_equivalence,$(level))))
 
@@ -192,29 +171,4 @@ runs/pse_lane_eco.png: $(BUILD)/pse_lane_eco/final.gds $(FLOW_LIB)/picture_eco.p
 	  -rd lefs="$(foreach vt,$(pse_lane_VT),$(KIT)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) $(pse_lane_MACRO_LEFS)" \
 	  > $(BUILD)/pse_lane_eco/logs/picture.log 2>&1
 
-# TOP VIEWS OF REVISION 2
-# As the top's own views: one run a corner, on the routed top with the lane's
-# revision 2 views, each also writing the corner's SPEF
-TOP_ECO_VIEWS := $(BUILD)/pse_top_eco/views
-
-$(BUILD)/pse_top_eco/views.hash: $(BUILD)/pse_top_eco/final.odb $(BUILD)/pse_top_eco/spef/final.spef $(COMMON_SCRIPTS) \
-    $(FLOW_LIB)/views.tcl flow/pse_top_eco/setup.tcl flow/pse_top/setup.tcl $(pse_top_SDC) $(LANE_ECO_VIEWS)/pse_lane.lef \
-    $(foreach corner,SS TT FF,$(LANE_ECO_VIEWS)/pse_lane_$(corner).lib) FORCE
-	$(call content_hash,$(filter-out FORCE,$^))
-
-define top_eco_view
-$(TOP_ECO_VIEWS)/pse_top_$(1).lib: private export VIEW_CORNER = $(1)
-$(TOP_ECO_VIEWS)/pse_top_$(1).lib: private export TIMING_VIEW = 1
-$(TOP_ECO_VIEWS)/pse_top_$(1).lib: $(BUILD)/pse_top_eco/views.hash
-	$$(call run_stage,pse_top_eco,views,views_$(1))
-endef
-
-$(foreach corner,SS TT FF,$(eval $(call top_eco_view,$(corner))))
-
-$(TOP_ECO_VIEWS)/pse_top.lef: $(TOP_ECO_VIEWS)/pse_top_SS.lib ;
-$(BUILD)/pse_top_eco/spef/pse_top_%.spef: $(TOP_ECO_VIEWS)/pse_top_%.lib ;
 $(BUILD)/pse_lane_eco/spef/pse_lane_%.spef: $(LANE_ECO_VIEWS)/pse_lane_%.lib ;
-
-top-eco-views: $(foreach corner,SS TT FF,$(TOP_ECO_VIEWS)/pse_top_$(corner).lib)
-
-.PHONY: top-eco-views

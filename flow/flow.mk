@@ -6,30 +6,37 @@ SIGNOFF ?= signoff
 KIT := $(FLOW_HOME)/platforms/asap7
 LEVEL ?= pse_lane
 FLOW_LEVELS := pse_lane pse_top
+ECO_SOURCE_DIR ?= $(BUILD)/eco
+ECO_SOURCES_READY ?= $(ECO_SOURCE_DIR)/sources.hash
 
 # LEVELS
 pse_lane_TOP := pse_lane
 pse_lane_SDC := constraints/pse_lane/func.sdc
 pse_lane_SHIFT_SDC := constraints/pse_lane/shift.sdc
 pse_lane_SOURCES := rtl/pse_lane.sv
+pse_lane_RTL = $(RTL_SOURCES)
 pse_lane_VT := LVT RVT
 pse_lane_MACRO_LIBS := $(KIT)/lib/NLDM/fakeram_256x64.lib
 pse_lane_MACRO_LEFS := $(KIT)/lef/fakeram_256x64.lef
 pse_lane_BLACKBOXES :=
 pse_lane_MACRO_GDS :=
 
+# The top is laid out from revision 2's sources (eco/eco.mk) and times its
+# lanes by the ECO'd lane's views
 LANE_VIEWS := $(BUILD)/pse_lane/views
+LANE_ECO_VIEWS := $(BUILD)/pse_lane_eco/views
 pse_top_TOP := pse_top
 pse_top_SDC := constraints/pse_top/func.sdc
 pse_top_SHIFT_SDC := constraints/pse_top/shift.sdc
-pse_top_SOURCES := rtl/pse_top.sv
+pse_top_SOURCES := $(ECO_SOURCE_DIR)/rtl/pse_top.sv
+pse_top_RTL := $(ECO_SOURCES_READY)
 pse_top_VT := LVT RVT
-pse_top_MACRO_LIBS := $(KIT)/lib/NLDM/fakeram_256x128.lib $(LANE_VIEWS)/pse_lane_SS.lib
-pse_top_MACRO_LEFS := $(KIT)/lef/fakeram_256x128.lef $(LANE_VIEWS)/pse_lane.lef
+pse_top_MACRO_LIBS := $(KIT)/lib/NLDM/fakeram_256x128.lib $(LANE_ECO_VIEWS)/pse_lane_SS.lib
+pse_top_MACRO_LEFS := $(KIT)/lef/fakeram_256x128.lef $(LANE_ECO_VIEWS)/pse_lane.lef
 pse_top_BLACKBOXES := pse_lane
-pse_top_FAST_LIBS := $(LANE_VIEWS)/pse_lane_FF.lib
-pse_top_BUDGETS := flow/pse_top/budgets.tcl constraints/pse_lane/func.sdc $(LANE_VIEWS)/pse_lane_FF.lib
-pse_top_MACRO_GDS := $(BUILD)/pse_lane/final.gds
+pse_top_FAST_LIBS := $(LANE_ECO_VIEWS)/pse_lane_FF.lib
+pse_top_BUDGETS := flow/pse_top/budgets.tcl constraints/pse_lane/func.sdc $(LANE_ECO_VIEWS)/pse_lane_FF.lib
+pse_top_MACRO_GDS := $(BUILD)/pse_lane_eco/final.gds
 
 # Standard cells of a corner in the level's flavours, then its macros
 level_libs = $(foreach vt,$($(1)_VT),\
@@ -80,7 +87,7 @@ RTL_SOURCES := $(wildcard rtl/*.sv)
 
 # STAGES OF ONE LEVEL
 define level_rules
-$(BUILD)/$(1)/1_synth.hash: $(RTL_SOURCES) $($(1)_SDC) $(SYNTH_SCRIPTS) $(TOOL_VERSIONS) $($(1)_MACRO_LIBS) $($(1)_MACRO_LEFS) FORCE
+$(BUILD)/$(1)/1_synth.hash: $($(1)_RTL) $($(1)_SDC) $(SYNTH_SCRIPTS) $(TOOL_VERSIONS) $($(1)_MACRO_LIBS) $($(1)_MACRO_LEFS) FORCE
 	$$(call content_hash,$$(filter-out FORCE,$$^))
 
 $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.hash
@@ -189,7 +196,7 @@ $(BUILD)/$(1)/checks.pass: $(BUILD)/$(1)/checks.hash
 
 # Files that a stage writes beside its database
 $(BUILD)/$(1)/2_floorplan.def: $(BUILD)/$(1)/2_floorplan.odb ;
-$(BUILD)/$(1)/5_stitch.v: $(BUILD)/$(1)/5_stitch.odb ;
+$(BUILD)/$(1)/5_stitch.v $(BUILD)/$(1)/reports/5_scan_chains.rpt: $(BUILD)/$(1)/5_stitch.odb ;
 $(BUILD)/$(1)/6_repair.def $(BUILD)/$(1)/6_repair.v: $(BUILD)/$(1)/6_repair.odb ;
 $(BUILD)/$(1)/7_clock.def: $(BUILD)/$(1)/7_clock.odb ;
 $(BUILD)/$(1)/9_route.def: $(BUILD)/$(1)/9_route.odb ;
@@ -239,9 +246,9 @@ $(LANE_VIEWS)/pse_lane.lef: $(LANE_VIEWS)/pse_lane_SS.lib ;
 lane-views: $(LANE_VIEWS)/pse_lane.lef $(LANE_VIEWS)/pse_lane_TT.lib $(LANE_VIEWS)/pse_lane_FF.lib
 views: lane-views
 
-# Sign-off times the placed top with the lane's views of every corner
-place-pse_top: lane-views
-signoff-pse_top: lane-views
+# Sign-off times the placed top with the ECO'd lane's views of every corner
+place-pse_top: lane-eco-views
+signoff-pse_top: lane-eco-views
 
 # PICTURES
 # A small picture of each routed level for the run records, under 200 KB
@@ -267,7 +274,7 @@ SIGNOFF_FLAGS ?=
 # The configurations name the level's build folders as variables, which
 # follow BUILD here
 SIGNOFF_VARS_pse_lane = -D out=$(BUILD)/pse_lane
-SIGNOFF_VARS_pse_top = -D out=$(BUILD)/pse_top -D lane=$(BUILD)/pse_lane
+SIGNOFF_VARS_pse_top = -D out=$(BUILD)/pse_top -D lane=$(BUILD)/pse_lane_eco
 
 # $(call signoff_run,LEVEL): the verdict is the log's last line; OPEN exits 0
 define signoff_run
@@ -278,13 +285,6 @@ define signoff_run
 	echo "$(1) signoff $$(($$(date +%s) - start)) s" | tee -a $(BUILD)/$(1)/logs/times.txt; \
 	tail -1 $(BUILD)/signoff/$(1).log; exit $$status
 endef
-
-# Both levels from a clean checkout to GDS, then the lane's sign-off and the
-# top's, which reads the lane's verdict. The top runs whatever the lane's
-# verdict, and the target fails if either run fails.
-signoff-levels: gds-pse_lane gds-pse_top lane-views
-	@$(MAKE) signoff-pse_lane; lane=$$?; $(MAKE) signoff-pse_top; top=$$?; \
-	  test $$lane -eq 0 && test $$top -eq 0
 
 # TARGETS
 ci-flow: $(BUILD)/pse_top/1_synth.v $(BUILD)/pse_lane/checks.pass $(BUILD)/pse_lane/equivalence/pass
@@ -331,4 +331,4 @@ check-floorplan-bad: $(CHECK_INPUTS)
 	  echo "check-floorplan passed a DEF with $(MOVED_PIN) moved"; exit 1; \
 	else grep FAIL $(MOVED_PIN_DIR)/moved_pin.txt; echo "check-floorplan failed on the moved pin, as it must"; fi
 
-.PHONY: FORCE lane-views views pictures signoff-levels ci-flow check-floorplan check-floorplan-bad
+.PHONY: FORCE lane-views views pictures ci-flow check-floorplan check-floorplan-bad

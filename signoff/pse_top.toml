@@ -1,12 +1,14 @@
 include = "signoff/pse_top.limits.toml"
-design = "design.json"
+design = "designs/pse_top.json"
 patience = 2                       # flat, the top holds about 115,000 cells and four lanes
 
-# Every path the flow writes for this level and for the lane. make hands its
-# BUILD folders over by -D out=... -D lane=..., and a run by hand reads build/.
+# Every path the flow writes for this level and for the lane, whose revision 2
+# is its ECO. make hands its BUILD folders over by -D out=... -D lane=..., and
+# a run by hand reads build/. The design file names revision 2's sources in
+# build/eco, which make eco-sources writes.
 [vars]
 out = "build/pse_top"
-lane = "build/pse_lane"
+lane = "build/pse_lane_eco"
 
 [files]
 synth = "$out/1_synth.v"

@@ -3,7 +3,8 @@ set flow(top) pse_top
 set flow(vt) {L R}
 set flow(corners) SS                   ;# placement times the slow corner alone
 
-set lane_views $build_root/pse_lane/views
+# The lanes are the ECO'd lane of revision 2
+set lane_views $build_root/pse_lane_eco/views
 set flow(macro_lefs) [list $platform/lef/fakeram_256x128.lef $lane_views/pse_lane.lef]
 set flow(macro_libs) [dict create \
   SS [list $platform/lib/NLDM/fakeram_256x128.lib $lane_views/pse_lane_SS.lib] \
