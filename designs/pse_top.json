@@ -64,12 +64,12 @@
     "seconds": 20,
     "plusargs": [
       "+test=workload",
-      "+test=backpressure +seed=2",
+      "+test=backpressure +seed=2 +result_drain",
       "+test=boundary +seed=3",
       "+test=replay +seed=4 +revision2",
       "+test=commit +seed=5",
-      "+test=reset +seed=6",
-      "+test=framing +seed=7",
+      "+test=reset +seed=6 +axi_dropped",
+      "+test=framing +seed=7 +commit_close",
       "+test=random +seed=8 +verilator+rand+reset+2",
       "+test=random +seed=9 +verilator+rand+reset+2",
       "+test=protocol +seed=10",

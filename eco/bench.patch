@@ -56,7 +56,7 @@ index 9f0a133..4d37907 100644
        return $sformatf("end seq %0d lane %0d status %0d tuples %0d matched %0d skipped %0d bad %0d replays %0d malformed %0d",
                         record[39:8], record[5:4], record[43:40], record[53:44], record[63:54], record[73:64], record[83:74], record[93:84], record[103:94]);
 diff --git a/tb/pse_tb.sv b/tb/pse_tb.sv
-index 57fcf5a..f6c3d8e 100644
+index 57fcf5a..5ae6f2b 100644
 --- a/tb/pse_tb.sv
 +++ b/tb/pse_tb.sv
 @@ -109,7 +109,7 @@ module pse_tb;
@@ -68,26 +68,301 @@ index 57fcf5a..f6c3d8e 100644
  
    localparam int OKAY   = 0;
    localparam int SLVERR = 2;
-@@ -1191,6 +1191,7 @@ module pse_tb;
+@@ -341,6 +341,7 @@ module pse_tb;
+       if (axi_rise && !axi_in && (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid))
+         fail("an AXI ready or valid output is high during the AXI reset");
+       if (core_in && pg_ready && !commit_requested) fail("pg_ready is high before a commit after the core reset");
++      if (!s_axi_aresetn && (s_axi_awvalid || s_axi_wvalid || s_axi_arvalid)) fail("the AXI master drives a valid during the AXI reset");
+     end
+ 
+     // Page port
+@@ -826,7 +827,13 @@ module pse_tb;
+     if (axi_random) s_axi_araddr = 12'(axi_rng.next());
+   endtask
+ 
+-  always @(negedge s_axi_aresetn) axi_resets++;
++  // A master in reset drives its valids low at once (AXI, reset)
++  always @(negedge s_axi_aresetn) begin
++    axi_resets++;
++    s_axi_awvalid = 0;
++    s_axi_wvalid = 0;
++    s_axi_arvalid = 0;
++  end
+ 
+   // REGISTER ACCESS WITH EXPECTED RESPONSES
+   function automatic bit is_programmed(bit [11:0] address);
+@@ -1191,6 +1198,8 @@ module pse_tb;
    `include "tests/cases/framing_cases.svh"
    `include "tests/cases/protocol_cases.svh"
    `include "tb/pse_tb_tests.svh"
 +  `include "tb/pse_tb_revision2.svh"
++  `include "tb/pse_tb_port_cases.svh"
  
    // WATCHDOG
    real watchdog_ns = 2.0e5;
-@@ -1227,8 +1228,11 @@ module pse_tb;
+@@ -1227,8 +1236,17 @@ module pse_tb;
        "protocol":     test_protocol();
        "cursor_rate":  test_cursor_rate();
        "two_window":   test_two_window();
 +      "revision2":    test_revision2();
++      "commit_close": test_commit_close();
++      "result_drain": test_result_drain();
++      "axi_dropped":  test_axi_dropped();
        default:        fail($sformatf("unknown test %s", test_name));
      endcase
 +    // A design lists twelve runs at most, so revision 2's cases may also follow another test
 +    if (test_name != "revision2" && $test$plusargs("revision2")) test_revision2();
++    if (test_name != "commit_close" && $test$plusargs("commit_close")) test_commit_close();
++    if (test_name != "result_drain" && $test$plusargs("result_drain")) test_result_drain();
++    if (test_name != "axi_dropped" && $test$plusargs("axi_dropped")) test_axi_dropped();
      if (pages.num() != 0 || open_page != null) fail("pages without a page-end record at the end");
      $display("%0d pages ended, %0d records checked, %0d pg_ stall and %0d res_ stall cycles since the last core reset",
               page_ends_seen, records_seen, expected_count[CNT_PG_STALL], expected_count[CNT_RES_STALL]);
+diff --git a/tb/pse_tb_port_cases.svh b/tb/pse_tb_port_cases.svh
+new file mode 100644
+index 0000000..144a460
+--- /dev/null
++++ b/tb/pse_tb_port_cases.svh
+@@ -0,0 +1,239 @@
++// CLOSE WHILE A COMMIT WAITS
++// A page that closes on pg_last before or after its 128th word while a commit waits is the
++// last page of the old configuration. From the second edge after the COMMIT write on,
++// pg_ready stays low while no page is open until the copy, so the page after it runs the
++// new configuration. Under the old one every tuple of 8 bytes or more matches, under the
++// new one none does.
++function automatic config_t close_config(bit all_match);
++  config_t cfg = empty_config();
++  cfg.field_a = field_descriptor(0, 8, 0, 0, 0, all_match ? OP_GE : OP_FALSE);
++  cfg.field_b = field_descriptor(0, 1, 0, 0, 0, OP_TRUE);
++  return cfg;
++endfunction
++
++// A page that closes after the given number of words, with pg_first on its first
++task automatic queue_closing_page(int words);
++  generator.workload_page(builder, 32);
++  for (int w = 0; w < words; w++) queue_word(w == 0, w == words - 1, builder.word(w % PAGE_WORDS));
++endtask
++
++// The open page takes all but its last word, then the commit is written and the last word
++// follows, then the pages after it. The copy waits until the page-end record of every page
++// opened before the commit is in the result buffer, and with res_ready high that record
++// leaves before the copy has sent its configuration words, so no page may open before it.
++task automatic close_during_commit(int words, int next_words);
++  bit [31:0] last_old;
++  bit [31:0] first_new;
++  longint write_cycle;
++  longint opened = -1;
++  configure(close_config(1));
++  program_config(close_config(0));
++  dma_mode = DMA_READY;
++  pg_gap_percent = 0;
++  generator.workload_page(builder, 32);
++  for (int w = 0; w < words - 1; w++) queue_word(w == 0, 0, builder.word(w % PAGE_WORDS));
++  while (pg_queue.size() > 0 || open_page == null || open_page.words < words - 1) @(negedge clk);
++  last_old = open_page.seq;
++  commit_start();
++  write_cycle = commit_cycle[pending_id];
++  queue_word(0, 1, builder.word((words - 1) % PAGE_WORDS));
++  if (next_words > 0) queue_closing_page(next_words);
++  generator.workload_page(builder, 32);
++  queue_page();
++  first_new = last_old + 1;
++  while (!pages.exists(first_new) && !end_cycle_of.exists(first_new)) @(negedge clk);
++  if (pages.exists(first_new)) opened = pages[first_new].open_cycle;
++  commit_finish();
++  drain();
++  if (opened >= 0 && end_cycle_of.exists(last_old) && opened <= end_cycle_of[last_old])
++    fail($sformatf("page %0d opened at edge %0d, %0d edges after the COMMIT write, before page %0d of %0d words had ended",
++                   first_new, opened, opened - write_cycle, last_old, words));
++  note($sformatf("close at %0d words: page %0d ended %0d edges and page %0d opened %0d edges after the COMMIT write",
++                 words, last_old, end_cycle_of[last_old] - write_cycle, first_new, opened - write_cycle));
++endtask
++
++task automatic test_commit_close();
++  close_during_commit(61, 0);
++  close_during_commit(131, 0);
++  close_during_commit(40, 25);
++  check_counters();
++endtask
++
++// RESULT DRAIN
++// With every tuple of the workload a match, 114 records a page, a DMA stall of 2,000
++// cycles fills the result buffer. With res_ready high again, the buffer must drain at a
++// record a cycle while the merge writes, so res_valid stays high in every cycle while the
++// backlog lasts, and the page rate over the refresh periods after the stall is held to
++// the Throughput target.
++localparam int DRAIN_STALL = 2000;
++localparam int DRAIN_CHECK = 500;
++localparam int DRAIN_PERIODS = 4;
++
++function automatic config_t drain_config();
++  config_t cfg = workload_config();
++  cfg.field_a = field_descriptor(0, 4, 0, 0, 0, OP_GE);
++  cfg.const_a = 0;
++  cfg.field_b = field_descriptor(1, 8, 1, 0, 0, OP_GE);
++  cfg.const_b = 0;
++  return cfg;
++endfunction
++
++task automatic test_result_drain();
++  longint stall_start;
++  longint stall_end;
++  int gaps = 0;
++  real pages_taken;
++  real page_cycles;
++  configure(drain_config());
++  dma_mode = DMA_READY;
++  pg_gap_percent = 0;
++  refresh_on = 1;
++  stall_start = (cycle / 3900 + 2) * 3900 + 1000;
++  stall_end = stall_start + DRAIN_STALL;
++  window_start = (stall_end / 3900 + 1) * 3900;
++  window_end = window_start + DRAIN_PERIODS * 3900;
++  window_pages = 0;
++  window_words = 0;
++  fork
++    while (cycle < window_end) begin
++      if (pg_queue.size() < 3 * PAGE_WORDS) begin
++        generator.workload_page(builder, 32);
++        queue_page();
++      end else begin
++        @(negedge clk);
++      end
++    end
++    begin
++      while (cycle < stall_start) @(negedge clk);
++      dma_mode = DMA_RANDOM;
++      dma_ready_percent = 0;
++      while (cycle < stall_end) @(negedge clk);
++      dma_mode = DMA_READY;
++      repeat (8) @(posedge clk);
++      repeat (DRAIN_CHECK) begin
++        @(posedge clk);
++        if (res_ready && !res_valid) gaps++;
++      end
++    end
++  join
++  refresh_on = 0;
++  drain();
++  check_counters();
++  pages_taken = real'(window_words) / real'(PAGE_WORDS);
++  page_cycles = real'(window_end - window_start) / (real'(window_pages) < pages_taken ? real'(window_pages) : pages_taken);
++  $display("result drain: res_valid low in %0d of %0d cycles after the stall, %0.1f cycles a page over %0d refresh periods",
++           gaps, DRAIN_CHECK, page_cycles, DRAIN_PERIODS);
++  if (gaps > 0) fail($sformatf("res_valid was low in %0d of %0d cycles with res_ready high after a DMA stall filled the result buffer", gaps, DRAIN_CHECK));
++  if (page_cycles > 144.0) fail($sformatf("%0.1f cycles a page after a DMA stall, more than 144", page_cycles));
++endtask
++
++// DROPPED ACCESSES
++// A master in reset drops its valids, so a write or read whose ready edge comes after the
++// AXI reset falls has no transfer, and must have no effect and no response. Each access
++// is dropped with the reset falling one to four clk cycles before the edge at which a like
++// access completes. A dropped COMMIT must not copy: the page after it runs the
++// configuration that was active, under which every tuple matches, where the one programmed
++// matches none.
++
++// Raise the valids of an access half a cycle after an interconnect edge, whose number is
++// given back
++task automatic raw_access_start(input bit write, input bit [11:0] address, input bit [31:0] data, output longint start);
++  axi_step();
++  start = cycle;
++  aw_fire = 0;
++  w_fire = 0;
++  b_fire = 0;
++  ar_fire = 0;
++  r_fire = 0;
++  if (write) begin
++    s_axi_awaddr = address;
++    s_axi_wdata = data;
++    s_axi_wstrb = 4'hf;
++    s_axi_awvalid = 1;
++    s_axi_wvalid = 1;
++    s_axi_bready = 1;
++  end else begin
++    s_axi_araddr = address;
++    s_axi_arvalid = 1;
++    s_axi_rready = 1;
++  end
++endtask
++
++// Edges from the start of an access to its handshake, from a like access that completes
++task automatic access_latency(input bit write, input bit [11:0] address, output int latency);
++  longint start;
++  raw_access_start(write, address, 0, start);
++  for (int steps = 0; !(write ? aw_fire : ar_fire); steps++) begin
++    axi_step();
++    if (steps > 20) fail("an access of the dropped-access case had no handshake");
++  end
++  latency = int'((write ? aw_fire_cycle : ar_fire_cycle) - start);
++  s_axi_awvalid = 0;
++  s_axi_wvalid = 0;
++  s_axi_arvalid = 0;
++  for (int steps = 0; !(write ? b_fire : r_fire); steps++) begin
++    axi_step();
++    if (steps > 20) fail("an access of the dropped-access case had no response");
++  end
++  s_axi_bready = 0;
++  s_axi_rready = 0;
++endtask
++
++// The engine is idle and configured, so pg_ready stays high through a dropped access
++bit     drop_watch = 0;
++longint drop_start = 0;
++
++always @(posedge clk)
++  if (judging && drop_watch && !pg_ready)
++    fail($sformatf("pg_ready fell on an idle engine %0.1f ns after the valids of an access that the AXI reset dropped rose",
++                   $realtime - real'(drop_start) * period_ns));
++
++task automatic dropped_access(bit write, bit [11:0] address, bit [31:0] data, int early);
++  longint start;
++  int latency;
++  access_latency(write, write ? REG_COMMIT : address, latency);
++  raw_access_start(write, address, data, start);
++  drop_start = start;
++  drop_watch = 1;
++  while (cycle < start + latency - early) @(negedge clk);
++  s_axi_aresetn = 0;
++  hold_cycles(16, 0.5);
++  s_axi_aresetn = 1;
++  s_axi_bready = 0;
++  s_axi_rready = 0;
++  wait_cycles(8);
++  drop_watch = 0;
++endtask
++
++task automatic test_axi_dropped();
++  config_t old_cfg = close_config(1);
++  config_t new_cfg = close_config(0);
++  bit [31:0] status;
++  configure(old_cfg);
++  dma_mode = DMA_READY;
++  for (int early = 4; early >= 1; early--) begin
++    note($sformatf("COMMIT dropped by an AXI reset %0d.5 cycles before its handshake edge", early - 1));
++    program_config(new_cfg);
++    wait_queue_below(1);
++    drain();
++    dropped_access(1, REG_COMMIT, 1, early);
++    read_value(REG_STATUS, status);
++    if (status[3:0] != 4'b1010) fail($sformatf("STATUS reads %h after a dropped COMMIT", status));
++    generator.workload_page(builder, 32);
++    queue_page();
++    drain();
++  end
++  for (int early = 4; early >= 1; early--) begin
++    note($sformatf("reads dropped by an AXI reset %0d.5 cycles before their handshake edge", early - 1));
++    dropped_access(0, REG_COUNT + 8 * CNT_PAGES_IN, 0, early);
++    dropped_access(0, REG_ID, 0, early);
++    read_check(REG_ID);
++  end
++  program_config(new_cfg);
++  commit_and_wait();
++  generator.workload_page(builder, 32);
++  queue_page();
++  drain();
++  check_counters();
++  check_idle_status();
++endtask
 diff --git a/tb/pse_tb_revision2.svh b/tb/pse_tb_revision2.svh
 new file mode 100644
 index 0000000..388d06f
