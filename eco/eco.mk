@@ -43,10 +43,16 @@ function-eco: $(ECO_SOURCES_READY)
 # RTL runs twice: the revision 2 run fails on its own check of the record bits,
 # the replay run on the model's check alone. A run counts as failed only when it
 # prints BENCH FAIL, so a copy that does not build fails this target.
+# Each patch in eco/unmended takes one repair of the RTL patch out of the copy
+# again, and the directed run named beside it, which the design's run list
+# carries as a flag on another run, must fail there and pass on the copy itself.
 ECO_BAD_DIR := $(BUILD)/eco_bad
 ECO_MUTANTS := $(sort $(wildcard eco/mutants/*.patch))
+ECO_UNMENDED := $(sort $(wildcard eco/unmended/*.patch))
 ECO_BAD_RUN := +test=revision2 +seed=13
 ECO_MODEL_RUN := +test=replay +seed=4
+# PATCH:TEST:SEED
+ECO_UNMENDED_RUNS := ingest_ready:commit_close:14 result_space:result_drain:15 axi_handshake:axi_dropped:16
 
 # $(call eco_bad_run,COPY,PLUSARGS,LOG,VERDICT): VERDICT is fail or pass
 eco_bad_run = log=$(ECO_BAD_DIR)/$(3).log; \
@@ -58,7 +64,7 @@ eco_bad_run = log=$(ECO_BAD_DIR)/$(3).log; \
     echo "WRONG  $(1) $(2) does not $(4) ($$log)"; tail -n 3 $$log; status=1; \
   fi
 
-eco-bench-bad: $(ECO_SOURCES_READY) $(ECO_MUTANTS)
+eco-bench-bad: $(ECO_SOURCES_READY) $(ECO_MUTANTS) $(ECO_UNMENDED)
 	@rm -rf $(ECO_BAD_DIR) && mkdir -p $(ECO_BAD_DIR)
 	@$(bench_json) '["+incdir+."] + d["files"] + d["bench"]["files"]' > $(ECO_BAD_DIR)/sources.f
 	@status=0; \
@@ -77,6 +83,21 @@ eco-bench-bad: $(ECO_SOURCES_READY) $(ECO_MUTANTS)
 	  $(call eco_bad_run,$$mutant,$(ECO_BAD_RUN),$$mutant,fail); \
 	done; \
 	[ -n "$(ECO_MUTANTS)" ] || { echo "WRONG  no mutant in eco/mutants"; status=1; }; \
+	for patch in $(basename $(notdir $(ECO_UNMENDED))); do \
+	  echo " $(ECO_UNMENDED_RUNS) " | grep -q " $$patch:" || { echo "WRONG  eco/unmended/$$patch.patch has no run"; status=1; }; \
+	done; \
+	for entry in $(ECO_UNMENDED_RUNS); do \
+	  unmended=$${entry%%:*}; test=$${entry#*:}; seed=$${test#*:}; test=$${test%%:*}; run="+test=$$test +seed=$$seed"; \
+	  grep -q -e " +$$test[ \"]" -e "\"+test=$$test[ \"]" designs/pse_top_eco.json \
+	    || { echo "WRONG  no run of designs/pse_top_eco.json takes $$test"; status=1; }; \
+	  $(call eco_bad_run,revision2,$$run,revision2_$$unmended,pass); \
+	  cp -r $(ECO_SOURCE_DIR) $(ECO_BAD_DIR)/$$unmended && cp $(ECO_BAD_DIR)/sources.f $(ECO_BAD_DIR)/$$unmended/; \
+	  if ! patch -d $(ECO_BAD_DIR)/$$unmended -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch \
+	      < eco/unmended/$$unmended.patch > $(ECO_BAD_DIR)/$$unmended.patch.log 2>&1; then \
+	    echo "WRONG  eco/unmended/$$unmended.patch does not apply"; status=1; continue; \
+	  fi; \
+	  $(call eco_bad_run,$$unmended,$$run,$$unmended,fail); \
+	done; \
 	exit $$status
 
 .PHONY: eco-sources function-eco eco-bench-bad
