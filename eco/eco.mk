@@ -88,8 +88,8 @@ eco-bench-bad: $(ECO_SOURCES_READY) $(ECO_MUTANTS) $(ECO_UNMENDED)
 	done; \
 	for entry in $(ECO_UNMENDED_RUNS); do \
 	  unmended=$${entry%%:*}; test=$${entry#*:}; seed=$${test#*:}; test=$${test%%:*}; run="+test=$$test +seed=$$seed"; \
-	  grep -q -e " +$$test[ \"]" -e "\"+test=$$test[ \"]" designs/pse_top_eco.json \
-	    || { echo "WRONG  no run of designs/pse_top_eco.json takes $$test"; status=1; }; \
+	  grep -q -e " +$$test[ \"]" -e "\"+test=$$test[ \"]" designs/pse_top.json \
+	    || { echo "WRONG  no run of designs/pse_top.json takes $$test"; status=1; }; \
 	  $(call eco_bad_run,revision2,$$run,revision2_$$unmended,pass); \
 	  cp -r $(ECO_SOURCE_DIR) $(ECO_BAD_DIR)/$$unmended && cp $(ECO_BAD_DIR)/sources.f $(ECO_BAD_DIR)/$$unmended/; \
 	  if ! patch -d $(ECO_BAD_DIR)/$$unmended -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch \

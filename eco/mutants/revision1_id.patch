@@ -2,8 +2,8 @@ ID keeps release 1.2's value, 0x5053_4501.
 
 --- a/rtl/pse_regs.sv
 +++ b/rtl/pse_regs.sv
-@@ -37,7 +37,7 @@
-   input  logic [15:0]      snapshot_high
+@@ -36,7 +36,7 @@
+   input  logic [15:0]      count_high
  );
  
 -  localparam logic [31:0] ID_VALUE   = 32'h5053_4502;

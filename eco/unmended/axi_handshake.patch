@@ -2,7 +2,7 @@ A write or read completes at its ready edge whether or not its valids are still 
 
 --- a/rtl/pse_regs.sv
 +++ b/rtl/pse_regs.sv
-@@ -104,24 +104,18 @@
+@@ -103,24 +103,18 @@
    end
  
    // HANDSHAKES
@@ -31,7 +31,7 @@ A write or read completes at its ready edge whether or not its valids are still 
    always_ff @(posedge axi_clk) begin
      if (!axi_rst_n) begin
        write_ready_q <= 1'b0;
-@@ -131,11 +125,11 @@
+@@ -130,11 +124,11 @@
      end else begin
        write_ready_q <= awvalid_q & wvalid_q & !write_ready_q & !bvalid_q;
        read_ready_q  <= arvalid_q & !read_ready_q & !rvalid_q;
@@ -45,7 +45,7 @@ A write or read completes at its ready edge whether or not its valids are still 
          rvalid_q <= 1'b1;
        else if (s_axi_rready)
          rvalid_q <= 1'b0;
-@@ -147,9 +141,9 @@
+@@ -146,9 +140,9 @@
    logic read_error_q;
  
    always_ff @(posedge axi_clk) begin
@@ -57,7 +57,7 @@ A write or read completes at its ready edge whether or not its valids are still 
        read_error_q <= read_error;
        s_axi_rdata  <= read_value;
      end
-@@ -180,13 +174,13 @@
+@@ -179,13 +173,13 @@
      if (write_index != 5'h1f) begin
        write_error = busy;
        if (!busy)
@@ -73,12 +73,12 @@ A write or read completes at its ready edge whether or not its valids are still 
        end else begin
          write_error = 1'b0;
        end
-@@ -252,7 +246,7 @@
-   assign read_index      = programmed_index(read_address_q);
-   assign read_counter    = (read_address_q[9:5] == 5'b00010) & (read_address_q[4:1] < 4'd12);
-   assign count_index     = read_address_q[4:1];
--  assign snapshot_strobe = read_go & read_counter & !read_address_q[0] & core_rst_n;
-+  assign snapshot_strobe = read_ready_q & read_counter & !read_address_q[0] & core_rst_n;
+@@ -260,7 +254,7 @@
+   always_ff @(posedge axi_clk) begin
+     if (!core_rst_n)
+       snapshot_high_q <= 16'd0;
+-    else if (read_go && read_counter && !read_address_q[0])
++    else if (read_ready_q && read_counter && !read_address_q[0])
+       snapshot_high_q <= count_high;
+   end
  
-   always_comb begin
-     read_error = 1'b0;
