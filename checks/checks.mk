@@ -210,7 +210,7 @@ ECO_CHECK_VARS := LANE_DIR=$(BUILD)/pse_lane_eco TOP_DIR=$(BUILD)/pse_top \
   SCAN_STAGE=final PLACED_STAGE=final FLAT_PARASITICS=spef \
   CHECKS_BUILD=$(BUILD)/checks_eco FLAT_BUILD=$(BUILD)/flat_eco FLAT_HANDOFF=$(BUILD)/handoff_eco
 ECO_CHECKS := check-scan-lane check-scan-top check-scan-bad check-reset-x-netlist \
-  flat-timing flat-timing-bad skew skew-bad vt-mix vt-mix-bad view-flat view-flat-bad check-floorplan-pins-bad
+  flat-timing flat-timing-bad flat-timing-budget-bad skew skew-bad vt-mix vt-mix-bad view-flat view-flat-bad check-floorplan-pins-bad
 
 checks-eco:
 	@status=0; \

@@ -75,10 +75,10 @@ $(foreach level,pse_lane pse_top,$(eval $(call flat_level_rules,$(level))) \
 FLAT_INPUTS = $(sort $(foreach level,pse_lane pse_top,$(call flat_netlist,$(level)) \
   $(foreach corner,$(FLAT_CORNERS),$(call flat_spef,$(level),$(corner)))))
 
-# $(call flat_env,MODE,CORNER,TOP SDC,OUT)
+# $(call flat_env,MODE,CORNER,TOP SDC,OUT[,LANE SDC])
 flat_env = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(4) FLAT_LANES="$(FLAT_LANES)" \
   FLAT_CHECKOUT=$(shell git rev-parse --short HEAD) \
-  FLAT_TOP_SDC=$(strip $(3)) FLAT_LANE_SDC=constraints/pse_lane/$(1).sdc \
+  FLAT_TOP_SDC=$(strip $(3)) FLAT_LANE_SDC=$(or $(strip $(5)),constraints/pse_lane/$(1).sdc) \
   FLAT_TOP_NETLIST=$(call flat_netlist,pse_top) FLAT_LANE_NETLIST=$(call flat_netlist,pse_lane) \
   FLAT_TOP_SPEF=$(call flat_spef,pse_top,$(2)) FLAT_LANE_SPEF=$(call flat_spef,pse_lane,$(2)) \
   FLAT_SOURCE="top $(strip $(call flat_source,pse_top)), lane $(strip $(call flat_source,pse_lane))"
@@ -134,7 +134,9 @@ $(foreach run,$(FLAT_RUNS),$(eval $(call flat_timing_rule,$(run),$(flat_before))
 flat-timing: $(FLAT_TIMING_STATUS)
 	@for run in $(FLAT_RUNS); do \
 	  printf '%-12s %-7s ' $$run $$(cat $(FLAT_BUILD)/timing/$$run/status); \
-	  grep '^WNS' $(FLAT_BUILD)/timing/$$run/summary.rpt 2>/dev/null || echo "no figures"; done
+	  grep '^WNS' $(FLAT_BUILD)/timing/$$run/summary.rpt 2>/dev/null || echo "no figures"; \
+	  printf '%-20s ' ''; grep '^budget margin' $(FLAT_BUILD)/timing/$$run/summary.rpt 2>/dev/null \
+	    || echo "no budget margins"; done
 	@$(call flat_verdict,$(FLAT_TIMING_STATUS),flat-timing)
 
 # The top's functional SDC with the clock period halved, at the slow corner,
@@ -149,6 +151,27 @@ flat-timing-bad: $(FLAT_INPUTS)
 	@if grep -qx FAILED $(FLAT_BAD)/timing/status && grep -q '^FAIL setup: worst slack -' $(FLAT_BAD)/timing/summary.rpt; then \
 	  echo "flat-timing failed on the halved period, as it must"; \
 	else echo "flat-timing did not fail on setup with the halved period"; exit 1; fi
+
+# A copy of the lane's functional SDC in which the data inputs may change no
+# sooner than 500 ps after the clock and the outputs leave the top no time.
+# Only the budgets read it, so every copy must fail on both sides and on
+# nothing else.
+flat-timing-budget-bad: $(FLAT_INPUTS)
+	@mkdir -p $(FLAT_BAD)
+	sed -e 's/-min 20 \$$data_inputs$$/-min 500 $$data_inputs/' -e 's/-max 600 \$$outputs$$/-max 0 $$outputs/' \
+	  constraints/pse_lane/func.sdc > $(FLAT_BAD)/lane_func.sdc
+	@grep -q -- '-min 500 $$data_inputs$$' $(FLAT_BAD)/lane_func.sdc && grep -q -- '-max 0 $$outputs$$' $(FLAT_BAD)/lane_func.sdc \
+	  || { echo "no input minimum or output budget to change"; exit 1; }
+	$(call flat_run,checks/flat_timing.tcl,\
+	  $(call flat_env,func,FF,constraints/pse_top/func.sdc,$(FLAT_BAD)/budget,$(FLAT_BAD)/lane_func.sdc),$(FLAT_BAD)/budget)
+	@summary=$(FLAT_BAD)/budget/summary.rpt; status=0; \
+	grep -qx FAILED $(FLAT_BAD)/budget/status || status=1; \
+	for lane in $(FLAT_LANES); do for side in setup hold; do \
+	  grep -q "^FAIL budget: $$lane .* $$side margin -" $$summary 2>/dev/null \
+	    || { echo "no $$side budget failure for $$lane"; status=1; }; done; done; \
+	if grep '^FAIL' $$summary 2>/dev/null | grep -v '^FAIL budget: '; then status=1; fi; \
+	if [ $$status = 0 ]; then echo "flat-timing failed on the budgets of every copy, as it must"; \
+	else echo "flat-timing did not fail on the budgets alone"; exit 1; fi
 
 # CLOCK SKEW
 # Spread of clock arrival over the flops of both levels, functional mode
@@ -188,14 +211,15 @@ FLAT_HANDOFF ?= $(BUILD)/handoff
 FLAT_REPORTS := summary.rpt figures.rpt worst_paths.rpt setup.rpt hold.rpt lane_paths.rpt \
   boundary_setup.rpt boundary_hold.rpt budgets.rpt lane_budgets.rpt status
 FLAT_SETUP_RUN := func_SS
-FLAT_HOLD_RUN := func_FF
+FLAT_HOLD_RUNS := func_SS func_FF
 FLAT_TABLE := $(FLAT_BUILD)/timing/lane_budgets.rst
 
-$(FLAT_TABLE): $(FLAT_BUILD)/timing/$(FLAT_SETUP_RUN)/status $(FLAT_BUILD)/timing/$(FLAT_HOLD_RUN)/status \
+$(FLAT_TABLE): $(foreach run,$(sort $(FLAT_SETUP_RUN) $(FLAT_HOLD_RUNS)),$(FLAT_BUILD)/timing/$(run)/status) \
     checks/flat_timing.tcl
 	FLAT_TASK=budget_table FLAT_TABLE=$@ \
 	  FLAT_SETUP_RUN=$(FLAT_SETUP_RUN) FLAT_SETUP_BUDGETS=$(FLAT_BUILD)/timing/$(FLAT_SETUP_RUN)/lane_budgets.rpt \
-	  FLAT_HOLD_RUN=$(FLAT_HOLD_RUN) FLAT_HOLD_BUDGETS=$(FLAT_BUILD)/timing/$(FLAT_HOLD_RUN)/lane_budgets.rpt \
+	  FLAT_HOLD_RUNS="$(FLAT_HOLD_RUNS)" \
+	  FLAT_HOLD_BUDGETS="$(foreach run,$(FLAT_HOLD_RUNS),$(FLAT_BUILD)/timing/$(run)/lane_budgets.rpt)" \
 	  FLAT_LANES="$(FLAT_LANES)" tclsh checks/flat_timing.tcl
 
 handoff-flat: $(FLAT_TIMING_STATUS) $(FLAT_SKEW_STATUS) $(FLAT_TABLE)
@@ -252,5 +276,5 @@ vt-mix-bad:
 	  cat $(FLAT_BAD)/vt_mix.rpt; echo "vt-mix passed a lane past the SLVT limit"; exit 1; \
 	else grep '^FAIL' $(FLAT_BAD)/vt_mix.rpt; echo "vt-mix failed on the SLVT copy, as it must"; fi
 
-.PHONY: flat-timing flat-timing-bad skew skew-bad vt-mix vt-mix-bad handoff-flat handoff-pins \
+.PHONY: flat-timing flat-timing-bad flat-timing-budget-bad skew skew-bad vt-mix vt-mix-bad handoff-flat handoff-pins \
   check-floorplan-pins-bad

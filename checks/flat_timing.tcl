@@ -466,13 +466,22 @@ proc budget_rows {lane budgets period lane_mean} {
     set direction [expr {[get_property $pin direction] eq "input" ? "in" : "out"}]
     set budget [port_budget $budgets $port $direction]
     set net [get_nets -quiet $lane/$port]
-    if {$net eq ""} {
-      continue
-    }
     set setup_use ""
     set hold_use ""
-    foreach leaf [get_pins -quiet -of_objects $net] {
+
+    # A port without a net inside the lane counts as timed, so that its
+    # missing arrival fails the run
+    set timed [expr {$net eq ""}]
+    set leaves {}
+    if {$net ne ""} {
+      set leaves [get_pins -quiet -of_objects $net]
+    }
+    foreach leaf $leaves {
       set leaf_direction [get_property $leaf direction]
+      if {$leaf_direction eq [expr {$direction eq "in" ? "input" : "output"}]
+          && [sta::pin_sim_logic_value $leaf] ni {0 1}} {
+        set timed 1
+      }
       if {$direction eq "in" && $leaf_direction eq "input"} {
         foreach edge {rise fall} {
           set latest [finite [get_property $leaf arrival_max_$edge]]
@@ -505,9 +514,12 @@ proc budget_rows {lane budgets period lane_mean} {
     }
     if {![dict exists $rows $group]} {
       dict set rows $group [dict create direction $direction budget $budget \
-        setup_use "" setup_port "" hold_use "" hold_port ""]
+        setup_use "" setup_port "" hold_use "" hold_port "" timed 0]
     }
     set row [dict get $rows $group]
+    if {$timed} {
+      dict set row timed 1
+    }
     if {$setup_use ne "" && ([dict get $row setup_use] eq "" || $setup_use > [dict get $row setup_use])} {
       dict set row setup_use $setup_use
       dict set row setup_port $port
@@ -721,10 +733,14 @@ proc time_flat {} {
   # Use is the top's side in the terms of the lane's SDC: the input delay
   # that the latest or earliest arrival amounts to, and the output delay that
   # the top's capture asks for, each against the lane's mean clock arrival.
+  # A port group that is held by case analysis or that no cell of the lane
+  # reads has no arrival and no margin.
   set text [format "%-8s %-14s %-4s %7s %7s  %8s %7s %-16s  %8s %7s %s\n" lane group dir \
     max min setup_use margin worst hold_use margin worst]
   lappend summary "" "lane boundary: worst setup and hold slack, least budget margin (ps)"
-  set budgets_hold 1
+  set budget_problems {}
+  set untimed {}
+  set least_margin {setup "" hold ""}
   foreach lane $lanes {
     set lane_mean [list [mean $early_times($lane)] [mean $late_times($lane)]]
     set least_setup ""
@@ -742,6 +758,26 @@ proc time_flat {} {
       append text [format "%-8s %-14s %-4s %7s %7s  %8s %7s %-16s  %8s %7s %s\n" $lane $group \
         [dict get $row direction] $budget_max $budget_min [ps $setup_use] [ps $setup_margin] \
         [dict get $row setup_port] [ps $hold_use] [ps $hold_margin] [dict get $row hold_port]]
+      if {$budget_max eq "" || $budget_min eq ""} {
+        lappend budget_problems "budget: $lane $group has no maximum or minimum delay in $::env(FLAT_LANE_SDC)"
+      }
+      if {![dict get $row timed]} {
+        if {$group ni $untimed} {
+          lappend untimed $group
+        }
+      } else {
+        foreach side {setup hold} use [list $setup_use $hold_use] {
+          if {$use eq ""} {
+            lappend budget_problems "budget: $lane $group has no $side arrival to measure (budgets.rpt)"
+          }
+        }
+      }
+      foreach side {setup hold} margin [list $setup_margin $hold_margin] {
+        if {$margin ne "" && $margin < 0} {
+          lappend budget_problems [format "budget: %s %s %s margin %s ps at %s (budgets.rpt)" \
+            $lane $group $side [ps $margin] [dict get $row ${side}_port]]
+        }
+      }
       if {$setup_margin ne "" && ($least_setup eq "" || $setup_margin < [lindex $least_setup 0])} {
         set least_setup [list $setup_margin $group]
       }
@@ -749,9 +785,11 @@ proc time_flat {} {
         set least_hold [list $hold_margin $group]
       }
     }
-    foreach least {least_setup least_hold} {
-      if {[set $least] ne "" && [lindex [set $least] 0] < 0} {
-        set budgets_hold 0
+    foreach side {setup hold} least [list $least_setup $least_hold] {
+      if {$least eq ""} {
+        lappend budget_problems "budget: $lane has no $side margin (budgets.rpt)"
+      } elseif {[dict get $least_margin $side] eq "" || [lindex $least 0] < [lindex [dict get $least_margin $side] 0]} {
+        dict set least_margin $side [list [lindex $least 0] "$lane [lindex $least 1]"]
       }
     }
     lappend summary [format "%-8s setup %7s hold %7s  budget margin setup %7s (%s) hold %7s (%s)  clock mean %s" \
@@ -760,8 +798,14 @@ proc time_flat {} {
   }
   write_file $out_dir/budgets.rpt $text
   write_budget_table $out_dir/lane_budgets.rpt $mode $corner [array get table]
-  lappend summary [expr {$budgets_hold ? "every lane port keeps within its budget" \
-    : "WARN a lane port exceeds its budget (budgets.rpt)"}]
+  lassign [dict get $least_margin setup] setup_margin setup_where
+  lassign [dict get $least_margin hold] hold_margin hold_where
+  lappend summary [format "budget margin: setup %s ps (%s), hold %s ps (%s)" \
+    [ps $setup_margin] $setup_where [ps $hold_margin] $hold_where]
+  lappend problems {*}$budget_problems
+  if {[llength $untimed]} {
+    lappend notes "lane ports held constant or read by no cell, without a margin: [join $untimed {, }]"
+  }
 
   # VERDICT
   lappend summary "" "run time [expr {[clock seconds] - $started}] s"
@@ -781,7 +825,7 @@ proc time_flat {} {
 
 # BUDGET TABLE
 # The documents' table of lane port budgets, from the lane_budgets.rpt of a
-# setup run and a hold run
+# setup run and of one or more hold runs
 proc read_budget_report {path} {
   set rows [dict create]
   set layout ""
@@ -793,11 +837,30 @@ proc read_budget_report {path} {
     if {$line eq "" || [string index $line 0] eq "#"} {
       continue
     }
+    if {![margin_line $line]} {
+      stop "$path: unread line: $line"
+    }
     lassign $line lane name direction budget_max budget_min setup setup_port hold hold_port
     dict set rows $name $lane [dict create direction $direction budget_max $budget_max \
       budget_min $budget_min setup $setup setup_port $setup_port hold $hold hold_port $hold_port]
   }
+  if {![dict size $rows]} {
+    stop "$path: no margins"
+  }
   return [list $rows $layout $commit]
+}
+
+# A line of lane_budgets.rpt: nine words, each margin a number or -
+proc margin_line {line} {
+  if {[catch {llength $line} words] || $words != 9} {
+    return 0
+  }
+  foreach value [list [lindex $line 5] [lindex $line 7]] {
+    if {$value ne "-" && ![string is double -strict $value]} {
+      return 0
+    }
+  }
+  return 1
 }
 
 proc signed {value} {
@@ -807,13 +870,29 @@ proc signed {value} {
   return [format %+.1f $value]
 }
 
+proc run_corner {run} {
+  return [lindex [split $run _] end]
+}
+
 proc write_budget_doc_table {} {
   global lanes
   lassign [read_budget_report $::env(FLAT_SETUP_BUDGETS)] setup_rows layout setup_commit
-  lassign [read_budget_report $::env(FLAT_HOLD_BUDGETS)] hold_rows - hold_commit
-  set run "``$::env(FLAT_SETUP_RUN)`` of $setup_commit, ``$::env(FLAT_HOLD_RUN)`` of $hold_commit"
+  if {[llength $::env(FLAT_HOLD_RUNS)] != [llength $::env(FLAT_HOLD_BUDGETS)]} {
+    stop "FLAT_HOLD_RUNS and FLAT_HOLD_BUDGETS differ in length"
+  }
+  set hold_runs {}
+  set sources [list "$::env(FLAT_SETUP_RUN) of $setup_commit"]
+  foreach run $::env(FLAT_HOLD_RUNS) path $::env(FLAT_HOLD_BUDGETS) {
+    lassign [read_budget_report $path] rows - commit
+    lappend hold_runs $run $rows
+    if {"$run of $commit" ni $sources} {
+      lappend sources "$run of $commit"
+    }
+  }
+  set run [join [lmap source $sources {regsub {^(\S+)} $source {``\1``}}] ", "]
   set lines [list ".. Written by checks/flat_timing.tcl (make handoff-flat) from the flat runs" \
-    "   $::env(FLAT_SETUP_RUN) of $setup_commit and $::env(FLAT_HOLD_RUN) of $hold_commit, on the layout of" \
+    "   [join $sources " and "], setup from $::env(FLAT_SETUP_RUN) and hold" \
+    "   the least of [join $::env(FLAT_HOLD_RUNS) " and "], on the layout of" \
     {*}[lmap level [split [string map {"; " ";"} $layout] ";"] {format "   %s" $level}] "" \
     ".. list-table::" "   :header-rows: 1" "   :widths: 22 12 14 14 14 14 10" "" "   * - Ports" "     - Budget"]
   foreach lane $lanes {
@@ -827,8 +906,23 @@ proc write_budget_doc_table {} {
       "     - [dict get $first budget_max] / [dict get $first budget_min] [dict get $first direction]"
     foreach lane $lanes {
       set setup [expr {[dict exists $setup_rows $name $lane] ? [dict get $setup_rows $name $lane setup] : "-"}]
-      set hold [expr {[dict exists $hold_rows $name $lane] ? [dict get $hold_rows $name $lane hold] : "-"}]
-      lappend lines "     - [signed $setup] / [signed $hold]"
+      set hold "-"
+      set hold_corner ""
+      foreach {hold_run rows} $hold_runs {
+        if {![dict exists $rows $name $lane]} {
+          continue
+        }
+        set value [dict get $rows $name $lane hold]
+        if {$value ne "-" && ($hold eq "-" || $value < $hold)} {
+          set hold $value
+          set hold_corner [run_corner $hold_run]
+        }
+      }
+      set cell "[signed $setup] / [signed $hold]"
+      if {[llength $hold_runs] > 2 && $hold_corner ne ""} {
+        append cell " ($hold_corner)"
+      }
+      lappend lines "     - $cell"
     }
     lappend lines "     - $run"
   }
@@ -837,12 +931,17 @@ proc write_budget_doc_table {} {
 }
 
 # HAND-OFF OVERVIEW
-# Headline figures of the copied reports, which fails when a run failed or
-# a report is missing
+# Headline figures of the copied reports, which fails when a run failed, a
+# report is missing or a lane port exceeds its budget
 proc least_margins {path} {
   set least {setup "" hold ""}
+  set unread {}
   foreach line [split [read_file $path] \n] {
     if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    if {![margin_line $line]} {
+      lappend unread $line
       continue
     }
     lassign $line lane name direction budget_max budget_min setup setup_port hold hold_port
@@ -852,7 +951,7 @@ proc least_margins {path} {
       }
     }
   }
-  return $least
+  return [list $least $unread]
 }
 
 proc write_overview {} {
@@ -884,10 +983,18 @@ proc write_overview {} {
       lappend problems "$run: no lane_budgets.rpt"
       continue
     }
-    set least [least_margins $folder/lane_budgets.rpt]
+    lassign [least_margins $folder/lane_budgets.rpt] least unread
+    foreach line $unread {
+      lappend problems "$run: unread line in lane_budgets.rpt: $line"
+    }
     foreach side {setup hold} {
       lassign [dict get $least $side] value where
       lappend margins [format "%-10s %-6s %8s  %s" $run $side [signed $value] $where]
+      if {$value eq ""} {
+        lappend problems "$run: no $side margin in lane_budgets.rpt"
+      } elseif {$value < 0} {
+        lappend problems "$run: $where $side budget margin $value ps (lane_budgets.rpt)"
+      }
     }
   }
 
