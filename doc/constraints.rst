@@ -334,18 +334,20 @@ Margins in the four copies
 
 The lane's ``func.sdc`` is the one budget set that must hold in all four
 placed copies, so we check it in each of them with the flat timing of both
-levels (Flat timing, clock skew and threshold mix, Port budgets). A setup
-margin is the budget less what the top's side uses of it at SS. A hold
-margin is how far the top's side stays above the minimum at FF. Both
-come from ``func``. Each cell gives the least setup and the least hold
-margin over the row's ports, in ps, and a negative value means that the
-top's side exceeds the budget. The table is written by ``make
-handoff-flat`` and copied here as written.
+levels (Flat timing, clock skew and threshold mix, Port budgets). ``make
+flat-timing`` fails on a negative margin of any copy, in either mode and at
+SS or FF. A setup margin is the budget less what the top's side uses of it
+at SS. A hold margin is how far the top's side stays above the minimum, the
+least of SS and FF, and the cell names the corner that gives it. Both come
+from ``func``. Each cell gives the least setup and the least hold margin
+over the row's ports, in ps. The table is written by ``make handoff-flat``
+and copied here as written.
 
 .. Written by checks/flat_timing.tcl (make handoff-flat) from the flat runs
-   func_SS of d8684d3 and func_FF of d8684d3, on the layout of
-   pse_lane build/pse_lane/final.v of 2026-12-25 11:43:57
-   pse_top build/pse_top/final.v of 2026-12-25 11:49:32
+   func_SS of ae2841b and func_FF of ae2841b, setup from func_SS and hold
+   the least of func_SS and func_FF, on the layout of
+   pse_lane build/pse_lane_eco/final.v of 2026-12-26 07:29:04
+   pse_top build/pse_top_eco/final.v of 2026-12-26 07:32:24
 
 .. list-table::
    :header-rows: 1
@@ -360,80 +362,84 @@ handoff-flat`` and copied here as written.
      - Run
    * - ``fill_*``
      - 600 / 20 in
-     - +266.4 / +25.9
-     - +398.2 / +30.8
-     - +414.7 / +22.0
-     - +284.4 / +23.9
-     - ``func_SS`` of d8684d3, ``func_FF`` of d8684d3
+     - +266.5 / +25.9 (FF)
+     - +398.3 / +30.8 (FF)
+     - +414.8 / +22.0 (FF)
+     - +284.4 / +23.9 (FF)
+     - ``func_SS`` of ae2841b, ``func_FF`` of ae2841b
    * - ``cfg_*``
      - 600 / 20 in
-     - +435.1 / +23.2
-     - +460.2 / +35.2
-     - +463.2 / +22.7
-     - +404.5 / +25.1
-     - ``func_SS`` of d8684d3, ``func_FF`` of d8684d3
+     - +435.1 / +23.2 (FF)
+     - +460.2 / +35.1 (FF)
+     - +463.3 / +22.7 (FF)
+     - +404.5 / +25.1 (FF)
+     - ``func_SS`` of ae2841b, ``func_FF`` of ae2841b
    * - ``rec_credit``
      - 600 / 20 in
-     - +373.2 / +69.3
-     - +348.1 / +88.0
-     - +426.0 / +44.3
-     - +422.4 / +39.1
-     - ``func_SS`` of d8684d3, ``func_FF`` of d8684d3
+     - +373.3 / +69.3 (FF)
+     - +348.2 / +88.0 (FF)
+     - +426.1 / +44.3 (FF)
+     - +422.4 / +39.1 (FF)
+     - ``func_SS`` of ae2841b, ``func_FF`` of ae2841b
    * - ``rst_n``
      - 300 / 0 in
-     - +163.3 / +50.1
-     - +162.9 / +58.9
-     - +169.8 / +45.8
-     - +153.1 / +46.0
-     - ``func_SS`` of d8684d3, ``func_FF`` of d8684d3
+     - +163.3 / +50.1 (FF)
+     - +162.9 / +58.9 (FF)
+     - +169.8 / +45.8 (FF)
+     - +153.2 / +46.0 (FF)
+     - ``func_SS`` of ae2841b, ``func_FF`` of ae2841b
    * - ``scan_en``, ``test_mode``, ``scan_in``
      - 550 / 0 in
-     - +214.4 / +84.3
-     - +265.9 / +79.2
-     - +277.2 / +56.1
-     - +232.5 / +87.1
-     - ``func_SS`` of d8684d3, ``func_FF`` of d8684d3
+     - +213.8 / +84.2 (FF)
+     - +265.3 / +79.0 (FF)
+     - +276.6 / +55.9 (FF)
+     - +231.8 / +86.9 (FF)
+     - ``func_SS`` of ae2841b, ``func_FF`` of ae2841b
    * - ``rec_valid``
      - 600 / -30 out
-     - +211.6 / +147.5
-     - +227.7 / +105.9
-     - +217.5 / +77.1
-     - +230.6 / +154.8
-     - ``func_SS`` of d8684d3, ``func_FF`` of d8684d3
+     - +211.5 / +147.5 (FF)
+     - +227.6 / +105.9 (FF)
+     - +217.5 / +77.1 (FF)
+     - +230.6 / +154.8 (FF)
+     - ``func_SS`` of ae2841b, ``func_FF`` of ae2841b
    * - ``rec_data``
      - 600 / -30 out
-     - +136.6 / +140.9
-     - +379.0 / +88.9
-     - +508.9 / +53.5
-     - +378.5 / +96.7
-     - ``func_SS`` of d8684d3, ``func_FF`` of d8684d3
+     - +136.6 / +140.9 (FF)
+     - +379.0 / +88.9 (FF)
+     - +508.9 / +53.5 (FF)
+     - +378.4 / +96.7 (FF)
+     - ``func_SS`` of ae2841b, ``func_FF`` of ae2841b
    * - ``slot_*``
      - 600 / -30 out
-     - +477.7 / +82.1
-     - +509.6 / +54.7
-     - +482.2 / +68.8
-     - +370.5 / +131.8
-     - ``func_SS`` of d8684d3, ``func_FF`` of d8684d3
+     - +477.7 / +82.1 (FF)
+     - +509.5 / +54.7 (FF)
+     - +482.2 / +68.8 (FF)
+     - +370.5 / +131.8 (FF)
+     - ``func_SS`` of ae2841b, ``func_FF`` of ae2841b
    * - ``evt_*``
      - 600 / -30 out
-     - +164.3 / +103.7
-     - +174.9 / +112.4
-     - +312.7 / +67.5
-     - +172.5 / +148.2
-     - ``func_SS`` of d8684d3, ``func_FF`` of d8684d3
+     - +164.3 / +103.7 (FF)
+     - +174.8 / +112.4 (FF)
+     - +312.7 / +67.6 (FF)
+     - +172.5 / +148.2 (FF)
+     - ``func_SS`` of ae2841b, ``func_FF`` of ae2841b
    * - ``scan_out``
      - 600 / -30 out
-     - +484.3 / +51.2
-     - +464.2 / +54.9
-     - +533.8 / +58.4
-     - +526.3 / +64.7
-     - ``func_SS`` of d8684d3, ``func_FF`` of d8684d3
+     - +484.2 / +51.2 (FF)
+     - +464.2 / +54.9 (FF)
+     - +533.7 / +58.4 (FF)
+     - +526.3 / +64.7 (FF)
+     - ``func_SS`` of ae2841b, ``func_FF`` of ae2841b
 
-On the layout of release 1.2 (d8684d3) every port keeps its budget in every
-copy. The least setup margin is +136.6 ps (``rec_data`` in ``u_lane0``) and
-the least hold margin +22.0 ps (``fill_data`` in ``u_lane2``), over the new
-minimums, both from the flat runs of the hand-off (runs/release-1.2.rst).
-On release 1.1 they were +131.6 ps and +42.3 ps over minimums of 0.
+The table comes from the revision 2 ECO'd design of this checkout, built
+with ``make eco`` and timed with the folders that ``make checks-eco`` gives
+the flat runs. Every port keeps its budget in every copy, in both modes and
+at both corners. The least setup margin is +136.6 ps (``rec_data`` in
+``u_lane0``, SS) and the least hold margin +22.0 ps (``fill_data`` in
+``u_lane2``, FF). Every least hold margin of the table lies at FF, and the
+least at SS is +64.4 ps (``rec_data`` in ``u_lane2``). The ``shift`` runs
+give the same least hold margins, and setup margins of +766.4 ps or more
+against their 4.0 ns budgets.
 
 Exceptions
 ----------

@@ -86,7 +86,9 @@ any of the following:
   on unclocked pins, loops or generated clocks,
 - negative setup or hold slack,
 - a headline figure that cannot be read back from the timer's own report,
-- a lane with no path across its boundary.
+- a lane with no path across its boundary,
+- a lane port group of any copy outside its budget, or one that the timer
+  reaches without a margin (see `Port budgets`_).
 
 Each run writes its reports to ``build/flat/timing/MODE_CORNER/`` and its
 verdict to ``status`` there. A run is repeated only when its copied inputs,
@@ -140,10 +142,24 @@ SDC, with ``rec_valid``, ``rec_data``, ``slot_``, ``evt_`` and ``scan_out``
 apart, and ``fill_``, ``cfg_`` and ``rec_credit`` apart, since their
 margins differ widely. A port group that no row names gets a row of its own.
 
-A margin below zero is printed as a warning, since only the flat slack
-decides. It shows where the lane's own closure no longer covers the top.
-The top's flow is timed against the same budgets (``flow/pse_top/budgets.tcl``),
-so a warning points at a change in the budgets or the flow.
+A margin below zero fails the run, in every mode and at every corner, even
+where the flat slack is still positive. It means that the lane's own closure
+no longer covers the top in that copy, and one lane SDC must hold in all
+four. The top's flow is timed against the same budgets
+(``flow/pse_top/budgets.tcl``), so a failure points at a change in the
+budgets or the flow. Each negative margin gets a line of its own, as in
+this one from ``flat-timing-budget-bad``::
+
+   FAIL budget: u_lane2 fill_data hold margin -458.0 ps at fill_data[246] (budgets.rpt)
+
+The run also fails when a port group that the timer reaches has no arrival
+on one side, when a copy has no margin on one side, or when the lane's SDC
+gives a port no maximum or no minimum delay. A port group that is held by
+case analysis (``scan_en``) or that no cell of the lane reads
+(``test_mode``) has nothing to measure, and the summary names it in a note.
+The summary's ``budget margin`` line gives the least setup and hold margin
+of the run with its copy and group, and ``make flat-timing`` prints it
+under each run's WNS.
 
 Skew
 ~~~~
@@ -174,6 +190,11 @@ broken copy.
    * - ``flat-timing-bad``
      - The top's ``func`` SDC with a 500 ps period, at SS. It must fail on
        setup.
+   * - ``flat-timing-budget-bad``
+     - The lane's ``func`` SDC with a minimum of 500 ps on ``fill_``,
+       ``cfg_`` and ``rec_credit`` and a maximum of 0 on the outputs, in
+       ``func`` at FF. Only the budgets read it. Every copy must fail on a
+       setup and a hold margin, and the run on nothing else.
    * - ``skew-bad``
      - A skew limit of 1 ps, at SS.
    * - ``vt-mix-bad``
@@ -191,8 +212,9 @@ runs to ``build/handoff/flat/``, with the lane budget table, and writes
 ``overview.rpt`` there. The overview gives WNS, TNS and worst hold of each
 mode and corner, the least lane port margin of each run and the skew at
 both corners. It depends on the runs' verdicts, so it times nothing that is
-up to date. The reports are copied whatever the verdict, and the target
-fails when a run failed.
+up to date. The reports are copied whatever the verdict. The target fails
+when a run failed, a report is missing, a line of ``lane_budgets.rpt``
+cannot be read, or a run's least margin is negative or missing.
 
 .. list-table::
    :header-rows: 1
@@ -212,7 +234,7 @@ fails when a run failed.
    * - ``lane_budgets.rst``
      - The table of lane port margins in the constraints note (Timing
        constraints, Margins in the four copies), setup from ``func`` at SS
-       and hold from ``func`` at FF
+       and hold the least of ``func`` at SS and FF (``FLAT_HOLD_RUNS``)
 
 ``flat_timing.tcl`` writes the table (``FLAT_TASK=budget_table``) and the
 overview (``FLAT_TASK=overview``) with ``tclsh``, from the reports alone.
@@ -464,6 +486,44 @@ period (287 s), a skew of 42.3 ps against 1 ps (144 s), and 40.1% SLVT in
 the lane (13 s). A missing netlist or SPEF stops a run before the timer
 starts, and an SDC copy that names the clock gate by another instance name
 stopped at ``create_generated_clock``.
+
+Port budgets on revision 2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We timed the revision 2 ECO'd design of this checkout (``make eco``) with
+the folders that ``make checks-eco`` gives the flat runs. Every run passed,
+and every lane port kept its budget in all four copies. The least margins
+of each run are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 38 38
+
+   * - Mode
+     - Corner
+     - Least setup margin
+     - Least hold margin
+   * - ``func``
+     - SS
+     - +136.6 ps (``u_lane0``, ``rec_data``)
+     - +64.4 ps (``u_lane2``, ``rec_data``)
+   * - ``func``
+     - FF
+     - +233.2 ps (``u_lane1``, ``rst_n``)
+     - +22.0 ps (``u_lane2``, ``fill_data``)
+   * - ``shift``
+     - SS
+     - +766.4 ps (``u_lane0``, ``scan_in``)
+     - +64.4 ps (``u_lane2``, ``rec_data``)
+   * - ``shift``
+     - FF
+     - +879.5 ps (``u_lane0``, ``scan_in``)
+     - +22.0 ps (``u_lane2``, ``fill_data``)
+
+``scan_en`` and ``test_mode`` have no margin in any run, the first held by
+case analysis and the second read by no cell of the lane. The runs took
+104 to 131 s each. ``flat-timing-budget-bad`` failed as it must, with 88
+budget lines (22 port groups in each copy) and no other failure, in 103 s.
 
 Placed estimates
 ~~~~~~~~~~~~~~~~
