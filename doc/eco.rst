@@ -1,17 +1,22 @@
-ECO plan for revision 2
-=======================
+Revision 2
+==========
 
-Revision 2 is made as a functional ECO on the routed layouts of release 1.2,
-and it is release 1.3 (commit 2cadc6c). A match record carries field A's result in bit
-62 and field B's in bit 63, and ``ID`` reads 0x5053_4502 (the specification,
-Records, and the interface note, Register map). Nothing else changes. Ports,
-pin order, clocks, modes, port budgets, outline, floorplan and SRAMs stay as
-they are, and every target of the specification stands.
+In revision 2 a match record carries field A's result in bit 62 and field
+B's in bit 63, and ``ID`` reads 0x5053_4502 (the specification, Records, and
+the interface note, Register map). The top also has three repairs: a page
+that follows an early or late page close while a commit waits now waits for
+the copy, a full result buffer drains at one record a cycle while the merge
+writes, and the AXI slave acts only on requests whose valids are still high
+at the ready edge. Ports, pin order, clocks, modes, port budgets, outline,
+floorplan and SRAMs stay as they are, and every target of the specification
+stands.
 
-The ECO stage is built. The figures below come from its first runs at both
-levels, the ECO stage on the 1.2 record layouts; the record, release and
-review runs of revision 2 that followed gave the same edit
-(runs/release-1.3.rst).
+The lane's change is a functional ECO on its routed layout of release 1.2.
+The top is laid out again from revision 2's sources by the unchanged flow,
+on the ECO'd lane, because its repairs need more new logic than the top
+ECO's goals of 20 cells and 20 nets allow. The figures of the lane's ECO
+below come from its first run on the 1.2 record layout, and every later run
+gave the same edit (runs/release-1.3.rst, runs/top-repairs.rst).
 
 The change in the RTL
 ---------------------
@@ -26,18 +31,37 @@ The change runs along the path that ``done_match`` already takes:
   zeros. The page-end record is unchanged.
 - ``pse_regs`` changes ``ID_VALUE`` from 0x5053_4501 to 0x5053_4502.
 
+The three repairs of the top:
+
+- ``pse_ingest`` lowers ``pg_ready`` while a commit waits and the word on the
+  port carries ``pg_last`` with ``pg_ready`` high. ``pg_ready`` is decided two
+  edges ahead of the transfer, and the close of a page on ``pg_last`` at any
+  word other than the 128th of a good page was not foreseen, so the next page
+  could open before the copy and run under the old configuration.
+- ``pse_result_buffer`` sets ``space_ok`` from the fill level after the
+  cycle's write and read. Set from the level before, it refused the merge
+  every third cycle at the full level, which then locked the buffer's banks
+  into two reads in three cycles.
+- ``pse_regs`` takes a write only where ``awvalid`` and ``wvalid`` are still
+  high at the ready edge, and a read only where ``arvalid`` is. A master that
+  drops its valids in reset then gets no response and changes nothing. The
+  ``COUNT_HI`` snapshot is taken in ``pse_regs`` on ``axi_clk`` at the edge on
+  which a ``COUNT_LO`` read completes, because a strobe qualified by the
+  port's ``arvalid`` could not reach the counters' ``clk`` registers at the
+  middle edge of the AXI cycle.
+
 The RTL and bench changes are kept as patches, ``eco/rtl.patch`` and
 ``eco/bench.patch``. ``make`` applies them to a copy in the build folder, so
-``rtl/`` and the bench stay at release 1.2 and the base layouts still build
-from them.
+``rtl/`` and the bench stay at release 1.2 and the lane's base layout still
+builds from them. The top synthesizes the copy.
 
 Starting point
 --------------
 
-Each level starts from its final DEF of release 1.2, rebuilt from the
+The lane starts from its final DEF of release 1.2, rebuilt from the
 unchanged scripts. The frozen figures are counted against that DEF, so a
 rebuild that differs is no valid start. Before the edit, the stage checks
-each start DEF against its SHA-256 checksum in ``flow/eco/start.sha256`` and
+the start DEF against its SHA-256 checksum in ``flow/eco/start.sha256`` and
 stops on any difference. The checksums are those of release 1.2, whose
 record run on 44ec973 and release run on d8684d3 built the same DEFs
 (Release 1.2 runs, Release run). The check was seen to stop the edit on a
@@ -179,10 +203,9 @@ The lane's chain report for revision 2 is the start's, with chain 2 at 1,879
 flops and 7,509 scan enables in place of 7,493. The edit writes it from the
 stitching it intends and does not trace it from the netlist it built,
 because a report traced from the result would let the shift simulation
-compare the netlist with itself. The top's report is the start's own, since
-no top flop changes. The shift simulation and the floorplan and scan check
-must run on the ECO'd final netlists of both levels with these reports, not
-with the base stage's.
+compare the netlist with itself. The top's report is its own stitching
+stage's. The shift simulation and the floorplan and scan check run on the
+ECO'd lane's final netlist with this report, not with the base stage's.
 
 The chains stay balanced. The floorplan and scan check bounds the spread of
 chain lengths (longest less shortest, over the mean) at 2%.
@@ -200,29 +223,30 @@ chain lengths (longest less shortest, over the mean) at 2%.
    * - Top
      - 9 chains of 2,281 and 7 of 2,280
      - chains 2 and 6 at 2,296, 10 and 14 at 2,297, spread
-       17 / 2,284.6 = 0.74%
+       17 / 2,284.6 = 0.74% (the top stitches 417 or 418 of its own flops
+       behind each lane chain)
 
-Top netlist edit
-----------------
+Top layout
+----------
 
-Only ``ID`` bits 1:0 change, from 01 to 10. Synthesis folded ``ID`` into the
-logic of the AXI read multiplexer, so no tie cell or constant net carries
-it. The edit finds, by the same simulation with a quarter of the reads at
-``ID``'s address, the net that decodes that address (inverted) and the net
-that says a read is answered. It then checks that the read data register's
-next state gives revision 1's bits 1:0 on a read of ``ID``. The new logic
-(``flow/eco/id_revision.v``, 4 cells) clears bit 0 and sets bit 1 of that
-next state on such a read. The edit is not metal only, because the top has
-no spare cells.
+The top is synthesized from the patched copy and laid out by the unchanged
+flow (Physical flow), with the ECO'd lane's LEF, Liberty views of three
+corners and GDS among the inputs of its stages. Its sign-off configuration
+is ``pse_top``.
 
-The top's ECO reads the lane's ECO'd LEF and its Liberty views of three
-corners, which its stages list among their inputs.
+Release 1.3 made the top's change of ``ID`` as a 4-cell ECO on the top's 1.2
+layout, with the configuration ``pse_top_eco``. The repairs need a few dozen
+cells more, beyond that ECO's goals, so the top is laid out again instead.
+The top ECO's scripts and configuration (``flow/eco/pse_top_edit.py``,
+``flow/eco/id_revision.v``, ``flow/pse_top_eco/`` and
+``signoff/pse_top_eco.toml``) stay in the tree outside the build and CI, and
+run at commit 4e741c3.
 
 ECO stage
 ---------
 
-``make eco`` runs the stage at both levels, the lane first. Each level
-starts from the routed database of its start:
+``make eco`` runs the stage on the lane, from the routed database of its
+start:
 
 1. Check the start DEF against its checksum.
 2. Map the new logic by synthesis, find the nets and write the edit.
@@ -241,42 +265,34 @@ starts from the routed database of its start:
    of the start is put back where no new cell stands, and the remaining
    gaps take new fill.
 9. Extract, write the final reports as the flow's final stage writes them,
-   and write the GDS and the views. For the lane these are its LEF and its
-   Liberty of three corners, which the top reads.
+   and write the GDS and the views, the LEF and the Liberty of three
+   corners, which the top reads.
 
 ``make runs/pse_lane_eco.png`` draws the ECO'd lane with its new cells
 marked.
 
-The ECO stage on the 1.2 record layouts gave:
+The ECO stage on the 1.2 record layout gave:
 
 .. list-table::
    :header-rows: 1
-   :widths: 56 22 22
+   :widths: 70 30
 
    * - Figure
      - Lane
-     - Top
    * - Cells added by the edit
      - 36
-     - 4
    * - Nets touched by the edit
      - 63
-     - 8
    * - Violations after the detailed route
-     - 0
      - 0
    * - Changes made by the routed repair
      - none
-     - none
    * - Start fill cells under new cells, not put back
      - 287
-     - 11
    * - Start fill cells put back
      - 130,056
-     - 1,503,399
    * - Time from the start to GDS
      - about 4 min
-     - about 2 min
 
 In the lane, the worst setup slack on a new flop is +14.3 ps at SS, from
 ``extend_b_q`` to ``result_b_q`` through the rebuilt decode, above the 5 ps
@@ -289,79 +305,55 @@ it.
 Frozen figures and targets
 --------------------------
 
-Sign-off's ``[frozen]`` table of each ECO configuration starts from the 1.2
-final DEF of its level:
+Sign-off's ``[frozen]`` table of ``pse_lane_eco`` starts from the lane's 1.2
+final DEF. It keeps ``pins``, ``pin_order``, ``outline`` and ``placement``,
+but not ``clock_tree``, which gains 16 sinks. ``placement`` holds every start
+cell where it stood, so no start cell may move or go away. Sign-off does not
+count fill as start cells, so the start fill under new cells, which is not
+put back, is not counted as removed.
+
+The goals on the frozen figures, and what sign-off's frozen check read on
+the ECO stage on the 1.2 record layout, with every kept item unchanged:
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 42 40
-
-   * - Level
-     - Kept
-     - Not kept
-   * - ``pse_lane_eco``
-     - ``pins``, ``pin_order``, ``outline``, ``placement``
-     - ``clock_tree``, which gains 16 sinks
-   * - ``pse_top_eco``
-     - ``pins``, ``pin_order``, ``outline``, ``placement``, ``clock_tree``
-     - none
-
-``placement`` holds every start cell where it stood, so no start cell may
-move or go away. Sign-off does not count fill as start cells, so the start
-fill under new cells, which is not put back, is not counted as removed.
-
-The goals on the frozen figures, and what sign-off's frozen check
-(``--only frozen``) read on the ECO stage on the 1.2 record layouts, with
-every kept item unchanged:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 46 27 27
 
    * - Figure
-     - Lane goal
+     - Goal
      - Lane
-     - Top goal
-     - Top
    * - Cells added
      - 200 at most
      - 36
-     - 20 at most
-     - 4
    * - Nets rerouted
      - 300 at most
      - 72
-     - 20 at most
-     - 8
    * - Start cells moved, removed or resized
      - none
      - none
-     - none
-     - none
 
-The router can reroute neighbours of the touched nets, so the net goals
-leave room over the nets that the edit itself touches. In the lane,
-sign-off counts 9 more rerouted nets than the edit touched. We have not
-traced which nets they are.
+The router can reroute neighbours of the touched nets, so the net goal
+leaves room over the nets that the edit itself touches. Sign-off counts 9
+more rerouted nets than the edit touched. We have not traced which nets
+they are.
 
 Every target of the specification stands: 1.0 GHz at SS with its clock
 uncertainty and 5% derates, hold in every corner, both modes, the IR drop
 shares, the Vt mix, skew, the page path and merge, and throughput.
 
-``make signoff`` is to build the base layouts, apply both ECOs and sign off
-``pse_lane_eco`` and ``pse_top_eco``. It then runs the project's own checks
-on the ECO'd design:
+``make signoff`` builds the lane's base layout, applies its ECO, lays out
+the top and signs off ``pse_lane_eco`` and ``pse_top``. It then proves both
+netlists against revision 2's RTL and runs the project's own checks on
+revision 2's RTL and layouts:
 
+- the page path and merge proofs and the four-state run after reset, on the
+  patched RTL,
 - scan shift through every chain,
-- the four-state run after reset,
+- the four-state run after reset on the synthesized netlists,
 - flat timing with the lane budgets in all four copies,
 - skew and Vt mix,
 - the floorplan and scan targets,
 - the lane's view against the flat run.
-
-The last was open in release 1.2, with 47 of the 80 lane port groups within
-2 ps. The ECO does nothing for its causes, so it stays listed as open with
-that figure.
 
 Verification
 ------------
@@ -372,47 +364,37 @@ Verification
   replayed tuples and malformed tuples.
 - The bench must be seen to fail on the unpatched RTL and on a mutant of
   the new logic made by hand.
-- The equivalence proof of each level's ECO netlist against revision 2's
-  RTL, with the hints of revision 2's own synthesis. ``make
-  equivalence-eco-bad`` gives the lane's proof a copy of the netlist in
-  which entry 0's field A and field B flops trade data nets, and the proof
-  must fail on it.
+- A directed case for each repair of the top (``tb/pse_tb_port_cases.svh``
+  in the bench patch). ``commit_close`` closes the open page on ``pg_last``
+  after 61 and after 131 words while a commit waits, and once with a
+  25-word page behind it, and checks that the next page opens only after the
+  close and runs the new configuration. ``result_drain`` runs the throughput
+  workload with every tuple a match, holds ``res_ready`` low for 2,000
+  cycles, and then checks that ``res_valid`` stays high in each of the next
+  500 cycles and that the page rate over four refresh periods is at most
+  144. ``axi_dropped`` lets the AXI reset fall 0.5 to 3.5 ``axi_clk`` cycles
+  before the handshake edge of a ``COMMIT`` write, a ``COUNT_LO`` read and an
+  ``ID`` read, and checks that nothing responds and that the commit has no
+  effect. The bench's AXI master drops its valids when its reset asserts.
+  Sign-off takes twelve runs at most, so each case runs as a flag on an
+  existing run (``framing``, ``backpressure``, ``reset``). ``make
+  eco-bench-bad`` takes each repair out of a copy again (``eco/unmended/``)
+  and requires its case to fail there and pass on revision 2's copy. The
+  ``COUNT_HI`` snapshot of a dropped read is not seen at the ports, because
+  bits 47:32 of a counter stay 0 in any run of bench length.
+- The equivalence proof of the lane's ECO netlist against revision 2's RTL,
+  with the hints of revision 2's own synthesis, and of the top's stitched
+  netlist against the same RTL. ``make equivalence-eco-bad`` gives the
+  lane's proof a copy of the netlist in which entry 0's field A and field B
+  flops trade data nets, and the proof must fail on it.
 - The scan shift simulation and the floorplan and scan check on the ECO'd
-  netlists with the ECO stage's chain reports.
+  lane with the ECO stage's chain report, and on the top with its own.
 
 Runs
 ----
 
-These runs are done, on the ECO stage on the 1.2 record layouts:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 50
-
-   * - Run
-     - Result
-   * - Start check on a DEF with a changed checksum
-     - stopped the edit
-   * - ``make eco``, both levels
-     - built to GDS and views, figures in `ECO stage`_
-   * - Sign-off's frozen check, both levels
-     - passed, figures in `Frozen figures and targets`_
-   * - ``make equivalence-pse_lane_eco``
-     - equivalent, 12 s
-   * - ``make equivalence-pse_top_eco``
-     - equivalent, 13 s
-   * - ``make equivalence-eco-bad``
-     - the proof failed, as it must
-
-``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of ab70e3b
-then ran the whole chain: SIGNOFF PASS for ``pse_lane_eco`` and
-``pse_top_eco``, both proofs, the revision 2 bench's failing cases, and the
-project's own checks on the ECO'd design, all passing but view-flat, which
-fails on the same 33 port groups as in release 1.2 (runs/release-1.3.rst).
-
-``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of 2cadc6c,
-the release commit of 1.3, rebuilt the same layouts and gave SIGNOFF PASS
-at both ECO configurations with nothing open, and the own checks as in the
-record run. ``make handoff HANDOFF_REVISION=2`` on another clean checkout
-wrote every hand-off file, and the review runs with ``--release --seed 5``
-gave SIGNOFF PASS at both levels (runs/release-1.3.rst).
+The runs of the lane's ECO and of release 1.3, on the ECO stage on the 1.2
+record layouts, are in runs/release-1.3.rst. The first check of the start
+DEF with a changed checksum stopped the edit, sign-off's frozen check passed
+with the figures above, and the proof of the ECO netlist took 12 s. The runs
+of the repaired top are in runs/top-repairs.rst.

@@ -13,7 +13,8 @@ Hand-off files
 --------------
 
 ``make handoff`` writes every file into ``build/handoff/`` from the routed
-databases of both levels. Each file comes from a make rule of its own in the
+databases of both levels: the lane's revision 2 ECO in
+``build/pse_lane_eco/`` and the top in ``build/pse_top/``. Each file comes from a make rule of its own in the
 Makefile's hand-off section, which rebuilds it when the content of one of its
 inputs changes, so a new layout of either level renews every file that
 depends on it. Nothing here is committed.
@@ -30,7 +31,7 @@ depends on it. Nothing here is committed.
      - ``build/pse_top/final.gds`` (``make gds-pse_top``)
    * - ``pse_lane.gds``
      - The routed lane
-     - ``build/pse_lane/final.gds`` (``make gds-pse_lane``)
+     - ``build/pse_lane_eco/final.gds`` (``make eco``)
    * - ``pse_top.lef``, ``pse_lane.lef``
      - Abstracts: outline, signal pins, supply pins (M9 at the top, M6 in
        the lane) and blockages on every layer up to those
@@ -41,11 +42,11 @@ depends on it. Nothing here is committed.
      - Each level's view run of the corner, on the handed SPEF
    * - ``pse_top.v``, ``pse_lane.v``
      - Routed netlists. ``pse_top.v`` instantiates ``pse_lane`` four times.
-     - ``build/LEVEL/final.v``
+     - ``final.v`` of each level's folder
    * - ``pse_top_{SS,TT,FF}.spef``, ``pse_lane_{SS,TT,FF}.spef``
      - Extracted parasitics of each corner. The kit has one set of
        extraction rules, so the three corners hold the same wires.
-     - The final stage's extraction (``build/LEVEL/spef/final.spef``), by
+     - The final stage's extraction (``spef/final.spef`` of each level's folder), by
        OpenROAD's extractor with the kit's rules and cut resistances, the
        extractor that sign-off runs. Each view run copies it under the
        corner's name.
@@ -69,14 +70,10 @@ depends on it. Nothing here is committed.
 ``work/`` under the same folder holds the runs' logs and intermediate files,
 and is not part of the hand-off.
 
-Revision 2 is handed off with ``make handoff HANDOFF_REVISION=2``. It
-writes the same files under the same names into ``build/handoff_eco/``, read
-from the ECO'd levels in ``build/pse_lane_eco/`` and ``build/pse_top_eco/``.
-The top's constraints and timing reports are made with revision 2's lane
-views, and the flat reports and pin order come from the ECO'd levels, with
-the flat runs in ``build/flat_eco/`` as ``make checks-eco`` leaves them. The
-module names do not change, so the first line of each SDC file, which names
-the DEF that it was written from, tells the two revisions apart.
+The top's constraints and timing reports are made with the ECO'd lane's
+views, and the flat reports and pin order come from the same two levels,
+with the flat runs in ``build/flat_eco/`` as ``make checks-eco`` leaves them.
+The first line of each SDC file names the DEF that it was written from.
 
 Reading the block
 -----------------
