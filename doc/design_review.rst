@@ -160,8 +160,9 @@ Findings
      - The top's repair times every copy's inputs against the minimum at
        each corner (``flow/pse_top/budgets.tcl``), and flat timing fails
        when any copy's input arrives under it.
-     - ``make flat-timing``, port budget table of every copy at SS and FF in
-       both modes.
+     - ``make flat-timing``, which fails on a negative budget margin of any
+       copy at SS and FF in both modes, and ``make flat-timing-budget-bad``,
+       which shows it failing on a lane SDC that no copy meets.
    * - R3-2
      - The margins table in the constraints note came from layouts timed
        against minimums of 0, so the new minimums were not shown to hold
