@@ -30,7 +30,7 @@ PNR_HOOKS := $(TOOLS_DIR)/hooks/pnr.tcl
 # The netlist at the end of the placement flow against the RTL. Scan shift is
 # held off, and the scan outputs, which the RTL ties low, leave both sides.
 EQ_DIR = $(abspath $(BUILD))/$(1)/equivalence
-eq_libs = $(foreach lib,$(call level_libs,$(1),SS),--lib $(lib))
+eq_libs = $(foreach lib,$(call level_libs,$(1),SS),--lib $(abspath $(lib)))
 
 $(BUILD)/%/equivalence/ref.v: $(BUILD)/%/1_synth.v
 	@mkdir -p $(dir $@)
