@@ -33,7 +33,7 @@ $(VIEW_FLAT_LIB_DIR)/asap7sc7p5t_SEQ_%.lib: $(KIT)/lib/NLDM/asap7sc7p5t_SEQ_%.li
 
 # $(call view_flat_libs,CORNER,LANE VIEW CORNER)
 view_flat_libs = $(patsubst $(KIT)/lib/NLDM/asap7sc7p5t_SEQ_%,$(VIEW_FLAT_LIB_DIR)/asap7sc7p5t_SEQ_%,\
-  $(patsubst $(LANE_VIEWS)/pse_lane_SS.lib,$(LANE_DIR)/views/pse_lane_$(2).lib,$(call level_libs,pse_top,$(1))))
+  $(patsubst %/pse_lane_SS.lib,$(LANE_DIR)/views/pse_lane_$(2).lib,$(call level_libs,pse_top,$(1))))
 view_flat_own_libs = $(filter $(VIEW_FLAT_LIB_DIR)/%,$(call view_flat_libs,$(1),$(1)))
 
 # INPUTS

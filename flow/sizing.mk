@@ -41,8 +41,8 @@ $(foreach count,$(SIZING_CURSORS),$(eval $(call sizing_lane,$(count))))
 # instantiates them.
 SIZING_UNITS := ingest ingest_buffer distributor lane_station merge result_buffer \
   regs config counters clock_divider reset_sync
-SIZING_UNIT_MACRO_LIBS := $(filter-out $(LANE_VIEWS)/%,$(pse_top_MACRO_LIBS))
-SIZING_UNIT_MACRO_LEFS := $(filter-out $(LANE_VIEWS)/%,$(pse_top_MACRO_LEFS))
+SIZING_UNIT_MACRO_LIBS := $(filter-out %/pse_lane_SS.lib,$(pse_top_MACRO_LIBS))
+SIZING_UNIT_MACRO_LEFS := $(filter-out %/pse_lane.lef,$(pse_top_MACRO_LEFS))
 unit_clock = $(if $(filter regs,$(1)),axi_clk 2000,clk 1000)
 
 define sizing_unit
