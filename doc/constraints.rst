@@ -344,10 +344,10 @@ over the row's ports, in ps. The table is written by ``make handoff-flat``
 and copied here as written.
 
 .. Written by checks/flat_timing.tcl (make handoff-flat) from the flat runs
-   func_SS of ae2841b and func_FF of ae2841b, setup from func_SS and hold
+   func_SS of c2f9854 and func_FF of c2f9854, setup from func_SS and hold
    the least of func_SS and func_FF, on the layout of
-   pse_lane build/pse_lane_eco/final.v of 2026-12-26 07:29:04
-   pse_top build/pse_top_eco/final.v of 2026-12-26 07:32:24
+   pse_lane build/pse_lane_eco/final.v of 2026-12-26 09:46:36
+   pse_top build/pse_top/final.v of 2026-12-26 09:48:51
 
 .. list-table::
    :header-rows: 1
@@ -362,84 +362,84 @@ and copied here as written.
      - Run
    * - ``fill_*``
      - 600 / 20 in
-     - +266.5 / +25.9 (FF)
-     - +398.3 / +30.8 (FF)
-     - +414.8 / +22.0 (FF)
-     - +284.4 / +23.9 (FF)
-     - ``func_SS`` of ae2841b, ``func_FF`` of ae2841b
+     - +232.0 / +27.4 (FF)
+     - +385.7 / +19.1 (FF)
+     - +454.2 / +18.7 (FF)
+     - +260.2 / +24.6 (FF)
+     - ``func_SS`` of c2f9854, ``func_FF`` of c2f9854
    * - ``cfg_*``
      - 600 / 20 in
-     - +435.1 / +23.2 (FF)
-     - +460.2 / +35.1 (FF)
-     - +463.3 / +22.7 (FF)
-     - +404.5 / +25.1 (FF)
-     - ``func_SS`` of ae2841b, ``func_FF`` of ae2841b
+     - +438.4 / +23.5 (FF)
+     - +453.7 / +19.5 (FF)
+     - +471.9 / +19.1 (FF)
+     - +423.5 / +31.0 (FF)
+     - ``func_SS`` of c2f9854, ``func_FF`` of c2f9854
    * - ``rec_credit``
      - 600 / 20 in
-     - +373.3 / +69.3 (FF)
-     - +348.2 / +88.0 (FF)
-     - +426.1 / +44.3 (FF)
-     - +422.4 / +39.1 (FF)
-     - ``func_SS`` of ae2841b, ``func_FF`` of ae2841b
+     - +281.8 / +101.7 (FF)
+     - +460.8 / +33.5 (FF)
+     - +461.5 / +33.6 (FF)
+     - +388.5 / +57.8 (FF)
+     - ``func_SS`` of c2f9854, ``func_FF`` of c2f9854
    * - ``rst_n``
      - 300 / 0 in
-     - +163.3 / +50.1 (FF)
-     - +162.9 / +58.9 (FF)
-     - +169.8 / +45.8 (FF)
-     - +153.2 / +46.0 (FF)
-     - ``func_SS`` of ae2841b, ``func_FF`` of ae2841b
+     - +112.8 / +71.3 (FF)
+     - +189.2 / +40.2 (FF)
+     - +188.4 / +42.4 (FF)
+     - +156.2 / +49.8 (FF)
+     - ``func_SS`` of c2f9854, ``func_FF`` of c2f9854
    * - ``scan_en``, ``test_mode``, ``scan_in``
      - 550 / 0 in
-     - +213.8 / +84.2 (FF)
-     - +265.3 / +79.0 (FF)
-     - +276.6 / +55.9 (FF)
-     - +231.8 / +86.9 (FF)
-     - ``func_SS`` of ae2841b, ``func_FF`` of ae2841b
+     - +219.2 / +94.6 (FF)
+     - +243.4 / +76.5 (FF)
+     - +267.1 / +62.0 (FF)
+     - +218.3 / +91.2 (FF)
+     - ``func_SS`` of c2f9854, ``func_FF`` of c2f9854
    * - ``rec_valid``
      - 600 / -30 out
-     - +211.5 / +147.5 (FF)
-     - +227.6 / +105.9 (FF)
-     - +217.5 / +77.1 (FF)
-     - +230.6 / +154.8 (FF)
-     - ``func_SS`` of ae2841b, ``func_FF`` of ae2841b
+     - +236.3 / +154.7 (FF)
+     - +245.5 / +137.5 (FF)
+     - +224.4 / +88.3 (FF)
+     - +209.9 / +120.9 (FF)
+     - ``func_SS`` of c2f9854, ``func_FF`` of c2f9854
    * - ``rec_data``
      - 600 / -30 out
-     - +136.6 / +140.9 (FF)
-     - +379.0 / +88.9 (FF)
-     - +508.9 / +53.5 (FF)
-     - +378.4 / +96.7 (FF)
-     - ``func_SS`` of ae2841b, ``func_FF`` of ae2841b
+     - +182.7 / +134.8 (FF)
+     - +323.7 / +114.8 (FF)
+     - +490.4 / +47.7 (FF)
+     - +402.5 / +91.4 (FF)
+     - ``func_SS`` of c2f9854, ``func_FF`` of c2f9854
    * - ``slot_*``
      - 600 / -30 out
-     - +477.7 / +82.1 (FF)
-     - +509.5 / +54.7 (FF)
-     - +482.2 / +68.8 (FF)
-     - +370.5 / +131.8 (FF)
-     - ``func_SS`` of ae2841b, ``func_FF`` of ae2841b
+     - +462.3 / +85.3 (FF)
+     - +536.2 / +52.1 (FF)
+     - +470.2 / +75.3 (FF)
+     - +379.4 / +137.8 (FF)
+     - ``func_SS`` of c2f9854, ``func_FF`` of c2f9854
    * - ``evt_*``
      - 600 / -30 out
-     - +164.3 / +103.7 (FF)
-     - +174.8 / +112.4 (FF)
-     - +312.7 / +67.6 (FF)
-     - +172.5 / +148.2 (FF)
-     - ``func_SS`` of ae2841b, ``func_FF`` of ae2841b
+     - +258.2 / +114.9 (FF)
+     - +249.9 / +94.6 (FF)
+     - +284.1 / +63.2 (FF)
+     - +166.4 / +112.8 (FF)
+     - ``func_SS`` of c2f9854, ``func_FF`` of c2f9854
    * - ``scan_out``
      - 600 / -30 out
-     - +484.2 / +51.2 (FF)
-     - +464.2 / +54.9 (FF)
-     - +533.7 / +58.4 (FF)
-     - +526.3 / +64.7 (FF)
-     - ``func_SS`` of ae2841b, ``func_FF`` of ae2841b
+     - +529.3 / +51.6 (FF)
+     - +515.5 / +57.7 (FF)
+     - +518.5 / +51.5 (FF)
+     - +520.3 / +57.4 (FF)
+     - ``func_SS`` of c2f9854, ``func_FF`` of c2f9854
 
-The table comes from the revision 2 ECO'd design of this checkout, built
-with ``make eco`` and timed with the folders that ``make checks-eco`` gives
-the flat runs. Every port keeps its budget in every copy, in both modes and
-at both corners. The least setup margin is +136.6 ps (``rec_data`` in
-``u_lane0``, SS) and the least hold margin +22.0 ps (``fill_data`` in
-``u_lane2``, FF). Every least hold margin of the table lies at FF, and the
-least at SS is +64.4 ps (``rec_data`` in ``u_lane2``). The ``shift`` runs
-give the same least hold margins, and setup margins of +766.4 ps or more
-against their 4.0 ns budgets.
+The table comes from the record run of c2f9854 (runs/top-repairs.rst), on
+the ECO'd lane and the top laid out from revision 2's sources, timed with
+the folders that ``make checks-eco`` gives the flat runs. Every port keeps
+its budget in every copy, in both modes and at both corners. The least
+setup margin is +112.8 ps (``rst_n`` in ``u_lane0``, SS) and the least hold
+margin +18.7 ps (``fill_data`` in ``u_lane2``, FF). Every least hold margin
+of the table lies at FF, and the least at SS is +60.9 ps (``fill_data`` in
+``u_lane2``). The ``shift`` runs give the same least hold margins, and setup
+margins of +770.3 ps or more against their 4.0 ns budgets.
 
 Exceptions
 ----------

@@ -490,10 +490,10 @@ stopped at ``create_generated_clock``.
 Port budgets on revision 2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-We timed the revision 2 ECO'd design of this checkout (``make eco``) with
-the folders that ``make checks-eco`` gives the flat runs. Every run passed,
-and every lane port kept its budget in all four copies. The least margins
-of each run are:
+The record run of c2f9854 timed the ECO'd lane and the top laid out from
+revision 2's sources with the folders that ``make checks-eco`` gives the
+flat runs. Every run passed, and every lane port kept its budget in all four
+copies. The least margins of each run are:
 
 .. list-table::
    :header-rows: 1
@@ -505,25 +505,25 @@ of each run are:
      - Least hold margin
    * - ``func``
      - SS
-     - +136.6 ps (``u_lane0``, ``rec_data``)
-     - +64.4 ps (``u_lane2``, ``rec_data``)
+     - +112.8 ps (``u_lane0``, ``rst_n``)
+     - +60.9 ps (``u_lane2``, ``fill_data``)
    * - ``func``
      - FF
-     - +233.2 ps (``u_lane1``, ``rst_n``)
-     - +22.0 ps (``u_lane2``, ``fill_data``)
+     - +219.5 ps (``u_lane0``, ``rst_n``)
+     - +18.7 ps (``u_lane2``, ``fill_data``)
    * - ``shift``
      - SS
-     - +766.4 ps (``u_lane0``, ``scan_in``)
-     - +64.4 ps (``u_lane2``, ``rec_data``)
+     - +770.3 ps (``u_lane3``, ``scan_in``)
+     - +60.9 ps (``u_lane2``, ``fill_data``)
    * - ``shift``
      - FF
-     - +879.5 ps (``u_lane0``, ``scan_in``)
-     - +22.0 ps (``u_lane2``, ``fill_data``)
+     - +884.6 ps (``u_lane3``, ``scan_in``)
+     - +18.7 ps (``u_lane2``, ``fill_data``)
 
 ``scan_en`` and ``test_mode`` have no margin in any run, the first held by
-case analysis and the second read by no cell of the lane. The runs took
-104 to 131 s each. ``flat-timing-budget-bad`` failed as it must, with 88
-budget lines (22 port groups in each copy) and no other failure, in 103 s.
+case analysis and the second read by no cell of the lane. The runs took 86
+to 103 s each. ``flat-timing-budget-bad`` failed as it must, with 88 budget
+lines (22 port groups in each copy) and no other failure.
 
 Placed estimates
 ~~~~~~~~~~~~~~~~

@@ -1,6 +1,121 @@
 Releases
 ========
 
+Revision 2 with the repairs of the top (not released)
+-----------------------------------------------------
+
+Three faults of the top's RTL in release 1.3 are repaired, and the flat
+timing check now fails on a lane port budget. The repairs, in the interface
+note's terms:
+
+- A page that followed an early or late page close (``pg_last`` before or
+  after the 128th word) while a commit waited was taken before the copy and
+  ran under the old configuration. ``pg_ready`` now stays low from the second
+  edge after the ``COMMIT`` write while no page is open, whichever word
+  closed the last page.
+- A full result buffer drained at two records every three cycles while the
+  merge wrote, so the page rate stayed at 171 cycles after a long DMA stall.
+  It now drains at one record a cycle, and the rate returns to 142.6.
+- The AXI slave acted on a write or read whose valids had fallen before its
+  ready edge, as a master's do when its reset asserts. Such a request now has
+  no effect and no response, and a dropped ``COUNT_LO`` read takes no
+  ``COUNT_HI`` snapshot.
+- ``make flat-timing`` printed a warning when a lane copy used more than its
+  port budget. A negative margin of any copy, in either mode and at SS or FF,
+  now fails it, and ``make flat-timing-budget-bad`` shows it failing on a
+  lane SDC that no copy meets.
+
+The repairs join revision 2's RTL patch, and the bench patch gains a directed
+case for each (doc/eco.rst, Verification). ``ID`` stays 0x5053_4502. The
+lane keeps its ECO on release 1.2's layout. The repairs need more new logic
+at the top than the top ECO's goals (20 cells, 20 nets) allow, so the top is
+laid out again from revision 2's sources by the unchanged flow, with the
+ECO'd lane's views, and is signed off as ``pse_top``. The top ECO's scripts
+and ``pse_top_eco`` stay in the tree and run at 4e741c3.
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of c2f9854 gave
+SIGNOFF PASS for ``pse_lane_eco`` and ``pse_top``, both proofs, the revision
+2 bench's failing cases, and the project's own checks but for ``make
+view-flat``, so ``make`` exited 2 (runs/top-repairs.rst). ``make handoff`` on
+another clean checkout of c2f9854 wrote every hand-off file of the ECO'd
+lane and the new top in 46 minutes, each standalone SDC within 0.001 ps of
+sign-off's worst slack.
+
+.. list-table:: Release 1.3 against c2f9854 (release run of 2cadc6c, record run of c2f9854)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Lane, both
+     - Top 1.3
+     - Top c2f9854
+   * - Setup, SS, worst mode
+     - +14.3 ps
+     - +70.7 ps
+     - +65.4 ps
+   * - Hold, worst corner and mode
+     - +0.9 ps (TT)
+     - +2.0 ps (FF)
+     - +1.3 ps (FF, shift)
+   * - Flat, func setup SS and hold FF
+     - n/a
+     - +14.3 ps, +2.0 ps
+     - +14.3 ps, +2.5 ps
+   * - Placed cells, registers
+     - 24,315, 7,468
+     - 27,009, 6,681
+     - 26,626, 6,681
+   * - Synthesized cells
+     - 22,069 (release 1.2's RTL)
+     - 21,370
+     - 21,181
+   * - Cell area
+     - 4,527.1 um2
+     - 4,210.2 um2
+     - 4,171.3 um2
+   * - Workload power, TT
+     - 33.61 mW
+     - 197.50 mW
+     - 197.44 mW
+   * - Static IR drop
+     - 0.36%
+     - 0.94%
+     - 0.94%
+   * - Skew across the hierarchy, SS and FF
+     - n/a
+     - 35.0 ps, 35.1 ps
+     - 32.9 ps, 26.3 ps
+   * - Lane budget margin, setup and hold
+     - n/a
+     - +136.6 ps, +22.0 ps
+     - +112.8 ps, +18.7 ps
+   * - Mutants, default draw, all and control
+     - 30 of 30, 17 of 20
+     - 28 of 30, 17 of 20
+     - 28 of 30, 17 of 20
+   * - Lane view against flat, groups within 2 ps
+     - n/a
+     - 47 of 80
+     - 42 of 80
+
+Weak points and what was sampled:
+
+- ``make view-flat`` agrees within 2 ps at 42 of the 80 lane port groups,
+  largest -12.87 ps, against 47 and +4.83 ps in 1.3. The ``scan_in`` groups
+  of every copy differ by -12.6 to -12.9 ps at SS on the new top. As
+  traced on 1.2 (runs/trace-1.2.rst), they measure the distance between the
+  reference registers that the view and flat runs take for the top's input
+  delays, which the new layout has widened. It was not traced again. It stays open in ``signoff/pending``.
+- No review draw of mutants (``--seed``) ran on the new top, and no
+  ``--release`` run was made. The default draws left the survivors of 1.3.
+- The ``COUNT_HI`` snapshot of a dropped read is not seen at the ports in any
+  bench run, because bits 47:32 of a counter stay 0 in a run of bench
+  length.
+- Sign-off allows twelve bench runs, so the three directed cases of the
+  repairs run as flags on existing runs (``framing``, ``backpressure``,
+  ``reset``).
+- The top's hold buffers were not counted by cause on the new layout.
+
 Release 1.3: revision 2
 -----------------------
 
@@ -33,9 +148,9 @@ It is made as a functional ECO on the routed layouts of release 1.2
 - ``pse_lane_eco`` and ``pse_top_eco`` are sign-off configurations of
   their own, whose locked limits equal their base level's, with a
   ``[frozen]`` table against the 1.2 final DEF and goals on its figures.
-  ``make signoff`` now builds the base layouts, applies both ECOs, signs
-  off both ECO configurations and runs the project's own checks on the
-  ECO'd design. Release 1.2's own sign-off is ``make signoff-base``.
+  At 1.3, ``make signoff`` built the base layouts, applied both ECOs,
+  signed off both ECO configurations and ran the project's own checks on
+  the ECO'd design, and ``make signoff-base`` signed off release 1.2.
 
 Release 1.3 is commit 2cadc6c. ``make signoff SIGNOFF_FLAGS=--record`` on
 a clean checkout of ab70e3b gave SIGNOFF PASS for both ECO configurations:

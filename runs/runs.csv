@@ -68,3 +68,10 @@ date,commit,level,stage reached,WNS,TNS,worst hold,overflow,DRC count,cell area,
 2026-12-26 00:33,2cadc6c (clean checkout),both (revision 2),make handoff HANDOFF_REVISION=2,,,,,,,exit 0 in 58 min; every SDC within 0.001 ps of sign-off's slack; see release-1.3.rst
 2026-12-26 00:54,2cadc6c (clean checkout),pse_lane_eco,review PASS (--release --seed 5),+14.3 ps,0,+0.9 ps (TT),,0 (16763 stock markers; 36 other windows),4527 um2,mutants 26 of 30 and 20 of 20; 14.7 min on 8 cores; survivors argued in mutant-survivors.rst; see release-1.3.rst
 2026-12-26 01:31,2cadc6c (clean checkout),pse_top_eco,review PASS (--release --seed 5),+70.7 ps,0,+2.0 ps (FF),,0 (124325 stock markers; 250 other windows),4210 um2 own cells,mutants 30 of 30 and 20 of 20; 31.0 min on 8 cores; see release-1.3.rst
+2026-12-26 07:30,adbed96 (working build),pse_top,final report (first layout of the repairs),-122.8 ps,,,,,,s_axi_arvalid to u_counters.snapshot_high at the middle clk edge of the AXI cycle; snapshot moved to pse_regs on axi_clk; see top-repairs.rst
+2026-12-26 07:40,48de07f (working build),pse_top,signoff --only slack electrical PASS,+65.4 ps,0,+1.3 ps (FF),,,4171 um2 own cells,second layout of the repairs; see top-repairs.rst
+2026-12-26 08:07,c74322a (working build),pse_top,whole signoff FAIL (levels; record),+65.4 ps,0,+1.3 ps (FF),,0 (130491 stock markers; 250 windows),4171 um2 own cells,28 passed; no lane run had judged the GDS in that build; record held 1.2's figures (power 63.0 mW without the lanes); see top-repairs.rst
+2026-12-26 08:39,7905826 (clean checkout),CI,.ci/run with an empty HOME,,,,,,,passed in 892 s
+2026-12-26 09:15,0091c33 (clean checkout),both,record PASS (make signoff --record),+14.3 / +65.4 ps,0,+0.9 (TT) / +1.3 ps (FF),,0 (16557 / 130491 stock markers),4527 / 4171 um2,make exited 2 in 66 min: top proof UNCHECKABLE (relative library path) and view-flat read the SS view at FF; both mended; see top-repairs.rst
+2026-12-26 10:53,c2f9854 (clean checkout),both,record PASS (make signoff --record),+14.3 / +65.4 ps,0,+0.9 (TT) / +1.3 ps (FF),,0 (16557 / 130491 stock markers),4527 / 4171 um2,both proofs equivalent; own checks pass but view-flat (42 of 80; largest -12.87 ps); make exited 2 in 68 min; see top-repairs.rst
+2026-12-26 10:30,c2f9854 (clean checkout),both,make handoff,,,,,,,exit 0 in 46 min; every SDC within 0.001 ps of sign-off's slack; see top-repairs.rst
