@@ -106,8 +106,10 @@ Weak points and what was sampled:
   traced on 1.2 (runs/trace-1.2.rst), they measure the distance between the
   reference registers that the view and flat runs take for the top's input
   delays, which the new layout has widened. It was not traced again. It stays open in ``signoff/pending``.
-- No review draw of mutants (``--seed``) ran on the new top, and no
-  ``--release`` run was made. The default draws left the survivors of 1.3.
+- The review draw of the new top (``--seed 6``) caught 27 of 30 and 14 of
+  20, at the bars. Of its survivors only 11 and 16 are argued in full
+  (runs/mutant-survivors.rst). No ``--release`` run was made. The default
+  draws left the survivors of 1.3.
 - The ``COUNT_HI`` snapshot of a dropped read is not seen at the ports in any
   bench run, because bits 47:32 of a counter stay 0 in a run of bench
   length.

@@ -177,8 +177,9 @@ budgets (doc/constraints.rst, Margins in the four copies).
 Not run
 -------
 
-- No review draw of mutants (``--seed``) and no ``--release`` run on the new
-  top.
+- No ``--release`` run on the new top. Its review draw (``--seed 6``)
+  passed at the bars, 27 of 30 and 14 of 20, with survivors that are argued
+  only in part (runs/mutant-survivors.rst).
 - The top's hold buffers were not counted by cause on the new layout (``make
   accounting`` reads the base lane's sign-off output, which this chain no
   longer writes).
