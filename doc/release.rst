@@ -107,7 +107,7 @@ Weak points and what was sampled:
   reference registers that the view and flat runs take for the top's input
   delays, which the new layout has widened. It was not traced again. It stays open in ``signoff/pending``.
 - The review draw of the new top (``--seed 6``) caught 27 of 30 and 14 of
-  20, at the bars. Of its survivors only 11 and 16 are argued in full
+  20, at the bars. Of its survivors 11, 16 and 99 are argued in full
   (runs/mutant-survivors.rst). No ``--release`` run was made. The default
   draws left the survivors of 1.3.
 - The ``COUNT_HI`` snapshot of a dropped read is not seen at the ports in any
