@@ -76,3 +76,4 @@ date,commit,level,stage reached,WNS,TNS,worst hold,overflow,DRC count,cell area,
 2026-12-26 10:53,c2f9854 (clean checkout),both,record PASS (make signoff --record),+14.3 / +65.4 ps,0,+0.9 (TT) / +1.3 ps (FF),,0 (16557 / 130491 stock markers),4527 / 4171 um2,both proofs equivalent; own checks pass but view-flat (42 of 80; largest -12.87 ps); make exited 2 in 68 min; see top-repairs.rst
 2026-12-26 10:30,c2f9854 (clean checkout),both,make handoff,,,,,,,exit 0 in 46 min; every SDC within 0.001 ps of sign-off's slack; see top-repairs.rst
 2026-12-26 11:06,c2f9854 (clean checkout),pse_top,review PASS (--only bench coverage mutants --seed 6),,,,,,,mutants 27 of 30 and 14 of 20 at the bars; 9 min on 8 cores; survivors in mutant-survivors.rst
+2026-12-26 11:13,9ccbd89 (clean checkout),CI,.ci/run with an empty HOME,,,,,,,passed in 932 s
