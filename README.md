@@ -42,7 +42,7 @@ whose scripts stay in the tree and run at 4e741c3; release 1.2 is d8684d3,
 | Shift mode, 100 MHz | met | +3.72 ns setup, +2.5 ps hold, flat (+3.65 ns, +2.0 ps) | `make flat-timing` |
 | Lane port budgets, all four copies | one lane SDC holds in every copy | every port within its budget in both modes at SS and FF, least margin +112.8 ps setup (SS) and +18.7 ps hold (FF) over the minimums of 20 ps in and -30 ps out; a negative margin fails the check (`make flat-timing-budget-bad`) | `make flat-timing` |
 | Throughput (`bench_page_cycles`) | at most 144 cycles a page | 142.6, the input's own rate | bench run `test=workload` |
-| Each lane's page rate | at most 576 cycles a page | 510.8 to 513.2, paced by the input (release 1.2) | bench run `test=workload` |
+| Each lane's page rate | at most 576 cycles a page | 510.8 to 513.2, paced by the input | bench run `test=workload` |
 | Same, `CURSORS` = 3, 43-byte tuples | recorded | 142.6 (release 1.2) | `make bench-cursors3`, runs/cursors3-workload.rst |
 | Page path | at most 7 cycles | 5 edges, proved for all four lanes on revision 2's RTL | `make check-page-path` |
 | Merge grant and select | one cycle | proved on revision 2's RTL | `make check-page-path` |
