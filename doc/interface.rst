@@ -140,8 +140,9 @@ has room. ``pg_ready`` is low only:
   page boundary. This holds whichever word closed the last page, the 128th
   or an early or late one with ``pg_last``,
 - while no page is open and no ingest slot is free,
-- for one cycle after the open page reaches 127 words while a commit is
-  pending or no other slot is free, whatever word follows,
+- after the open page reaches 127 words while a commit is pending or no
+  other slot is free, in every second cycle until the next word is taken,
+  and in the cycle after that word, whatever it is,
 - for one cycle at the second edge after the ``COMMIT`` write handshake,
   also when a page opened at the edge before,
 - while more than four closed pages wait for a lane (the queue holds eight),
