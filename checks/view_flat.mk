@@ -87,9 +87,13 @@ $(3)/view_$(1)/groups.rpt: $(VIEW_FLAT_OUT)/inputs_$(1).txt $(VIEW_FLAT_SCRIPTS)
 	  FLAT_TOP_SPEF=$(TOP_DIR)/spef/pse_top_$(1).spef VIEW_FLAT_LIBS="$(call view_flat_libs,$(1),$(2))",$(3)/view_$(1))
 endef
 
+# The flat run takes the view run's reference registers for the top's port
+# budgets (view_flat.tcl)
 define view_flat_flat_run
-$(VIEW_FLAT_OUT)/flat_$(1)/groups.rpt: $(VIEW_FLAT_OUT)/inputs_$(1).txt $(VIEW_FLAT_SCRIPTS) $(VIEW_FLAT_SDC)
+$(VIEW_FLAT_OUT)/flat_$(1)/groups.rpt: $(VIEW_FLAT_OUT)/inputs_$(1).txt $(VIEW_FLAT_SCRIPTS) $(VIEW_FLAT_SDC) \
+    $(VIEW_FLAT_OUT)/view_$(1)/groups.rpt
 	$$(call view_flat_run,flat,$$(call view_flat_env,$(1),$(VIEW_FLAT_OUT)/flat_$(1)) \
+	  VIEW_FLAT_REFERENCES=$(VIEW_FLAT_OUT)/view_$(1)/references.txt \
 	  FLAT_TOP_SPEF=$(call view_flat_spef,pse_top,$(1)) FLAT_LANE_SPEF=$(call view_flat_lane_spef,$(1)),$(VIEW_FLAT_OUT)/flat_$(1))
 endef
 

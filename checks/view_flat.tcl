@@ -76,6 +76,82 @@ proc check_sdc {said} {
   }
 }
 
+# REFERENCE REGISTERS
+# The top's SDC takes each clock's reference register for the port budgets
+# from sign-off's port procedures, as the register nearest the mean clock
+# arrival. The view run counts the top's registers and the lanes' clock pins,
+# the flat run every register of both levels, so left alone the two runs
+# would time the top's ports against registers that are clocked apart. The
+# view run writes the register that it was given, and the flat run is given
+# the same one.
+proc follow_references {task} {
+  set ::references [dict create]
+  set ::references_task $task
+  if {$task eq "take"} {
+    foreach line [split [read_file [need_file $::env(VIEW_FLAT_REFERENCES) "reference registers of the view run"]] \n] {
+      if {$line ne ""} {
+        dict set ::references [lindex $line 0] [lrange $line 1 end]
+      }
+    }
+  }
+  trace add execution source leave references_defined
+}
+
+# Once sign-off's procedures are read, the view run records what they return
+# and the flat run replaces their choice by the view run's
+proc references_defined {command code result operation} {
+  if {$code != 0 || [info procs ::at_mean_arrival] eq ""
+      || ![string match */signoff/sdc.tcl [lindex $command end]]} {
+    return
+  }
+  if {$::references_task eq "write"} {
+    trace add execution ::at_mean_arrival leave reference_given
+    return
+  }
+  proc ::at_mean_arrival {clock} {
+    if {![dict exists $::references $clock]} {
+      error "the view run gave no reference register for $clock"
+    }
+    set words {}
+    foreach {option value} [dict get $::references $clock] {
+      lappend words $option [expr {$option eq "-reference_pin" ? [get_pins $value] : $value}]
+    }
+    dict set ::references_taken $clock 1
+    return $words
+  }
+}
+
+proc reference_given {command code result operation} {
+  if {$code != 0} {
+    return
+  }
+  set words {}
+  foreach {option value} $result {
+    lappend words $option [expr {$option eq "-reference_pin" ? [get_full_name $value] : $value}]
+  }
+  dict set ::references [lindex $command 1] $words
+}
+
+# Every clock of the view run's record must have been asked for, with a
+# reference register, in both runs
+proc check_references {path} {
+  global references
+  if {![dict size $references]} {
+    stop "the top's SDC took no reference register from sign-off's port procedures"
+  }
+  set lines {}
+  dict for {clock words} $references {
+    if {![dict exists $words -reference_pin]} {
+      stop "no reference register for $clock"
+    }
+    if {$::references_task eq "take" && ![dict exists $::references_taken $clock]} {
+      stop "the top's SDC did not ask for the reference register of $clock"
+    }
+    lappend lines "$clock $words"
+  }
+  write_file $path "[join $lines \n]\n"
+}
+
 proc side_of {corner} {
   return [expr {$corner eq $::env(VIEW_FLAT_HOLD_CORNER) ? "min" : "max"}]
 }
@@ -98,8 +174,10 @@ proc time_view {} {
 
   set ::SIGNOFF_MODE func
   set ::clock_tree_built 1
+  follow_references write
   capture said {read_sdc [need_file $::env(FLAT_TOP_SDC) "top SDC"]}
   check_sdc $said
+  check_references $out_dir/references.txt
   set_propagated_clock [all_clocks]
 
   set view [lsearch -inline -glob $::env(VIEW_FLAT_LIBS) */pse_lane_*.lib]
@@ -114,8 +192,11 @@ proc time_flat_groups {} {
   set corner $::env(FLAT_CORNER)
   load_flat $corner
   check_annotation
+  set ::references_taken [dict create]
+  follow_references take
   lassign [read_flat_constraints $::env(FLAT_TOP_SDC) $::env(FLAT_LANE_SDC)] unmatched said
   check_sdc $said
+  check_references $out_dir/references.txt
 
   write_groups $out_dir/groups.rpt flat [side_of $corner] "SPEF $::env(FLAT_LANE_SPEF)"
   puts "flat run, $corner corner, [expr {[clock seconds] - $started}] s"

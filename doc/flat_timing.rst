@@ -268,6 +268,8 @@ more than ``VIEW_FLAT_LIMIT`` (2 ps) between the two runs below.
   take their reference register from the extracted clock tree.
 - The flat run reads the flat timing's routed inputs and constraints with
   the procedures of ``flat_timing.tcl``, the lane SPEF once for each copy.
+  The top's port budgets count from the view run's reference registers
+  (below).
 
 The groups are the rows of the lane budget table:
 
@@ -314,15 +316,22 @@ SPEF is not the flow's extraction.
        difference, the largest difference and the verdict
    * - ``view_CORNER/groups.rpt``, ``flat_CORNER/groups.rpt``
      - Each run's worst slack per copy and group, with start and end point
+   * - ``view_CORNER/references.txt``, ``flat_CORNER/references.txt``
+     - The reference register of each clock in each run
    * - ``inputs_CORNER.txt``
      - The build files of the corner's runs, with size and date
 
-A path that starts at a top port takes its input delay from the reference
-register of the top's SDC. In the view run the lane's registers are hidden
-in the view, so that register is one of the top's, while the flat run picks
-it among the registers of both levels. Such a group (``scan_in`` in
-``func``) therefore differs by the clock arrival between the two registers
-as well as by the lane's timing.
+A path that starts at a top port (the ``scan_in`` group in ``func``) takes
+its input delay from the reference register that sign-off's port procedures
+give the top's SDC, the register nearest the mean clock arrival. The view
+run counts the top's registers and the lanes' clock pins, and left alone the
+flat run would count every register of both levels. On the top's layout of
+revision 2 the lanes' registers are clocked about 12 ps after the top's at
+SS, and that distance, not the view, then made the group's difference
+(runs/view-flat-reference.rst). The view run therefore writes the register
+that it was given for each clock to ``view_CORNER/references.txt``, and the
+flat run is given the same one. Either run stops when the SDC asked for no
+reference register, or the flat run for another clock than the view run.
 
 ``make view-flat-bad`` reads the FF view in the view run at SS and compares
 it with the flat run at SS. It passes only when the comparison fails on
