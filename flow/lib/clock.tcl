@@ -14,6 +14,20 @@ estimate_parasitics -placement
 clock_tree_synthesis -buf_list $flow(clock_buffers) -root_buf $flow(clock_root) \
   -sink_clustering_size $flow(clock_cluster) {*}$flow(clock_options)
 
+# PARTITION CLOCK PINS
+# A level that holds partitions may name the buffer that drives their clock pins
+if {[info exists flow(partition_clock_buffer)]} {
+  foreach pin [get_pins $flow(partition_clock_pins)] {
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set cell [get_cells -of_objects $driver]
+      if {![string match BUF* [get_property $cell ref_name]]} {
+        error "[get_full_name $pin] is driven by [get_full_name $cell], which is no buffer"
+      }
+      replace_cell $cell $flow(partition_clock_buffer)
+    }
+  }
+}
+
 # Port budgets follow the tree's latency, so the constraints are read again
 # once the tree stands, before any repair.
 set ::clock_tree_built 1
