@@ -26,19 +26,19 @@ pse_lane_eco,synth_cells,21843
 pse_lane_eco,timed_endpoints,30830
 pse_lane_eco,wire_length_um,183764
 pse_top,bench_page_cycles,142.6
-pse_top,cell_area_um2,4171.27
+pse_top,cell_area_um2,4148.05
 pse_top,core_area_um2,59910.5
 pse_top,die_area_um2,119230
 pse_top,excepted_endpoints,2304
 pse_top,exceptions,8
-pse_top,hold_slack_ns,0.001298
+pse_top,hold_slack_ns,0.002181
 pse_top,max_delays_ns,8
 pse_top,period_ns,1
-pse_top,power_mw,197.443
-pse_top,setup_slack_ns,0.065366
+pse_top,power_mw,197.377
+pse_top,setup_slack_ns,0.06796
 pse_top,synth_cells,21181
 pse_top,timed_endpoints,31504
-pse_top,wire_length_um,399155
+pse_top,wire_length_um,398110
 pse_top_eco,bench_page_cycles,142.6
 pse_top_eco,cell_area_um2,4210.16
 pse_top_eco,core_area_um2,59910.5
