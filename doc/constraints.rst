@@ -344,10 +344,10 @@ over the row's ports, in ps. The table is written by ``make handoff-flat``
 and copied here as written.
 
 .. Written by checks/flat_timing.tcl (make handoff-flat) from the flat runs
-   func_SS of c2f9854 and func_FF of c2f9854, setup from func_SS and hold
+   func_SS of 6d2e8e4 and func_FF of 6d2e8e4, setup from func_SS and hold
    the least of func_SS and func_FF, on the layout of
-   pse_lane build/pse_lane_eco/final.v of 2026-12-26 09:46:36
-   pse_top build/pse_top/final.v of 2026-12-26 09:48:51
+   pse_lane build/pse_lane_eco/final.v of 2026-12-26 12:33:54
+   pse_top build/pse_top/final.v of 2026-12-26 12:36:08
 
 .. list-table::
    :header-rows: 1
@@ -362,84 +362,84 @@ and copied here as written.
      - Run
    * - ``fill_*``
      - 600 / 20 in
-     - +232.0 / +27.4 (FF)
-     - +385.7 / +19.1 (FF)
-     - +454.2 / +18.7 (FF)
-     - +260.2 / +24.6 (FF)
-     - ``func_SS`` of c2f9854, ``func_FF`` of c2f9854
+     - +227.7 / +27.0 (FF)
+     - +391.4 / +20.4 (FF)
+     - +443.8 / +19.6 (FF)
+     - +236.8 / +25.5 (FF)
+     - ``func_SS`` of 6d2e8e4, ``func_FF`` of 6d2e8e4
    * - ``cfg_*``
      - 600 / 20 in
-     - +438.4 / +23.5 (FF)
-     - +453.7 / +19.5 (FF)
-     - +471.9 / +19.1 (FF)
-     - +423.5 / +31.0 (FF)
-     - ``func_SS`` of c2f9854, ``func_FF`` of c2f9854
+     - +439.6 / +24.0 (FF)
+     - +468.0 / +21.4 (FF)
+     - +470.5 / +20.0 (FF)
+     - +419.7 / +32.9 (FF)
+     - ``func_SS`` of 6d2e8e4, ``func_FF`` of 6d2e8e4
    * - ``rec_credit``
      - 600 / 20 in
-     - +281.8 / +101.7 (FF)
-     - +460.8 / +33.5 (FF)
-     - +461.5 / +33.6 (FF)
-     - +388.5 / +57.8 (FF)
-     - ``func_SS`` of c2f9854, ``func_FF`` of c2f9854
+     - +301.8 / +92.3 (FF)
+     - +437.7 / +44.5 (FF)
+     - +454.5 / +34.4 (FF)
+     - +376.2 / +60.8 (FF)
+     - ``func_SS`` of 6d2e8e4, ``func_FF`` of 6d2e8e4
    * - ``rst_n``
      - 300 / 0 in
-     - +112.8 / +71.3 (FF)
-     - +189.2 / +40.2 (FF)
-     - +188.4 / +42.4 (FF)
-     - +156.2 / +49.8 (FF)
-     - ``func_SS`` of c2f9854, ``func_FF`` of c2f9854
+     - +129.1 / +64.1 (FF)
+     - +180.7 / +43.9 (FF)
+     - +179.7 / +44.0 (FF)
+     - +143.0 / +50.7 (FF)
+     - ``func_SS`` of 6d2e8e4, ``func_FF`` of 6d2e8e4
    * - ``scan_en``, ``test_mode``, ``scan_in``
      - 550 / 0 in
-     - +219.2 / +94.6 (FF)
-     - +243.4 / +76.5 (FF)
-     - +267.1 / +62.0 (FF)
-     - +218.3 / +91.2 (FF)
-     - ``func_SS`` of c2f9854, ``func_FF`` of c2f9854
+     - +192.4 / +94.3 (FF)
+     - +235.6 / +80.9 (FF)
+     - +231.6 / +59.6 (FF)
+     - +217.0 / +89.6 (FF)
+     - ``func_SS`` of 6d2e8e4, ``func_FF`` of 6d2e8e4
    * - ``rec_valid``
      - 600 / -30 out
-     - +236.3 / +154.7 (FF)
-     - +245.5 / +137.5 (FF)
-     - +224.4 / +88.3 (FF)
-     - +209.9 / +120.9 (FF)
-     - ``func_SS`` of c2f9854, ``func_FF`` of c2f9854
+     - +223.9 / +153.9 (FF)
+     - +257.5 / +105.9 (FF)
+     - +259.3 / +86.6 (FF)
+     - +228.9 / +115.4 (FF)
+     - ``func_SS`` of 6d2e8e4, ``func_FF`` of 6d2e8e4
    * - ``rec_data``
      - 600 / -30 out
-     - +182.7 / +134.8 (FF)
-     - +323.7 / +114.8 (FF)
-     - +490.4 / +47.7 (FF)
-     - +402.5 / +91.4 (FF)
-     - ``func_SS`` of c2f9854, ``func_FF`` of c2f9854
+     - +196.7 / +139.8 (FF)
+     - +330.5 / +107.7 (FF)
+     - +495.1 / +45.8 (FF)
+     - +398.9 / +89.5 (FF)
+     - ``func_SS`` of 6d2e8e4, ``func_FF`` of 6d2e8e4
    * - ``slot_*``
      - 600 / -30 out
-     - +462.3 / +85.3 (FF)
-     - +536.2 / +52.1 (FF)
-     - +470.2 / +75.3 (FF)
-     - +379.4 / +137.8 (FF)
-     - ``func_SS`` of c2f9854, ``func_FF`` of c2f9854
+     - +465.5 / +84.6 (FF)
+     - +544.5 / +47.6 (FF)
+     - +496.9 / +69.2 (FF)
+     - +398.2 / +128.4 (FF)
+     - ``func_SS`` of 6d2e8e4, ``func_FF`` of 6d2e8e4
    * - ``evt_*``
      - 600 / -30 out
-     - +258.2 / +114.9 (FF)
-     - +249.9 / +94.6 (FF)
-     - +284.1 / +63.2 (FF)
-     - +166.4 / +112.8 (FF)
-     - ``func_SS`` of c2f9854, ``func_FF`` of c2f9854
+     - +250.2 / +117.1 (FF)
+     - +280.0 / +86.6 (FF)
+     - +289.3 / +62.3 (FF)
+     - +165.4 / +105.3 (FF)
+     - ``func_SS`` of 6d2e8e4, ``func_FF`` of 6d2e8e4
    * - ``scan_out``
      - 600 / -30 out
-     - +529.3 / +51.6 (FF)
-     - +515.5 / +57.7 (FF)
-     - +518.5 / +51.5 (FF)
-     - +520.3 / +57.4 (FF)
-     - ``func_SS`` of c2f9854, ``func_FF`` of c2f9854
+     - +529.4 / +52.0 (FF)
+     - +519.0 / +58.7 (FF)
+     - +511.0 / +54.9 (FF)
+     - +524.9 / +59.3 (FF)
+     - ``func_SS`` of 6d2e8e4, ``func_FF`` of 6d2e8e4
 
-The table comes from the record run of c2f9854 (runs/top-repairs.rst), on
-the ECO'd lane and the top laid out from revision 2's sources, timed with
-the folders that ``make checks-eco`` gives the flat runs. Every port keeps
-its budget in every copy, in both modes and at both corners. The least
-setup margin is +112.8 ps (``rst_n`` in ``u_lane0``, SS) and the least hold
-margin +18.7 ps (``fill_data`` in ``u_lane2``, FF). Every least hold margin
-of the table lies at FF, and the least at SS is +60.9 ps (``fill_data`` in
-``u_lane2``). The ``shift`` runs give the same least hold margins, and setup
-margins of +770.3 ps or more against their 4.0 ns budgets.
+The table comes from the hand-off run of 6d2e8e4, whose layouts are those
+of its record run (runs/view-flat-reference.rst), on the ECO'd lane and the
+top laid out from revision 2's sources. Every port keeps its budget in every
+copy, in both modes and at both corners. The least setup margin is
++129.1 ps (``rst_n`` in ``u_lane0``, SS) and the least hold margin +19.6 ps
+(``fill_slot`` in ``u_lane2``, FF). Every least hold margin of the table lies
+at FF, and the least at SS is +61.7 ps (``rec_data`` in ``u_lane2``). The
+``shift`` runs give the same least hold margins, and setup margins of
++743.0 ps or more against their 4.0 ns budgets.
 
 Exceptions
 ----------

@@ -12,9 +12,11 @@ floorplan and SRAMs stay as they are, and every target of the specification
 stands.
 
 The lane's change is a functional ECO on its routed layout of release 1.2.
-The top is laid out again from revision 2's sources by the unchanged flow,
-on the ECO'd lane, because its repairs need more new logic than the top
-ECO's goals of 20 cells and 20 nets allow. The figures of the lane's ECO
+The top is laid out again from revision 2's sources by the flow, on the
+ECO'd lane, because its repairs need more new logic than the top ECO's
+goals of 20 cells and 20 nets allow. The flow's one change since release
+1.3 gives each lane's clock pin a BUFx12f at the top (flow/README.rst), and
+the lane, which names no such buffer, rebuilds byte for byte. The figures of the lane's ECO
 below come from its first run on the 1.2 record layout, and every later run
 gave the same edit (runs/release-1.3.rst, runs/top-repairs.rst).
 

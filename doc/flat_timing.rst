@@ -499,7 +499,7 @@ stopped at ``create_generated_clock``.
 Port budgets on revision 2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The record run of c2f9854 timed the ECO'd lane and the top laid out from
+The record run of 6d2e8e4 timed the ECO'd lane and the top laid out from
 revision 2's sources with the folders that ``make checks-eco`` gives the
 flat runs. Every run passed, and every lane port kept its budget in all four
 copies. The least margins of each run are:
@@ -514,24 +514,24 @@ copies. The least margins of each run are:
      - Least hold margin
    * - ``func``
      - SS
-     - +112.8 ps (``u_lane0``, ``rst_n``)
-     - +60.9 ps (``u_lane2``, ``fill_data``)
+     - +129.1 ps (``u_lane0``, ``rst_n``)
+     - +61.7 ps (``u_lane2``, ``rec_data``)
    * - ``func``
      - FF
-     - +219.5 ps (``u_lane0``, ``rst_n``)
-     - +18.7 ps (``u_lane2``, ``fill_data``)
+     - +227.6 ps (``u_lane0``, ``rst_n``)
+     - +19.6 ps (``u_lane2``, ``fill_slot``)
    * - ``shift``
      - SS
-     - +770.3 ps (``u_lane3``, ``scan_in``)
-     - +60.9 ps (``u_lane2``, ``fill_data``)
+     - +743.0 ps (``u_lane0``, ``scan_in``)
+     - +61.7 ps (``u_lane2``, ``rec_data``)
    * - ``shift``
      - FF
-     - +884.6 ps (``u_lane3``, ``scan_in``)
-     - +18.7 ps (``u_lane2``, ``fill_data``)
+     - +869.6 ps (``u_lane0``, ``scan_in``)
+     - +19.6 ps (``u_lane2``, ``fill_slot``)
 
 ``scan_en`` and ``test_mode`` have no margin in any run, the first held by
-case analysis and the second read by no cell of the lane. The runs took 86
-to 103 s each. ``flat-timing-budget-bad`` failed as it must, with 88 budget
+case analysis and the second read by no cell of the lane. The runs took 97
+to 119 s each. ``flat-timing-budget-bad`` failed as it must, with 88 budget
 lines (22 port groups in each copy) and no other failure.
 
 Placed estimates

@@ -24,47 +24,52 @@ note's terms:
   port budget. A negative margin of any copy, in either mode and at SS or FF,
   now fails it, and ``make flat-timing-budget-bad`` shows it failing on a
   lane SDC that no copy meets.
+- ``make view-flat`` gives the flat run the view run's reference registers
+  for the top's port budgets, and the top's clock stage drives each lane's
+  clock pin from a BUFx12f. Both took gaps that the view had no part in out
+  of the comparison (runs/view-flat-reference.rst).
 
 The repairs join revision 2's RTL patch, and the bench patch gains a directed
 case for each (doc/eco.rst, Verification). ``ID`` stays 0x5053_4502. The
 lane keeps its ECO on release 1.2's layout. The repairs need more new logic
 at the top than the top ECO's goals (20 cells, 20 nets) allow, so the top is
-laid out again from revision 2's sources by the unchanged flow, with the
-ECO'd lane's views, and is signed off as ``pse_top``. The top ECO's scripts
+laid out again from revision 2's sources, with the ECO'd lane's views, and
+is signed off as ``pse_top``. The flow's one change, the lane clock pins'
+buffer, is inert in the lane, which rebuilds byte for byte. The top ECO's scripts
 and ``pse_top_eco`` stay in the tree and run at 4e741c3.
 
-``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of c2f9854 gave
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of 6d2e8e4 gave
 SIGNOFF PASS for ``pse_lane_eco`` and ``pse_top``, both proofs, the revision
 2 bench's failing cases, and the project's own checks but for ``make
-view-flat``, so ``make`` exited 2 (runs/top-repairs.rst). ``make handoff`` on
-another clean checkout of c2f9854 wrote every hand-off file of the ECO'd
-lane and the new top in 46 minutes, each standalone SDC within 0.001 ps of
-sign-off's worst slack.
+view-flat``, so ``make`` exited 2 (runs/view-flat-reference.rst). ``make
+handoff`` on another clean checkout of 6d2e8e4 wrote every hand-off file of
+the ECO'd lane and the new top in 48 minutes, each standalone SDC within
+0.001 ps of sign-off's worst slack.
 
-.. list-table:: Release 1.3 against c2f9854 (release run of 2cadc6c, record run of c2f9854)
+.. list-table:: Release 1.3 against 6d2e8e4 (release run of 2cadc6c, record run of 6d2e8e4)
    :header-rows: 1
    :widths: 40 20 20 20
 
    * - Figure
      - Lane, both
      - Top 1.3
-     - Top c2f9854
+     - Top 6d2e8e4
    * - Setup, SS, worst mode
      - +14.3 ps
      - +70.7 ps
-     - +65.4 ps
+     - +68.0 ps
    * - Hold, worst corner and mode
      - +0.9 ps (TT)
      - +2.0 ps (FF)
-     - +1.3 ps (FF, shift)
+     - +2.2 ps (FF)
    * - Flat, func setup SS and hold FF
      - n/a
      - +14.3 ps, +2.0 ps
-     - +14.3 ps, +2.5 ps
+     - +14.3 ps, +2.2 ps
    * - Placed cells, registers
      - 24,315, 7,468
      - 27,009, 6,681
-     - 26,626, 6,681
+     - 26,424, 6,681
    * - Synthesized cells
      - 22,069 (release 1.2's RTL)
      - 21,370
@@ -72,11 +77,11 @@ sign-off's worst slack.
    * - Cell area
      - 4,527.1 um2
      - 4,210.2 um2
-     - 4,171.3 um2
+     - 4,148.1 um2
    * - Workload power, TT
      - 33.61 mW
      - 197.50 mW
-     - 197.44 mW
+     - 197.38 mW
    * - Static IR drop
      - 0.36%
      - 0.94%
@@ -84,11 +89,11 @@ sign-off's worst slack.
    * - Skew across the hierarchy, SS and FF
      - n/a
      - 35.0 ps, 35.1 ps
-     - 32.9 ps, 26.3 ps
+     - 27.0 ps, 24.9 ps
    * - Lane budget margin, setup and hold
      - n/a
      - +136.6 ps, +22.0 ps
-     - +112.8 ps, +18.7 ps
+     - +129.1 ps, +19.6 ps
    * - Mutants, default draw, all and control
      - 30 of 30, 17 of 20
      - 28 of 30, 17 of 20
@@ -96,20 +101,20 @@ sign-off's worst slack.
    * - Lane view against flat, groups within 2 ps
      - n/a
      - 47 of 80
-     - 42 of 80
+     - 60 of 80
 
 Weak points and what was sampled:
 
-- ``make view-flat`` agrees within 2 ps at 42 of the 80 lane port groups,
-  largest -12.87 ps, against 47 and +4.83 ps in 1.3. The ``scan_in`` groups
-  of every copy differ by -12.6 to -12.9 ps at SS on the new top. As
-  traced on 1.2 (runs/trace-1.2.rst), they measure the distance between the
-  reference registers that the view and flat runs take for the top's input
-  delays, which the new layout has widened. It was not traced again. It stays open in ``signoff/pending``.
+- ``make view-flat`` agrees within 2 ps at 60 of the 80 lane port groups,
+  largest +4.39 ps, against 47 and +4.83 ps in 1.3. The 20 groups outside
+  the band are the lane's outputs at SS, at +2.2 to +4.4 ps, from the lane's
+  clock entry and output drive. Their fix needs the lane's next full
+  layout. It stays open in ``signoff/pending``.
 - The review draw of the new top (``--seed 6``) caught 27 of 30 and 14 of
   20, at the bars. Of its survivors 11, 16 and 99 are argued in full
   (runs/mutant-survivors.rst). No ``--release`` run was made. The default
-  draws left the survivors of 1.3.
+  draws left the survivors of 1.3. The RTL and bench have not changed since
+  that draw, so it was not run again on 6d2e8e4.
 - The ``COUNT_HI`` snapshot of a dropped read is not seen at the ports in any
   bench run, because bits 47:32 of a counter stay 0 in a run of bench
   length.

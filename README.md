@@ -9,9 +9,9 @@ commits them between pages. The block is built in ASAP7 for 1.0 GHz at the
 slow corner as a top level `pse_top` with four placed copies of the lane
 partition `pse_lane`: about 109,500 cells at synthesis and 22 SRAMs.
 
-![Routed top level with its four lanes, revision 2 with the repairs of the top (the layout of c2f9854), the M8 and M9 power mesh not drawn](runs/pse_top.png)
+![Routed top level with its four lanes, revision 2 with the repairs of the top (the layout of 6d2e8e4), the M8 and M9 power mesh not drawn](runs/pse_top.png)
 
-**Status: revision 2 with three repairs of the top, commit c2f9854, signed
+**Status: revision 2 with three repairs of the top, commit 6d2e8e4, signed
 off at both levels, not released.** Revision 2 puts each field's result in
 bits 62 and 63 of every match record and reads 0x5053_4502 in `ID`
 (doc/spec.rst, doc/interface.rst). Since release 1.3 the top also keeps a
@@ -21,13 +21,14 @@ merge writes, and ignores an AXI request whose valids fall before its ready
 edge. The lane is a functional ECO on its routed layout of release 1.2,
 which `make` rebuilds byte for byte and checks against its recorded
 checksum (36 cells added, 72 nets routed again, no start cell moved). The
-top is laid out again from revision 2's sources by the unchanged flow, on
-the ECO'd lane, because the repairs need more new logic than the top ECO's
-goals allow (doc/eco.rst, runs/top-repairs.rst). `make signoff
-SIGNOFF_FLAGS=--record` on a clean checkout of c2f9854 gave SIGNOFF PASS for
+top is laid out again from revision 2's sources on the ECO'd lane, because
+the repairs need more new logic than the top ECO's goals allow (doc/eco.rst,
+runs/top-repairs.rst), and its clock stage gives each lane's clock pin a
+BUFx12f (runs/view-flat-reference.rst). `make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of 6d2e8e4 gave SIGNOFF PASS for
 `pse_lane_eco` and `pse_top`; the project's own checks passed but for `make
 view-flat`, open since 1.2 and listed in `signoff/pending`, so the make
-target exits 2. `make handoff` on another clean checkout of c2f9854 wrote
+target exits 2. `make handoff` on another clean checkout of 6d2e8e4 wrote
 every hand-off file. The figures below come from the record run unless a
 row says otherwise. Release 1.3 is commit 2cadc6c, with the top as a 4-cell ECO
 whose scripts stay in the tree and run at 4e741c3; release 1.2 is d8684d3,
@@ -35,18 +36,18 @@ whose scripts stay in the tree and run at 4e741c3; release 1.2 is d8684d3,
 
 ## Targets and results
 
-| Target | Specification | Measured, c2f9854 (release 1.3) | Source |
+| Target | Specification | Measured, 6d2e8e4 (release 1.3) | Source |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, setup | 1.0 GHz, slack at least 0 | +14.3 ps lane, +65.4 ps top, +14.3 ps flat (+14.3, +70.7, +14.3) | sign-off `slack`; `make flat-timing` |
-| Hold, every corner | slack at least 0 | +0.9 ps lane (TT), +1.3 ps top (FF, shift), +2.5 ps flat (FF) (+0.9, +2.0, +2.0) | sign-off `slack`; `make flat-timing` |
-| Shift mode, 100 MHz | met | +3.72 ns setup, +2.5 ps hold, flat (+3.65 ns, +2.0 ps) | `make flat-timing` |
-| Lane port budgets, all four copies | one lane SDC holds in every copy | every port within its budget in both modes at SS and FF, least margin +112.8 ps setup (SS) and +18.7 ps hold (FF) over the minimums of 20 ps in and -30 ps out; a negative margin fails the check (`make flat-timing-budget-bad`) | `make flat-timing` |
+| Core clock, SS 0.63 V 100 C, setup | 1.0 GHz, slack at least 0 | +14.3 ps lane, +68.0 ps top, +14.3 ps flat (+14.3, +70.7, +14.3) | sign-off `slack`; `make flat-timing` |
+| Hold, every corner | slack at least 0 | +0.9 ps lane (TT), +2.2 ps top (FF), +2.2 ps flat (FF) (+0.9, +2.0, +2.0) | sign-off `slack`; `make flat-timing` |
+| Shift mode, 100 MHz | met | +3.71 ns setup, +2.2 ps hold, flat (+3.65 ns, +2.0 ps) | `make flat-timing` |
+| Lane port budgets, all four copies | one lane SDC holds in every copy | every port within its budget in both modes at SS and FF, least margin +129.1 ps setup (SS) and +19.6 ps hold (FF) over the minimums of 20 ps in and -30 ps out; a negative margin fails the check (`make flat-timing-budget-bad`) | `make flat-timing` |
 | Throughput (`bench_page_cycles`) | at most 144 cycles a page | 142.6, the input's own rate | bench run `test=workload` |
 | Each lane's page rate | at most 576 cycles a page | 510.8 to 513.2, paced by the input | bench run `test=workload` |
 | Same, `CURSORS` = 3, 43-byte tuples | recorded | 142.6 (release 1.2) | `make bench-cursors3`, runs/cursors3-workload.rst |
 | Page path | at most 7 cycles | 5 edges, proved for all four lanes on revision 2's RTL | `make check-page-path` |
 | Merge grant and select | one cycle | proved on revision 2's RTL | `make check-page-path` |
-| Skew across the hierarchy | at most 100 ps | 32.9 ps SS, 26.3 ps FF (35.0, 35.1) | `make skew` |
+| Skew across the hierarchy | at most 100 ps | 27.0 ps SS, 24.9 ps FF (35.0, 35.1) | `make skew` |
 | Static IR drop, lane share | at most 1.0% | 0.36% (0.36%) | lane sign-off `ir` |
 | Static IR drop, top share | at most 1.5% | at most 0.94% per rail (0.94%) | top sign-off `ir` |
 | SLVT share | at most 35% of cells | 0% | `make vt-mix` |
@@ -61,10 +62,10 @@ whose scripts stay in the tree and run at 4e741c3; release 1.2 is d8684d3,
 | Start of the lane's ECO | release 1.2's final DEF, byte for byte | checksum matches | flow/eco/start.sha256 |
 | Equivalence | layouts equal revision 2's RTL | proved for the lane's ECO netlist and the top's stitched netlist; fails on a swapped copy | `make equivalence-pse_lane_eco`, `equivalence-pse_top`, `equivalence-eco-bad` |
 | Scan | every flop in a chain | lane chain 2 at 1,879, top chains 2, 6, 10, 14 at 2,296 and 2,297; every chain shifts | `make checks-eco` |
-| Lane view against flat | all 80 port groups within 2 ps | 42 of 80, largest -12.87 ps (47 of 80, +4.83 ps); open | `make view-flat` |
+| Lane view against flat | all 80 port groups within 2 ps | 60 of 80, largest +4.39 ps (47 of 80, +4.83 ps); open | `make view-flat` |
 
-Cell area is 4,527.1 um2 in the lane and 4,171.3 um2 in the top's own
-cells (1.3: 4,210.2), with 26,626 placed cells at the top (27,009). The
+Cell area is 4,527.1 um2 in the lane and 4,148.1 um2 in the top's own
+cells (1.3: 4,210.2), with 26,424 placed cells at the top (27,009). The
 SRAMs have typical timing views only, derated by 10% at every corner, and
 their power figures (3 mW and 5 mW at 1 GHz) are estimates, so the timing
 through them and every power and IR figure are estimates too. The top draws
@@ -140,23 +141,25 @@ Closed:
   each seen to catch its mutant (`make bench-mutants`,
   runs/mutant-survivors.rst).
 - The growth of view-flat's gaps and of the top's scan enable tree in 1.2,
-  traced with their causes (runs/trace-1.2.rst).
+  traced with their causes (runs/trace-1.2.rst), and the gaps of the top's
+  new layout: view-flat now gives the flat run the view run's reference
+  registers for the top's port budgets, and a BUFx12f drives each lane's
+  clock pin (runs/view-flat-reference.rst).
 - Release 1.3 (2cadc6c), with its record, release, hand-off and review runs
   (runs/release-1.3.rst).
 
 Open: `signoff/pending` lists view-flat.
 
 - The lane's timing view and the flat run on the lane's SPEF agree within
-  2 ps at 42 of the 80 lane port groups (1.3: 47, 1.1: 73), and `make
-  view-flat` fails on them. The largest gaps, -12.6 to -12.9 ps, are the
-  `scan_in` groups of every copy at SS. As traced on 1.2, these groups
-  measure the distance between the reference registers that the two runs
-  take for the top's input delays, which the new top layout has widened;
-  we have not traced it again on that layout. The other causes are the
-  lane's clock entry, whose root buffer drives five cells since 1.2, and
-  the output buffers' drive (runs/trace-1.2.rst). Moving the clock root to
-  the pin took a copy of the lane to 72 of 80; that needs the lane's next
-  full layout, since the ECO keeps every start cell in place.
+  2 ps at 60 of the 80 lane port groups (1.3: 47, 1.1: 73), and `make
+  view-flat` fails on the other 20, the lane's output groups at SS, at
+  +2.2 to +4.4 ps. Every input group and every group at FF agrees within
+  1.6 ps. The cause lies inside the lane: its clock root drives five cells
+  since 1.2, behind 58 um of wire from the pin, and the view's output arcs
+  drive the top's nets as one load (runs/trace-1.2.rst,
+  runs/view-flat-reference.rst). Moving the clock root to the pin took a
+  copy of the lane to 72 of 80; that needs the lane's next full layout,
+  since the ECO keeps every start cell in place.
 - The top's hold buffers behind the page inputs and at the SRAMs' inputs
   were counted on release 1.2's top (757 and 425, runs/release-1.2.rst) and
   not on the new layout. Their causes stand: the page inputs' minimum of 0
@@ -186,8 +189,8 @@ were sampled or not run):
   RTL and by reading the RTL.
 - The repairs keep 2 ps of hold and 5 ps of setup on routes, from the
   flow's measured error against sign-off. The lane's worst hold at
-  sign-off is +0.9 ps at TT, and the top's +1.3 ps at FF in shift mode on a
-  page input, each on an input whose minimum the driving side exceeds.
+  sign-off is +0.9 ps at TT, and the top's +2.2 ps at FF at an ingest
+  buffer SRAM's inputs, whose typical-only timing makes it an estimate.
 
 ## Use
 
@@ -201,7 +204,7 @@ the protocol models, and the four tools named in
 | `make test` | What CI runs: testbench, coverage and mutants of the lane in release 1.2 and of both levels in revision 2, the revision 2 bench's failing cases, the lane's flow through global placement with its equivalence proof, `signoff --early` on each level (the top on its synthesized netlist, which needs the ECO'd lane's views), the floorplan check and its failing case (16 minutes on a clean checkout of 9ccbd89 with an empty HOME) |
 | `make bench` | Every testbench run in both simulators |
 | `make gds-pse_lane`, `make gds-pse_top` | The lane from release 1.2's RTL, and the top from revision 2's sources on the ECO'd lane, each to its GDS |
-| `make signoff` | Release 1.2's lane rebuilt and revision 2's ECO on it, the top laid out from revision 2's sources, the sign-off command on `pse_lane_eco` and `pse_top`, both proofs, then the project's own checks on revision 2 (68 minutes on a clean checkout of c2f9854 with `--record`; it fails on `make view-flat` alone, open since 1.2); `SIGNOFF_FLAGS=--record` writes runs/signoff.csv, `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | Release 1.2's lane rebuilt and revision 2's ECO on it, the top laid out from revision 2's sources, the sign-off command on `pse_lane_eco` and `pse_top`, both proofs, then the project's own checks on revision 2 (74 minutes on a clean checkout of 6d2e8e4 with `--record`; it fails on `make view-flat` alone, open since 1.2); `SIGNOFF_FLAGS=--record` writes runs/signoff.csv, `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make eco` | Revision 2's ECO of the lane on release 1.2's layout, with its GDS and views (doc/eco.rst) |
 | `make eco-sources`, `make function-eco`, `make eco-bench-bad` | Revision 2's patched sources in `build/eco`, its bench, coverage and mutants at both levels, and its bench on release 1.2's RTL, on hand-made mutants and on each copy with one repair taken out (`eco/unmended/`) |
 | `make equivalence-pse_lane_eco`, `equivalence-pse_top`, `equivalence-eco-bad` | The lane's ECO netlist and the top's stitched netlist proved against revision 2's RTL, and the proof failing on a swapped copy |
