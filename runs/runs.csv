@@ -81,3 +81,4 @@ date,commit,level,stage reached,WNS,TNS,worst hold,overflow,DRC count,cell area,
 2026-12-26 12:29,6d2e8e4 (working build),pse_top,whole signoff PASS,+68.0 ps,0,+2.2 ps (FF),,0 (128142 stock markers; 250 windows),4148 um2 own cells,BUFx12f at every lane clock pin; 30 passed; view-flat 60 of 80; see view-flat-reference.rst
 2026-12-26 13:49,6d2e8e4 (clean checkout),both,record PASS (make signoff --record),+14.3 / +68.0 ps,0,+0.9 (TT) / +2.2 ps (FF),,0 (16557 / 128142 stock markers),4527 / 4148 um2,both proofs equivalent; own checks pass but view-flat (60 of 80; largest +4.39 ps); make exited 2 in 74 min; see view-flat-reference.rst
 2026-12-26 13:19,6d2e8e4 (clean checkout),both,make handoff,,,,,,,exit 0 in 48 min; every SDC within 0.001 ps of sign-off's slack; see view-flat-reference.rst
+2026-12-26 14:09,34e1db9 (clean checkout),CI,.ci/run with an empty HOME,,,,,,,passed in 990 s

@@ -214,7 +214,9 @@ another.
      - 42 of 80, -12.87 ps
      - 60 of 80, +4.39 ps
 
-Not run: the review draw of mutants and a CI dry run on 6d2e8e4. The RTL
-and the bench are those of c2f9854, whose review draw (``--seed 6``) stands
+A CI dry run of ``.ci/run`` with an empty HOME on a clean checkout of
+34e1db9, whose code is that of 6d2e8e4, passed in 17 minutes. Not run: a
+review draw of mutants on 6d2e8e4. The RTL and the bench are those of
+c2f9854, whose review draw (``--seed 6``) stands
 (runs/mutant-survivors.rst). The top's hold buffers were not counted by
 cause on this layout either.

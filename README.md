@@ -201,7 +201,7 @@ the protocol models, and the four tools named in
 
 | Command | What it does |
 |---|---|
-| `make test` | What CI runs: testbench, coverage and mutants of the lane in release 1.2 and of both levels in revision 2, the revision 2 bench's failing cases, the lane's flow through global placement with its equivalence proof, `signoff --early` on each level (the top on its synthesized netlist, which needs the ECO'd lane's views), the floorplan check and its failing case (16 minutes on a clean checkout of 9ccbd89 with an empty HOME) |
+| `make test` | What CI runs: testbench, coverage and mutants of the lane in release 1.2 and of both levels in revision 2, the revision 2 bench's failing cases, the lane's flow through global placement with its equivalence proof, `signoff --early` on each level (the top on its synthesized netlist, which needs the ECO'd lane's views), the floorplan check and its failing case (17 minutes on a clean checkout of 34e1db9 with an empty HOME) |
 | `make bench` | Every testbench run in both simulators |
 | `make gds-pse_lane`, `make gds-pse_top` | The lane from release 1.2's RTL, and the top from revision 2's sources on the ECO'd lane, each to its GDS |
 | `make signoff` | Release 1.2's lane rebuilt and revision 2's ECO on it, the top laid out from revision 2's sources, the sign-off command on `pse_lane_eco` and `pse_top`, both proofs, then the project's own checks on revision 2 (74 minutes on a clean checkout of 6d2e8e4 with `--record`; it fails on `make view-flat` alone, open since 1.2); `SIGNOFF_FLAGS=--record` writes runs/signoff.csv, `SIGNOFF_FLAGS=--release` applies the release bars |
